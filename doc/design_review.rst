@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, with each fault worked through as a concrete case. The fixes are
+part of the specification. The last column names the test or run that covers
+each row, and says where that is not in place yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - At a ratio of 100 or 255 a bank swap waited for an output boundary while
+       its B response came at once, so the next coefficient set could land in
+       the bank about to go live.
+     - serious
+     - Register and coefficient writes share one ordered handshake. The swap's B
+       response waits for the swap. ``STATUS.ACTIVE_BANK`` added.
+     - Bench case ``bank_swap_r1``
+   * - R2
+     - At a step of 2.25 the new fraction addressed the current output while the
+       integer part set the wait for the next one.
+     - serious
+     - The add at output k gives the phase and address of output k + 1,
+       registered.
+     - Bench case ``resampler_r2``
+   * - R3
+     - Reference writes took port 0 from the LMS read, so a reference gap and a
+       refill stretched a group past its commit boundary.
+     - serious
+     - A four-sample shift register feeds the LMS with one bank read a cycle. A
+       colliding write waits one cycle in a holding register.
+     - Bench case ``lms_r3``
+   * - R4
+     - Dropping an early composite sample after a clock switch shifted the sample
+       index for good.
+     - serious
+     - Every sample is used. An early sample waits in a one-entry register, and
+       only a sample that finds it full is dropped, with ``STATUS.OVERRUN``.
+     - Bench run ``overrun``; clock-switching run on the routed netlist (not run
+       yet)
+   * - R5
+     - At a ratio of 1.0 with negative drift two outputs fell on one input and
+       the backlog never drained. At 255 a positive correction wrapped the
+       integer part.
+     - serious
+     - 9 integer bits and a sign. The step is clipped to 1.0 and 256 - 2^-24 with
+       ``STATUS.STEP_CLAMP``. Two taps a cycle, 4 cycles an output.
+     - Bench case ``resampler_r5``
+   * - R6
+     - ``CTRL.CLK_SEL`` lived on the AXI side, so ``axi_aresetn`` alone moved the
+       core to ``clk_a`` in mode B.
+     - serious
+     - Every setting that the core uses lives in the core domain and is reset
+       only by ``core_rst_n``.
+     - Bench run ``resets``
+   * - R7
+     - Drift was the change of the centroid alone, so the first block and a
+       re-centring ``FINE_DELAY`` write read as drift.
+     - serious
+     - ``D`` is held per block, a ``FINE_DELAY`` write restarts the block, and
+       drift is the change of ``D + C``, zero for the first block after a reset,
+       an enable or a ``FINE_DELAY`` write.
+     - Bench case ``drift_r7``
+   * - R8
+     - A tree from the north-east root with a long trunk was estimated at 4.2 to
+       5.0 ns, above the 3.9 ns bound.
+     - serious
+     - The tree is budgeted by stages (1.2 ns through the switch, at most six
+       stages below it) and measured on a trial tree after placement.
+     - Trial clock tree after placement; latency and skew script on every routed
+       run
+   * - R9
+     - A core ring crossed the keep-out.
+     - serious
+     - No ring. Straps stop at the keep-out and end in edge pins outside it.
+     - Floorplan check in CI; sign-off grid and IR drop checks fed at the edge
+   * - R10
+     - The limits bounded the reference outputs at 50% and the cells at 70,000.
+     - serious
+     - The reference output budget was removed from the limits. The cell bound
+       is a ceiling of twice the estimate, and the first synthesis is counted
+       against 35,000.
+     - Cell count of the first synthesis in the run records
+   * - R11
+     - The ``shift`` constraints did not say which functional clocks exist.
+     - minor
+     - They are created where they still reach a register.
+     - ``signoff run --early`` in every mode
+   * - R12
+     - In ``shift`` both sides of a crossing are on ``scan_clk`` through trees of
+       different latency, giving about 2 ns of hold to repair.
+     - minor
+     - Crossing exceptions are written between the registers involved.
+     - Hold at the fast corner in ``shift`` in the first full sign-off run (not
+       run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Re-centring with ``FINE_DELAY`` leaves the taps where they were, so the
+       synthesized echo moves by the change of delay, cancellation is lost until
+       the LMS converges again, and ``D + C`` steps and creeps back, which later
+       blocks read as drift.
+     - serious
+     - Open. Shifting the taps by the change of delay at the boundary is the
+       intended fix and is not built yet.
+     - Listed in the open items
+   * - S2
+     - During a clock switch this block and its neighbours resume on different
+       edges, so a reference or composite sample can be taken twice or lost with
+       no status bit.
+     - serious
+     - ``switch_pause`` is high from the ``CTRL.CLK_SEL`` write until the new
+       clock has run 16 cycles. ``ref_ready`` is low meanwhile, and the composite
+       source holds its samples.
+     - Bench run ``mode_b``; clock-switching run on the routed netlist (not run
+       yet)
+   * - S3
+     - All-zero taps make the centroid undefined, and the first real echo then
+       reads as drift.
+     - serious
+     - When ``S`` is zero the division is skipped, the drift is zero and the
+       stored position is invalid. The next valid block also gives zero drift.
+     - Bench case ``centroid_zero``

@@ -1,0 +1,323 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of ``pcc``. The
+behaviour behind them, and the arithmetic, are in the specification.
+
+Ports
+-----
+
+Every input is registered before any logic, and every output comes from a
+register. All data ports are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk_a``
+     - in
+     - 1
+     - 
+     - north
+     - mode A clock, 13.333 ns
+   * - ``clk_b``
+     - in
+     - 1
+     - 
+     - north
+     - mode B clock, 16.667 ns
+   * - ``aclk``
+     - in
+     - 1
+     - 
+     - north
+     - AXI4-Lite clock, 26.667 ns
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - north
+     - scan shift clock, 40 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core and clock switch reset, low active
+   * - ``cmp_i``, ``cmp_q``
+     - in
+     - 12 each
+     - core
+     - west
+     - composite sample
+   * - ``cmp_valid``
+     - in
+     - 1
+     - core
+     - west
+     - one sample per cycle that it is high
+   * - ``ref_i``, ``ref_q``
+     - in
+     - 10 each
+     - core
+     - west
+     - reference sample
+   * - ``ref_valid``
+     - in
+     - 1
+     - core
+     - west
+     - reference sample offered
+   * - ``ref_ready``
+     - out
+     - 1
+     - core
+     - west
+     - reference sample taken when both are high
+   * - ``switch_pause``
+     - out
+     - 1
+     - core
+     - west
+     - a clock switch is in progress; hold composite samples
+   * - ``out_i``, ``out_q``
+     - out
+     - 16 each
+     - core
+     - east
+     - narrow output sample
+   * - ``out_valid``
+     - out
+     - 1
+     - core
+     - east
+     - high for one cycle per output sample
+   * - ``tc_value``
+     - in
+     - 16
+     - core
+     - east
+     - timing correction, 2^-16 input samples per bit
+   * - ``tc_valid``
+     - in
+     - 1
+     - core
+     - east
+     - ``tc_value`` is taken and held
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - south
+     - AXI side reset, low active
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - 12, 1, 1
+     - ``aclk``
+     - south
+     - write address
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``aclk``
+     - south
+     - write data
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``aclk``
+     - south
+     - write response
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - 12, 1, 1
+     - ``aclk``
+     - south
+     - read address
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``aclk``
+     - south
+     - read data
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static, ``scan_clk``
+     - south
+     - test mode and shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``scan_clk``
+     - south
+     - scan chains; ``scan_out`` is driven once the chains are stitched
+
+``s_axi_awprot`` and ``s_axi_arprot`` are not present, because the block makes
+no distinction by privilege.
+
+Registers
+---------
+
+Registers are at 0x000 to 0x0FF and the coefficient window at 0x800 to 0xFFF.
+Every register lives in the core domain, so every access crosses to the core and
+back, and takes about 10 ``aclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CTRL``
+     - 0 ``LMS_EN``, 1 ``CLK_SEL``, 4 ``BANK_SWAP``
+     - RW, ``BANK_SWAP`` W
+     - 0
+     - LMS enable; core clock 0 ``clk_a``, 1 ``clk_b``; write 1 to swap coefficient banks (reads 0)
+   * - 0x004
+     - ``STATUS``
+     - 0 ``REF_UNDERRUN``, 1 ``OVERRUN``, 2 ``STEP_CLAMP``, 8 ``ACTIVE_BANK``, 9 ``CLK_ACTIVE``, 10 ``LMS_BUSY``
+     - bits 2:0 W1C, others RO
+     - 0
+     - sticky events; active coefficient bank; clock the switch passes (0 A, 1 B); a block is in progress
+   * - 0x008
+     - ``FINE_DELAY``
+     - 9:0
+     - RW
+     - 0
+     - delay ``D`` in reference samples, 0 to 767; larger writes store 767
+   * - 0x00C
+     - ``LMS_MU_SHIFT``
+     - 4:0
+     - RW
+     - 16
+     - step-size shift ``mu`` of the tap update
+   * - 0x010
+     - ``RATIO``
+     - 31:0
+     - RW
+     - 0x0400_0000
+     - nominal input samples per output, 8 integer and 24 fraction bits
+   * - 0x014
+     - ``DRIFT_GAIN``
+     - 15:0
+     - RW
+     - 0
+     - scale from change of echo position to phase increment
+   * - 0x018
+     - ``DRIFT``
+     - 31:0
+     - RO
+     - 0
+     - drift in force, 2^-24 input samples per output, sign-extended
+   * - 0x01C
+     - ``CENTROID``
+     - 14:0 ``C``, 31 ``VALID``
+     - RO
+     - 0
+     - last centroid in taps with 10 fraction bits
+   * - 0x020
+     - ``SAMPLE_COUNT``
+     - 31:0
+     - RO
+     - 0
+     - composite samples taken in
+   * - 0x024
+     - ``OUTPUT_COUNT``
+     - 31:0
+     - RO
+     - 0
+     - narrow outputs given
+   * - 0x040 + 4k
+     - ``TAP[k]``
+     - 15:0 I, 31:16 Q
+     - RW
+     - 0
+     - tap ``k`` (k = 0 to 31), 13 fraction bits
+   * - 0x800 + 4a
+     - coefficient word ``a``
+     - 31:0
+     - RW
+     - none
+     - word ``a`` (0 to 511) of the spare coefficient bank
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+     - Effect
+   * - any access while the core is in reset
+     - SLVERR
+     - none; reads return 0
+   * - unmapped offset in 0x000 to 0x7FF
+     - SLVERR
+     - none; reads return 0
+   * - register write with ``s_axi_wstrb`` other than 0xF
+     - SLVERR
+     - none
+   * - coefficient write
+     - OKAY
+     - the strobes act as the bank's byte mask
+   * - ``BANK_SWAP`` write
+     - OKAY, after the swap
+     - see the specification
+   * - any other access
+     - OKAY
+     - as the table above
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write and a read arrive in the same cycle
+     - The write is taken first. The read sees its effect.
+   * - A coefficient write after a ``BANK_SWAP`` write
+     - Both travel in order, and the swap's B response is given only after the
+       swap has taken effect, so the write lands in the bank that has just become
+       spare.
+   * - An access while the core is in reset
+     - SLVERR, no effect.
+   * - ``FINE_DELAY`` written in the middle of an LMS block
+     - The block is abandoned, committed groups stay, and a new block starts with
+       the first sample taken in after the B response. ``DRIFT`` of the next
+       block is zero.
+   * - ``RATIO`` or ``DRIFT_GAIN`` written while outputs are flowing
+     - The step is summed again and used from the next phase update after the
+       write lands.
+   * - An LMS read and a reference write on one bank's port 0
+     - The LMS read goes first. The write waits one cycle in a holding register.
+       The reference stream is not slowed.
+   * - A tap written over AXI while the LMS commits the same tap
+     - The write lands between passes. The LMS update adds to the value in force
+       at its boundary, so a tap written before the boundary is updated from the
+       written value.
+   * - A composite sample finds the holding register full
+     - It is dropped and ``STATUS.OVERRUN`` is set.
+   * - Sample ``n`` arrives before ``x[n - D]`` is written
+     - The pass uses what the buffer holds and ``STATUS.REF_UNDERRUN`` is set.
+   * - ``RATIO + DRIFT`` outside 1.0 to 256 - 2^-24, or the phase advance with the
+       timing correction below 1.0
+     - It is clipped and ``STATUS.STEP_CLAMP`` is set.
+   * - A ``CTRL.CLK_SEL`` write
+     - ``switch_pause`` rises, the switch stops both gated clocks low, starts the
+       new one, and ``switch_pause`` falls 16 cycles later. The B response is
+       given once the new clock runs.
+   * - ``axi_aresetn`` alone, in mode B under traffic
+     - The core stays on ``clk_b`` and its output is unchanged.

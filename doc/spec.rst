@@ -1,0 +1,407 @@
+Paired-carrier interference canceller
+=====================================
+
+The canceller removes the hub's own wide carrier from the composite signal that
+comes back from the satellite, so that the narrow remote carrier under it can be
+demodulated. A 32-tap complex filter synthesizes the echo from the transmitted
+reference, which is delayed in a fine-delay buffer, and subtracts it from the
+composite at the wide rate. A block-LMS engine adapts the taps from captured
+residuals and estimates echo drift from the tap centroid. A polyphase resampler
+then decimates the residual to two samples per narrow symbol for the
+demodulator.
+
+The block is one flat level, ``pcc``, built in sky130hd at 75 MHz (ss, 1.60 V,
+100 C). The ports and registers are given in the interface description. This
+document gives the behaviour, the arithmetic, the clocking and the physical plan,
+and the derivation of the main sizes and margins.
+
+Operation
+---------
+
+Samples and indices
+~~~~~~~~~~~~~~~~~~~
+
+The composite sample ``d[n]`` (``cmp_i``, ``cmp_q``, 12-bit two's complement) is
+taken in on every core clock edge where ``cmp_valid`` is high. ``n`` counts the
+samples taken in since ``core_rst_n`` was released, from 0. The reference sample
+``x[s]`` (``ref_i``, ``ref_q``, 10-bit two's complement) is taken in on every
+edge where ``ref_valid`` and ``ref_ready`` are both high, and ``s`` counts them
+from 0 in the same way. A reference sample with a negative index reads as zero.
+
+Every composite sample is used. The sustained rate is one sample in 8 core
+cycles (9.375 Msps in mode A, 7.5 Msps in mode B). A sample that arrives while
+the previous one still waits for its echo is held in a one-entry register and
+filtered late. A sample that finds that register full is dropped, is not
+counted, and sets the sticky ``STATUS.OVERRUN``. After an idle gap of at least
+16 cycles, a burst of 4 samples at a spacing of 6 cycles is taken without loss.
+
+Fine-delay buffer
+~~~~~~~~~~~~~~~~~
+
+Four 512 x 32 banks hold the last 2,048 reference samples. Sample ``s`` is
+written to bank ``s mod 4`` at address ``(s / 4) mod 512`` with ``ref_i`` in
+bits 9:0 and ``ref_q`` in bits 19:10 (bits 31:20 are zero). Port 1 of every bank
+serves the filter. Port 0 serves the LMS reads and the reference writes. A write
+that meets an LMS read on its bank waits one cycle in a holding register.
+
+``ref_ready`` is high while the core is out of reset, no clock switch is in
+progress, and fewer than 32 reference samples beyond the next composite sample
+to be taken in have been written (``s_written < n_next + 32``). Because the
+largest delay ``D`` is 767, the 32-sample lead and the LMS read window together
+stay inside the 2,048 samples that the buffer holds.
+
+Echo filter and residual
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps ``w[k]`` (k = 0 to 31) are complex, 16-bit two's complement, with 13
+fraction bits, so a tap reaches a gain of just under 4. The echo of sample ``n``
+is the exact sum
+
+.. code-block:: text
+
+   acc[n] = sum over k of w[k] * x[n - D - k]          (complex, 32-bit signed)
+
+where ``D`` is ``FINE_DELAY`` (0 to 767). The residual, 2 x 16 bits with 4 more
+fraction bits than the composite, is
+
+.. code-block:: text
+
+   e[n] = sat16( 16 * d[n] - ((acc[n] + 256) >>> 9) )     for I and Q alike
+
+in which ``>>>`` is an arithmetic shift and ``sat16`` clips to -32768 and 32767.
+Rounding is half up, toward positive infinity.
+
+The filter has four complex-MAC lanes. In cycle ``m`` of a pass (m = 0 to 7),
+lane ``j`` multiplies tap ``4m + j`` by ``x[n - D - 4m - j]``. Each bank is read
+once per cycle through port 1, and a 4:1 rotation puts each bank's data on its
+lane. The bank's read data appears only after the falling edge, so it is
+registered right after the rotation, with no arithmetic in front of that
+register. The four lane sums meet in a two-level adder tree, and the subtraction
+is registered alone.
+
+A pass for sample ``n`` starts only when ``x[n - D]`` has been written. If
+sample ``n`` arrives first, the pass starts at once, uses what the buffer holds,
+and sets the sticky ``STATUS.REF_UNDERRUN``. Passes may run ahead of the
+composite input, but the taps and delay that a pass uses are those in force for
+its sample (see below), so an early pass gives the same result as a late one.
+
+Settings and sample boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``FINE_DELAY`` write, a tap write and a ``RATIO`` or ``DRIFT_GAIN`` write apply
+to every composite sample that arrives after its B response. A pass already
+computed ahead for a sample that has not arrived is computed again. Samples that
+arrive while the write is in flight may use the old or the new value, so
+software changes these settings in a gap of the composite input when the result
+must be exact. ``FINE_DELAY`` writes above 767 store 767.
+
+Block LMS
+~~~~~~~~~
+
+When ``CTRL.LMS_EN`` is set, the engine runs blocks. A block starts with the
+first sample ``n0`` taken in after the enable, after a ``FINE_DELAY`` write or
+after the end of the previous block. ``D0``, the value of ``D`` at ``n0``, is
+held for the block. The engine writes ``e[n0]`` to ``e[n0 + 511]`` to the capture
+bank, then forms for every tap
+
+.. code-block:: text
+
+   g[k] = sum over i = 0..511 of e[n0 + i] * conj(x[n0 + i - D0 - k])     (36-bit)
+   w[k] = sat16( w[k] + ((g[k] + r) >>> mu) ),   r = 2^(mu - 1), or 0 for mu = 0
+
+for I and Q, where ``mu`` is ``LMS_MU_SHIFT``. The taps are processed in eight
+groups of four, from the oldest (taps 28 to 31, group 0) to the newest (taps 0 to
+3, group 7). The new taps of group ``g`` are in force for every sample
+``n >= n0 + 512 + 80 (g + 1)``, and the update adds to the tap value in force just
+before that boundary. The block ends at the boundary of group 7,
+``n0 + 1152``, which is also the next block's ``n0`` while the enable stays set.
+
+Within a group, four complex MACs share a four-sample shift register that takes
+one new reference sample per cycle from one bank's port 0, so a group takes 512
+cycles plus the pipeline whatever the reference traffic does. At the highest
+rate that is about 65 samples, which leaves 15 samples of margin to each
+boundary.
+
+Clearing ``CTRL.LMS_EN`` abandons the block in progress, and a ``FINE_DELAY``
+write abandons it and starts a new one. Groups already committed stay.
+
+Centroid and drift
+~~~~~~~~~~~~~~~~~~
+
+After group 7 commits, the centroid unit forms
+
+.. code-block:: text
+
+   P[k] = wi[k]^2 + wq[k]^2,   S = sum of P[k],   M = sum of k * P[k]
+   C    = floor(M * 1024 / S)                       (taps, 10 fraction bits)
+   pos  = D0 * 1024 + C
+
+If ``S`` is zero, no division is made, ``C`` reads zero, ``CENTROID.VALID`` is
+cleared, the drift is zero and the stored position is marked invalid. Otherwise
+the drift is
+
+.. code-block:: text
+
+   DRIFT = clip( ((pos - pos_prev) * DRIFT_GAIN) >>> 6 , -2^23, 2^23 - 1 )
+
+in units of 2^-24 input samples per output. ``DRIFT`` is zero for the first block
+after a core reset, after ``CTRL.LMS_EN`` rises, after a ``FINE_DELAY`` write and
+after a block whose position was invalid. Because the position includes ``D0``,
+moving ``FINE_DELAY`` to re-centre the echo does not read as drift. The new
+``DRIFT`` is in force for every output whose phase is updated on or after sample
+``n0 + 1168``.
+
+To set ``DRIFT_GAIN`` for a step of ``R`` input samples per output, note that a
+block spans 1,152 input samples, so a gain of ``R * 2^30 / (1024 * 1152)``,
+about ``910 * R``, converts the change of position into a phase increment per
+output.
+
+Resampler
+~~~~~~~~~
+
+The resampler keeps the last 8 residuals, a phase register and a wait count. The
+phase has 24 fraction bits, 9 integer bits and a sign. The step is
+
+.. code-block:: text
+
+   step = clip( RATIO + DRIFT, 2^24, 2^32 - 1 )    (1.0 to 256 - 2^-24)
+
+and is summed into a register whenever either operand changes, outside the timing
+loop. A clipped step sets the sticky ``STATUS.STEP_CLAMP``.
+
+After a core reset the wait count and phase are zero. On every residual
+``e[n]``, after it has been shifted into the history:
+
+- If the wait count is zero, an output is due. It uses phase ``p``, the top 7
+  fraction bits, and is
+  ``y = sat16( (sum over t = 0..7 of h[p][t] * e[n - t] + 2^14) >>> 15 )`` for I
+  and Q, with ``h`` from the active coefficient bank. In the same cycle the
+  accumulator forms ``a = frac + step + 256 * tc``, where ``tc`` is the held
+  timing correction. If ``a`` is below 1.0 it is raised to 1.0 and
+  ``STATUS.STEP_CLAMP`` is set. The new fraction is that of ``a`` and the new wait
+  count is ``floor(a) - 1``.
+- Otherwise the wait count falls by one.
+
+The phase advance between outputs is therefore exactly ``step + 256 * tc``, and
+at most one output falls on an input sample. The timing correction is taken on
+``tc_valid``, held, and used from the next phase update. One least significant bit
+of ``tc_value`` is 2^-16 input samples, so the correction reaches half a sample
+either way.
+
+Each coefficient bank holds 128 phases x 8 taps of 16 bits (15 fraction bits).
+Word ``4p + c`` holds ``h[p][2c]`` in bits 15:0 and ``h[p][2c + 1]`` in bits
+31:16. An output takes two taps a cycle with four 16 x 16 multipliers, so it takes
+4 cycles against at least 8 between inputs.
+
+One bank is active, and AXI accesses to the coefficient window go to the other.
+A ``CTRL.BANK_SWAP`` write takes effect between two outputs, at once when no
+output is being computed, and its B response is held until then. Outputs
+computed after the B response use the new bank. ``STATUS.ACTIVE_BANK`` shows
+the active bank.
+
+Latency
+~~~~~~~
+
+Composite input to narrow output takes at most 32 core cycles, because that path
+lies inside the demodulator's timing loop. With the echo ready, the budget is
+input register 1, subtraction 2, resampler decision 1, MAC 4, multiplier pipeline
+2, accumulation and rounding 2 and output register 1, which is 13 cycles. A
+sample held for a late pass adds at most 14, which gives 27.
+
+Control and crossings
+---------------------
+
+AXI4-Lite runs on ``aclk`` with 12-bit addresses and 32-bit data. Every setting
+that the core uses, ``CTRL.CLK_SEL`` and the active bank included, is held in the
+core domain and reset only by ``core_rst_n``. The ``aclk`` side keeps no copy.
+Register writes, coefficient writes and reads all travel in order over one
+toggle handshake, which carries a held address and data word, and the response
+waits for the acknowledgment. A write and a read that arrive together are taken
+write first.
+
+Every crossing between ``aclk`` and the core goes through a two-flop
+synchronizer on the toggle, with the address, data and read word held stable
+while it is in flight.
+
+Resets
+------
+
+``core_rst_n`` resets the core and the clock switch. It is asserted
+asynchronously and released through a synchronizer in each clock it reaches
+(the core clock, ``clk_a``, ``clk_b`` and ``aclk``). It returns every setting to
+its reset value, which selects mode A and bank 0. While the core is in reset,
+``ref_ready`` is low, composite samples are ignored, and AXI accesses complete
+with SLVERR and have no effect.
+
+``axi_aresetn`` resets the AXI side only. While it is low, no AXI channel
+accepts a transfer and no response is valid. It changes nothing that the core
+uses. A transfer that either reset interrupts is cleared on both sides: a write
+in flight either takes effect whole or not at all, and its response is not
+given.
+
+Each reset must stay low for at least 8 periods of ``aclk`` (300 ns). That covers
+the three-flop release synchronizer in the slowest clock (``aclk``, 80 ns), the
+two-flop synchronizers that carry each reset to the other side of the handshake
+(another 80 ns) and the clock switch's return to ``clk_a`` through two flops in
+each source clock (67 ns in mode B), with margin. The first access may follow one
+``aclk`` period after ``axi_aresetn`` rises, and is answered with SLVERR until
+the core has left reset, which it does within 4 ``aclk`` periods of
+``core_rst_n`` rising.
+
+In scan mode, ``scan_mode`` holds every internal reset released.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``clk_a``
+     - 13.333 ns
+     - sampling PLL output A
+     - core tree in mode A, switch synchronizers
+   * - ``clk_b``
+     - 16.667 ns
+     - PLL output B, asynchronous to ``clk_a``
+     - core tree in mode B, switch synchronizers
+   * - ``aclk``
+     - 26.667 ns
+     - ``clk_a`` divided by 2 in the chip clock unit
+     - AXI4-Lite slave and handshake senders
+   * - ``scan_clk``
+     - 40 ns
+     - test controller
+     - core and ``aclk`` trees in scan shift
+
+The clock switch selects ``clk_a`` or ``clk_b`` from ``CTRL.CLK_SEL``. The select
+is synchronized in each source domain with cross-coupled enables, and each source
+is gated by a latch-based clock gate, so that both gated clocks are low while the
+select changes and the core clock never shows a phase shorter than the shorter
+source phase. A static test mux after the switch selects ``scan_clk`` when
+``scan_mode`` is high, and a second one gives the ``aclk`` domain ``scan_clk``.
+
+``switch_pause`` is high from the cycle in which a ``CTRL.CLK_SEL`` write lands
+until 16 cycles of the new clock have passed. While it is high, ``ref_ready`` is
+low, and the composite source must hold its samples, because the two blocks'
+switches change on different edges and a sample sent in that window could be
+taken twice or not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks timed
+   * - ``func_a``
+     - ``scan_mode`` 0, ``scan_en`` 0, switch passes ``clk_a``
+     - ``clk_a``, ``clk_b``, ``aclk``
+   * - ``func_b``
+     - ``scan_mode`` 0, ``scan_en`` 0, switch passes ``clk_b``
+     - ``clk_a``, ``clk_b``, ``aclk``
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - ``scan_clk``, and the others where they still reach a register
+
+Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in every mode. On-chip
+variation is 5% early and late on cells and nets, and 10% on the SRAMs, whose
+only timing view is typical. Crossings between ``aclk`` and the core are bounded
+by ``set_max_delay -ignore_clock_latency`` of 10 ns with ``set_false_path -hold``,
+written between the registers involved.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the registers. The neighbours
+are modelled as ``sky130_fd_sc_hd__buf_2`` drivers and 20 fF loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share of period
+     - Mode A
+     - Mode B
+   * - ``cmp_*`` in
+     - 45%
+     - 6.000 ns
+     - 7.500 ns
+   * - ``ref_*`` in
+     - 50%
+     - 6.667 ns
+     - 8.333 ns
+   * - ``tc_*`` in
+     - 55%
+     - 7.333 ns
+     - 9.167 ns
+   * - ``out_*``, ``ref_ready``, ``switch_pause`` out
+     - 40%
+     - 5.333 ns
+     - 6.667 ns
+   * - ``s_axi_*`` in and out
+     - 40% of ``aclk``
+     - 10.667 ns
+     - 10.667 ns
+
+The budget of ``ref_ready`` is set equal to that of the narrow output, because
+the delay-memory reader samples it on the same core clock as the demodulator.
+
+Clock tree
+~~~~~~~~~~
+
+One tree carries the core clock from the switch to every flop and to both clock
+pins of every SRAM. The targets at the slow corner are a mean insertion delay of
+3.5 ns +/- 0.4 ns from the clock port in ``func_a`` and ``func_b``, and a skew of
+at most 0.6 ns over all sinks in every mode. At the slow corner a clock buffer
+stage takes about 0.4 ns, so the budget is about 1.2 ns through the switch and
+test mux and at most six stages (2.4 ns) below them, 3.6 ns in all. The fine
+setting is made by delay cells in the trunk after the switch, so that all three
+sources share every stage below it.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - SRAM
+     - 683.1 x 416.54 um, 0.2845 mm2
+     - kit abstract
+   * - Macro area
+     - 1.992 mm2
+     - 7 macros
+   * - Standard cells
+     - about 0.40 mm2
+     - 35,000 cells, scan flops included; recomputed from the first synthesis
+   * - Core less keep-out
+     - 5.31 mm2
+     - (1.992 + 0.40) / 0.45
+   * - Core
+     - about 2.93 x 1.83 mm
+     - 5.31 + 0.0625 mm2 at a ratio of 1.6
+   * - Die
+     - about 2.95 x 1.85 mm
+     - core plus a margin of about 10 um for pins and strap ends
+
+The 250 x 250 um keep-out at the north-east corner takes no cells, routing or
+straps. The data flow runs west to east. The four fine-delay banks form a 2 x 2
+array in the west half, the lower row unflipped and the upper row mirrored, so
+that both rows face their port-1 edges into a central channel that holds the
+reference ingest, the taps and the filter lanes. The capture bank, the LMS MACs,
+the centroid and the subtractor sit in the middle third. The two coefficient
+banks are stacked on the east side below the keep-out, with the resampler
+between them and the east pins. The AXI slave and the handshake sit along the
+south edge, and the clock switch at the north edge beside the keep-out.
+
+Macros are placed flush with the core edge or with channels of at least 60 um,
+and halos keep standard cells clear of the SRAM pin edges. Signals route on met1
+to met4. The power grid uses met4 vertical and met5 horizontal straps without a
+ring, which would cross the keep-out. The straps stop at the keep-out and end in
+supply pins on the block edge outside it, where the chip grid joins. Static IR
+drop is at most 3% of the supply on each rail, with 3 mW for each SRAM.
