@@ -1,0 +1,15 @@
+// Clock gate cell
+
+module pcc_clock_gate (
+    input  clk,
+    input  enable,
+    output gated_clk
+);
+
+    sky130_fd_sc_hd__dlclkp_1 gate_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,94 @@
+// Composite input and holding registers
+
+module pcc_composite_in (
+    input             clk,
+    input             rst_n,
+    input      [11:0] cmp_i,
+    input      [11:0] cmp_q,
+    input             cmp_valid,
+    input             sample_consume,
+    output            sample_valid,
+    output     [11:0] sample_i,
+    output     [11:0] sample_q,
+    output            sample_taken,
+    output reg [10:0] sample_count,
+    output reg        sample_mature,
+    output reg        overrun_event
+);
+
+    reg  [11:0] input_i;
+    reg  [11:0] input_q;
+    reg         input_valid;
+    reg  [11:0] older_i;
+    reg  [11:0] older_q;
+    reg         older_valid;
+    reg  [11:0] newer_i;
+    reg  [11:0] newer_q;
+    reg         newer_valid;
+
+    wire        pop_older;
+    wire        store_input;
+
+    // Register the pins
+    always @(posedge clk) begin
+        input_i <= cmp_i;
+        input_q <= cmp_q;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= cmp_valid;
+        end
+    end
+
+    // Offer the oldest sample to the subtractor
+    assign sample_valid = older_valid | input_valid;
+    assign sample_i = older_valid ? older_i : input_i;
+    assign sample_q = older_valid ? older_q : input_q;
+
+    // Hold up to two samples waiting for their echo. While the reference is
+    // starved each pass starts only when its sample arrives, and its echo
+    // comes after the next sample, so one register would drop every other
+    // sample and slip the sample index.
+    assign sample_taken = input_valid & (~newer_valid | sample_consume);
+    assign pop_older = sample_consume & older_valid;
+    assign store_input = sample_taken & (older_valid | ~sample_consume);
+
+    always @(posedge clk) begin
+        if (pop_older & newer_valid) begin
+            older_i <= newer_i;
+            older_q <= newer_q;
+        end else if (store_input & (pop_older | ~older_valid)) begin
+            older_i <= input_i;
+            older_q <= input_q;
+        end
+        if (store_input & older_valid & (newer_valid | ~pop_older)) begin
+            newer_i <= input_i;
+            newer_q <= input_q;
+        end
+    end
+
+    // Count samples and flag drops
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older_valid <= 1'b0;
+            newer_valid <= 1'b0;
+            sample_count <= 11'd0;
+            sample_mature <= 1'b0;
+            overrun_event <= 1'b0;
+        end else begin
+            older_valid <= (older_valid & ~pop_older) | newer_valid | store_input;
+            newer_valid <= (newer_valid & ~pop_older) | (store_input & older_valid & (newer_valid | ~pop_older));
+            overrun_event <= input_valid & ~sample_taken;
+            if (sample_taken) begin
+                sample_count <= sample_count + 11'd1;
+            end
+            if (sample_count[10]) begin
+                sample_mature <= 1'b1;
+            end
+        end
+    end
+
+endmodule

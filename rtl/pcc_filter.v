@@ -1,0 +1,483 @@
+// Echo filter, tap bank and subtractor
+
+module pcc_filter (
+    input             clk,
+    input             rst_n,
+    input             sample_valid,
+    input      [11:0] sample_i,
+    input      [11:0] sample_q,
+    output            sample_consume,
+    input             sample_taken,
+    input      [10:0] sample_count,
+    input             sample_mature,
+    input      [31:0] written_count,
+    output            pass_read_enable,
+    output     [35:0] pass_read_address,
+    output     [1:0]  pass_read_rotate,
+    output     [3:0]  pass_read_zero,
+    input      [79:0] lane_data,
+    output reg        resid_valid,
+    output reg [15:0] resid_i,
+    output reg [15:0] resid_q,
+    output reg [10:0] resid_index,
+    output     [10:0] subtract_index,
+    output reg        underrun_event,
+    input             setting_valid,
+    input             setting_is_delay,
+    input      [4:0]  setting_tap,
+    input      [31:0] setting_data,
+    output            setting_ready,
+    output            delay_apply,
+    output reg [9:0]  fine_delay,
+    input      [4:0]  tap_read_index,
+    output     [31:0] tap_read_data,
+    input      [4:0]  centroid_tap_index,
+    output     [31:0] centroid_tap_data,
+    input             centroid_busy,
+    input             commit_pending,
+    input             commit_ready,
+    input      [10:0] commit_boundary,
+    input      [2:0]  commit_quad,
+    input      [67:0] commit_delta_i,
+    input      [67:0] commit_delta_q,
+    input             commit_revoke,
+    output            commit_final
+);
+
+    localparam [2:0] LAST_STEP = 3'd7;
+
+    // Tap bank and updates
+    wire [1023:0] tap_bank;
+    wire [127:0]  lane_tap;
+    wire [127:0]  commit_value;
+    wire [127:0]  update_value;
+    wire [2:0]    update_quad;
+    wire          update_enable;
+    wire          tap_write;
+    wire          restore;
+    reg  [127:0]  shadow;
+    reg  [2:0]    shadow_quad;
+
+    // Pass sequencer
+    reg  [31:0]   pass_index;
+    reg  [31:0]   subtract_count;
+    reg  [1:0]    occupancy;
+    reg           written_ok;
+    reg  [1:0]    start_hold;
+    reg           commit_applied;
+    reg           boundary_taken;
+    reg           revoke_pending;
+
+    wire          setting_request;
+    wire          flush_request;
+    wire          flush;
+    wire          drained;
+    wire          issue_free;
+    wire          may_issue;
+    wire          room;
+    wire          arrived;
+    wire          boundary_now;
+    wire          boundary_after;
+    wire          start_pass;
+    wire          start_commit;
+    wire [10:0]   arrival_gap;
+    wire [11:0]   pass_top;
+    wire [31:0]   written_margin;
+    wire          top_negative;
+    wire          top_small;
+
+    // Pass pipeline, one stage per cycle
+    reg           issue_pass;
+    reg           issue_commit;
+    reg  [2:0]    issue_step;
+    reg           issue_armed;
+    reg  [11:0]   issue_top;
+    reg           fetch_pass;
+    reg           fetch_commit;
+    reg           fetch_first;
+    reg           fetch_last;
+    reg  [2:0]    fetch_step;
+    reg           multiply_pass;
+    reg           multiply_commit;
+    reg           multiply_first;
+    reg           multiply_last;
+    reg           combine_last;
+    reg           accumulate_last;
+    reg           tree_valid;
+    reg           total_valid;
+
+    // Adder tree and echo queue
+    wire [119:0]  lane_sum_i;
+    wire [119:0]  lane_sum_q;
+    reg  [30:0]   tree_low_i;
+    reg  [30:0]   tree_low_q;
+    reg  [30:0]   tree_high_i;
+    reg  [30:0]   tree_high_q;
+    wire [22:0]   total_i;
+    wire [22:0]   total_q;
+    wire [8:0]    fraction_unused_i;
+    wire [8:0]    fraction_unused_q;
+    reg  [22:0]   queue_i0;
+    reg  [22:0]   queue_q0;
+    reg  [22:0]   queue_i1;
+    reg  [22:0]   queue_q1;
+    reg  [1:0]    queue_valid;
+    reg           queue_head;
+    reg           queue_tail;
+
+    // Subtractor
+    wire [22:0]   echo_i;
+    wire [22:0]   echo_q;
+    wire [23:0]   difference_i;
+    wire [23:0]   difference_q;
+    wire [15:0]   clipped_i;
+    wire [15:0]   clipped_q;
+
+    genvar j;
+    genvar q;
+    genvar m;
+
+    // Hold the taps in flops
+    generate
+        for (q = 0; q < 8; q = q + 1) begin : quad
+            for (j = 0; j < 4; j = j + 1) begin : tap
+                localparam [2:0] QUAD = q;
+                localparam [1:0] LANE = j;
+                localparam [4:0] INDEX = {QUAD, LANE};
+
+                reg  [31:0] value;
+                wire        setting_hit = tap_write & (setting_tap == INDEX);
+                wire        update_hit = update_enable & (update_quad == QUAD);
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        value <= 32'd0;
+                    end else if (setting_hit) begin
+                        value <= setting_data;
+                    end else if (update_hit) begin
+                        value <= update_value[32*j +: 32];
+                    end
+                end
+
+                assign tap_bank[32*INDEX +: 32] = value;
+            end
+        end
+    endgenerate
+
+    assign tap_read_data = tap_bank[32*tap_read_index +: 32];
+    assign centroid_tap_data = tap_bank[32*centroid_tap_index +: 32];
+
+    // Lane j multiplies taps j, j + 4, ... j + 28 in turn.
+    // Lane 0 starts its sums at 256, the rounding term of the echo.
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : lane
+            wire [255:0] taps;
+            wire [17:0]  updated_i;
+            wire [17:0]  updated_q;
+
+            for (m = 0; m < 8; m = m + 1) begin : step
+                assign taps[32*m +: 32] = tap_bank[128*m + 32*j +: 32];
+            end
+
+            pcc_filter_lane #(.BIAS(j == 0 ? 256 : 0)) mac (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .taps       (taps),
+                .tap_select (fetch_step),
+                .x_data     (lane_data[20*j +: 20]),
+                .step_valid (multiply_pass),
+                .step_first (multiply_first),
+                .tap_value  (lane_tap[32*j +: 32]),
+                .sum_i      (lane_sum_i[30*j +: 30]),
+                .sum_q      (lane_sum_q[30*j +: 30])
+            );
+
+            // Add the LMS update to the tap read in this step, saturated
+            assign updated_i = {{2{lane_tap[32*j+15]}}, lane_tap[32*j +: 16]} + {commit_delta_i[17*j+16], commit_delta_i[17*j +: 17]};
+            assign updated_q = {{2{lane_tap[32*j+31]}}, lane_tap[32*j+16 +: 16]} + {commit_delta_q[17*j+16], commit_delta_q[17*j +: 17]};
+            assign commit_value[32*j +: 16] = (updated_i[17:15] == 3'b000 || updated_i[17:15] == 3'b111) ? updated_i[15:0] : {updated_i[17], {15{~updated_i[17]}}};
+            assign commit_value[32*j+16 +: 16] = (updated_q[17:15] == 3'b000 || updated_q[17:15] == 3'b111) ? updated_q[15:0] : {updated_q[17], {15{~updated_q[17]}}};
+        end
+    endgenerate
+
+    // Keep the taps that a commit replaces until its boundary sample is
+    // taken in. A setting written before then restores them, and the
+    // commit is made again on top of the setting.
+    always @(posedge clk) begin
+        if (multiply_commit) begin
+            shadow <= lane_tap;
+            shadow_quad <= commit_quad;
+        end
+    end
+
+    assign update_enable = restore | multiply_commit;
+    assign update_quad = restore ? shadow_quad : commit_quad;
+    assign update_value = restore ? shadow : commit_value;
+
+    // Settings and restores wait for a safe point between passes
+    assign setting_request = setting_valid & ~centroid_busy;
+    assign flush_request = setting_request | revoke_pending;
+    assign drained = ~issue_pass & ~issue_commit & ~fetch_pass & ~fetch_commit & ~multiply_pass & ~multiply_commit;
+    assign flush = flush_request & drained;
+    assign setting_ready = flush & setting_request;
+    assign delay_apply = setting_ready & setting_is_delay;
+    assign tap_write = setting_ready & ~setting_is_delay;
+
+    // The commit is final once its boundary sample has been taken in
+    assign commit_final = commit_applied & boundary_taken & ~revoke_pending;
+    assign restore = flush & commit_applied & ~commit_final;
+
+    // Decide the next pass
+    assign issue_free = ~(issue_pass | issue_commit) | (issue_pass & (issue_step == LAST_STEP));
+    assign may_issue = issue_free & ~flush_request & (start_hold == 2'd0);
+    assign room = (occupancy != 2'd2) | sample_consume;
+    assign arrival_gap = sample_count - pass_index[10:0];
+    assign arrived = (arrival_gap != 11'd0) & ~arrival_gap[10];
+    assign boundary_now = commit_pending & ~commit_applied & (pass_index[10:0] == commit_boundary);
+    assign boundary_after = commit_pending & commit_ready & ~commit_applied & ((pass_index[10:0] + 11'd1) == commit_boundary);
+    assign start_pass = may_issue & room & (written_ok | arrived) & ~boundary_now;
+    assign start_commit = may_issue & boundary_now & commit_ready;
+
+    assign pass_top = {1'b0, pass_index[10:0]} - {2'b00, fine_delay};
+    assign written_margin = written_count + {22'd0, fine_delay} - pass_index;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_index <= 32'd0;
+            subtract_count <= 32'd0;
+            occupancy <= 2'd0;
+            written_ok <= 1'b0;
+            start_hold <= 2'd0;
+            underrun_event <= 1'b0;
+        end else begin
+            written_ok <= ~written_margin[31] & (written_margin != 32'd0);
+            underrun_event <= start_pass & ~written_ok;
+
+            if (sample_consume) begin
+                subtract_count <= subtract_count + 32'd1;
+            end
+
+            if (flush) begin
+                pass_index <= subtract_count;
+            end else if (start_pass) begin
+                pass_index <= pass_index + 32'd1;
+            end
+
+            if (flush) begin
+                occupancy <= 2'd0;
+            end else begin
+                occupancy <= occupancy + {1'b0, start_pass} - {1'b0, sample_consume};
+            end
+
+            // Wait one cycle after a flush for the written check, and two
+            // after a commit-only read for its tap write
+            if (flush) begin
+                start_hold <= 2'd1;
+            end else if (start_commit) begin
+                start_hold <= 2'd2;
+            end else if (start_hold != 2'd0) begin
+                start_hold <= start_hold - 2'd1;
+            end
+        end
+    end
+
+    // Track the commit in force
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_applied <= 1'b0;
+            boundary_taken <= 1'b0;
+            revoke_pending <= 1'b0;
+            fine_delay <= 10'd0;
+        end else begin
+            if (restore | commit_final) begin
+                commit_applied <= 1'b0;
+            end else if ((start_pass & boundary_after) | start_commit) begin
+                commit_applied <= 1'b1;
+            end
+
+            if (commit_final | ~commit_pending) begin
+                boundary_taken <= 1'b0;
+            end else if (sample_taken & (sample_count == commit_boundary)) begin
+                boundary_taken <= 1'b1;
+            end
+
+            if (flush) begin
+                revoke_pending <= 1'b0;
+            end else if (commit_revoke & commit_applied) begin
+                revoke_pending <= 1'b1;
+            end
+
+            if (delay_apply) begin
+                fine_delay <= setting_data[9:0];
+            end
+        end
+    end
+
+    // Issue one bank read per lane and step
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_pass <= 1'b0;
+            issue_commit <= 1'b0;
+            issue_step <= 3'd0;
+            issue_armed <= 1'b0;
+            issue_top <= 12'd0;
+        end else if (start_pass) begin
+            issue_pass <= 1'b1;
+            issue_commit <= 1'b0;
+            issue_step <= 3'd0;
+            issue_armed <= boundary_after;
+            issue_top <= pass_top;
+        end else if (start_commit) begin
+            issue_pass <= 1'b0;
+            issue_commit <= 1'b1;
+            issue_step <= commit_quad;
+            issue_armed <= 1'b0;
+        end else if (issue_pass & (issue_step != LAST_STEP)) begin
+            issue_step <= issue_step + 3'd1;
+            issue_top <= issue_top - 12'd4;
+        end else begin
+            issue_pass <= 1'b0;
+            issue_commit <= 1'b0;
+        end
+    end
+
+    // Read in each bank the newest sample of the step that lies in it.
+    // Until 1024 samples are taken, lane j reads zero when the newest index
+    // of the step is below j, because that sample has a negative index.
+    assign top_negative = issue_top[11];
+    assign top_small = (issue_top[10:2] == 9'd0);
+    assign pass_read_zero = {4{~sample_mature}} & ({4{top_negative}} | ({4{top_small}} & (4'b1110 << issue_top[1:0])));
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : bank
+            localparam [10:0] BANK = j;
+
+            wire [1:0] bank_unused;
+
+            assign {pass_read_address[9*j +: 9], bank_unused} = issue_top[10:0] - BANK;
+        end
+    endgenerate
+
+    assign pass_read_enable = issue_pass;
+    assign pass_read_rotate = issue_top[1:0];
+
+    // Follow each step through fetch and multiply
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_pass <= 1'b0;
+            fetch_commit <= 1'b0;
+            fetch_first <= 1'b0;
+            fetch_last <= 1'b0;
+            fetch_step <= 3'd0;
+            multiply_pass <= 1'b0;
+            multiply_commit <= 1'b0;
+            multiply_first <= 1'b0;
+            multiply_last <= 1'b0;
+        end else begin
+            fetch_pass <= issue_pass;
+            fetch_commit <= issue_commit | (issue_pass & issue_armed & (issue_step == commit_quad));
+            fetch_first <= issue_pass & (issue_step == 3'd0);
+            fetch_last <= issue_pass & (issue_step == LAST_STEP);
+            fetch_step <= issue_step;
+            multiply_pass <= fetch_pass;
+            multiply_commit <= fetch_commit;
+            multiply_first <= fetch_first;
+            multiply_last <= fetch_last;
+        end
+    end
+
+    // Carry the end of each pass to the tree. A flush drops the passes
+    // still in flight, because they were computed ahead with old settings.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            combine_last <= 1'b0;
+            accumulate_last <= 1'b0;
+            tree_valid <= 1'b0;
+            total_valid <= 1'b0;
+        end else if (flush) begin
+            combine_last <= 1'b0;
+            accumulate_last <= 1'b0;
+            tree_valid <= 1'b0;
+            total_valid <= 1'b0;
+        end else begin
+            combine_last <= multiply_pass & multiply_last;
+            accumulate_last <= combine_last;
+            tree_valid <= accumulate_last;
+            total_valid <= tree_valid;
+        end
+    end
+
+    // Add the lane sums, first level
+    always @(posedge clk) begin
+        if (tree_valid) begin
+            tree_low_i <= {lane_sum_i[29], lane_sum_i[29:0]} + {lane_sum_i[59], lane_sum_i[59:30]};
+            tree_low_q <= {lane_sum_q[29], lane_sum_q[29:0]} + {lane_sum_q[59], lane_sum_q[59:30]};
+            tree_high_i <= {lane_sum_i[89], lane_sum_i[89:60]} + {lane_sum_i[119], lane_sum_i[119:90]};
+            tree_high_q <= {lane_sum_q[89], lane_sum_q[89:60]} + {lane_sum_q[119], lane_sum_q[119:90]};
+        end
+    end
+
+    // Add the second level into the echo queue, keeping (acc + 256) >>> 9
+    assign {total_i, fraction_unused_i} = {tree_low_i[30], tree_low_i} + {tree_high_i[30], tree_high_i};
+    assign {total_q, fraction_unused_q} = {tree_low_q[30], tree_low_q} + {tree_high_q[30], tree_high_q};
+
+    always @(posedge clk) begin
+        if (total_valid & ~queue_tail) begin
+            queue_i0 <= total_i;
+            queue_q0 <= total_q;
+        end
+        if (total_valid & queue_tail) begin
+            queue_i1 <= total_i;
+            queue_q1 <= total_q;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_valid <= 2'b00;
+            queue_head <= 1'b0;
+            queue_tail <= 1'b0;
+        end else if (flush) begin
+            queue_valid <= 2'b00;
+            queue_head <= 1'b0;
+            queue_tail <= 1'b0;
+        end else begin
+            if (total_valid) begin
+                queue_valid[queue_tail] <= 1'b1;
+                queue_tail <= ~queue_tail;
+            end
+            if (sample_consume) begin
+                queue_valid[queue_head] <= 1'b0;
+                queue_head <= ~queue_head;
+            end
+        end
+    end
+
+    // Subtract the echo of the oldest waiting sample
+    assign sample_consume = sample_valid & queue_valid[queue_head] & ~flush;
+    assign subtract_index = subtract_count[10:0];
+
+    assign echo_i = queue_head ? queue_i1 : queue_i0;
+    assign echo_q = queue_head ? queue_q1 : queue_q0;
+    assign difference_i = {{8{sample_i[11]}}, sample_i, 4'd0} - {echo_i[22], echo_i};
+    assign difference_q = {{8{sample_q[11]}}, sample_q, 4'd0} - {echo_q[22], echo_q};
+    assign clipped_i = (difference_i[23:15] == 9'h000 || difference_i[23:15] == 9'h1FF) ? difference_i[15:0] : {difference_i[23], {15{~difference_i[23]}}};
+    assign clipped_q = (difference_q[23:15] == 9'h000 || difference_q[23:15] == 9'h1FF) ? difference_q[15:0] : {difference_q[23], {15{~difference_q[23]}}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            resid_valid <= 1'b0;
+        end else begin
+            resid_valid <= sample_consume;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sample_consume) begin
+            resid_i <= clipped_i;
+            resid_q <= clipped_q;
+            resid_index <= subtract_count[10:0];
+        end
+    end
+
+endmodule

@@ -1,0 +1,37 @@
+include = "signoff/pcc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/pcc/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/pcc/base/6_final.odb"
+gds = "build/flow/results/sky130hd/pcc/base/6_final.gds"
+
+# modes on one layout
+[[mode]]
+name = "func_a"
+sdc = ["constraints/pcc_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/pcc_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_shift.sdc"]
+
+# kit SRAM, with antenna gate areas added to a run-time copy of its abstract
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*", "*/din0*", "*/csb0", "*/csb1", "*/web0"]
+reason = "the SRAM view limits these inputs to a slew of 0.04 ns, which no cell of the kit meets; the constraints bound them at 0.75 ns instead"
+
+# scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
