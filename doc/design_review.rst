@@ -139,3 +139,12 @@ Second review
      - When ``S`` is zero the division is skipped, the drift is zero and the
        stored position is invalid. The next valid block also gives zero drift.
      - Bench case ``centroid_zero``
+   * - S4
+     - Found while building the filter. Under reference starvation a pass starts
+       only when its sample arrives, so its echo comes after the next sample.
+       With a one-entry holding register every second sample was dropped and
+       the sample index slipped.
+     - serious
+     - The holding register became a two-entry queue. Sustained 7-cycle spacing
+       still overruns.
+     - Bench run ``overrun``

@@ -166,7 +166,10 @@ Registers
 
 Registers are at 0x000 to 0x0FF and the coefficient window at 0x800 to 0xFFF.
 Every register lives in the core domain, so every access crosses to the core and
-back, and takes about 10 ``aclk`` cycles.
+back. An access takes 13 ``aclk`` cycles at the pins, and a ``TAP`` or
+``FINE_DELAY`` write one more, because it waits for a gap between passes.
+Address bits 1:0 are ignored. Writes to read-only registers answer OKAY and
+change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +197,7 @@ back, and takes about 10 ``aclk`` cycles.
      - 9:0
      - RW
      - 0
-     - delay ``D`` in reference samples, 0 to 767; larger writes store 767
+     - delay ``D`` in reference samples, 0 to 767; a larger value in bits 9:0 stores 767
    * - 0x00C
      - ``LMS_MU_SHIFT``
      - 4:0
@@ -262,7 +265,7 @@ Responses
    * - any access while the core is in reset
      - SLVERR
      - none; reads return 0
-   * - unmapped offset in 0x000 to 0x7FF
+   * - unmapped offset (0x028 to 0x03C, 0x0C0 to 0x7FF)
      - SLVERR
      - none; reads return 0
    * - register write with ``s_axi_wstrb`` other than 0xF

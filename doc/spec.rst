@@ -30,10 +30,15 @@ from 0 in the same way. A reference sample with a negative index reads as zero.
 
 Every composite sample is used. The sustained rate is one sample in 8 core
 cycles (9.375 Msps in mode A, 7.5 Msps in mode B). A sample that arrives while
-the previous one still waits for its echo is held in a one-entry register and
-filtered late. A sample that finds that register full is dropped, is not
-counted, and sets the sticky ``STATUS.OVERRUN``. After an idle gap of at least
-16 cycles, a burst of 4 samples at a spacing of 6 cycles is taken without loss.
+the previous one still waits for its echo is held in a two-entry queue and
+filtered late. A sample that finds the queue full is dropped, is not counted,
+and sets the sticky ``STATUS.OVERRUN``. After an idle gap of at least 16 cycles,
+a burst of 4 samples at a spacing of 6 cycles is taken without loss.
+
+The queue has two entries, not one, because of reference starvation. A pass
+whose reference has not arrived starts only when its sample does, so its echo
+is ready only after the next sample has come in. With one entry every second
+sample would then be dropped, and the sample index would slip for good.
 
 Fine-delay buffer
 ~~~~~~~~~~~~~~~~~
@@ -93,7 +98,7 @@ to every composite sample that arrives after its B response. A pass already
 computed ahead for a sample that has not arrived is computed again. Samples that
 arrive while the write is in flight may use the old or the new value, so
 software changes these settings in a gap of the composite input when the result
-must be exact. ``FINE_DELAY`` writes above 767 store 767.
+must be exact. ``FINE_DELAY`` takes bits 9:0 of the written word, and a value above 767 stores 767.
 
 Block LMS
 ~~~~~~~~~
@@ -167,7 +172,8 @@ phase has 24 fraction bits, 9 integer bits and a sign. The step is
    step = clip( RATIO + DRIFT, 2^24, 2^32 - 1 )    (1.0 to 256 - 2^-24)
 
 and is summed into a register whenever either operand changes, outside the timing
-loop. A clipped step sets the sticky ``STATUS.STEP_CLAMP``.
+loop. Every phase update that uses a clipped step sets the sticky
+``STATUS.STEP_CLAMP``.
 
 After a core reset the wait count and phase are zero. On every residual
 ``e[n]``, after it has been shifted into the history:
@@ -219,6 +225,12 @@ toggle handshake, which carries a held address and data word, and the response
 waits for the acknowledgment. A write and a read that arrive together are taken
 write first.
 
+Every input is registered before any logic, with one exception. The AXI
+``s_axi_bready`` and ``s_axi_rready`` inputs act on the response valid flops
+directly, because a valid must fall in the cycle after its handshake edge, and
+a registered ready would show a response twice to a master that holds ready
+high.
+
 Every crossing between ``aclk`` and the core goes through a two-flop
 synchronizer on the toggle, with the address, data and read word held stable
 while it is in flight.
@@ -244,9 +256,12 @@ the three-flop release synchronizer in the slowest clock (``aclk``, 80 ns), the
 two-flop synchronizers that carry each reset to the other side of the handshake
 (another 80 ns) and the clock switch's return to ``clk_a`` through two flops in
 each source clock (67 ns in mode B), with margin. The first access may follow one
-``aclk`` period after ``axi_aresetn`` rises, and is answered with SLVERR until
-the core has left reset, which it does within 4 ``aclk`` periods of
-``core_rst_n`` rising.
+``aclk`` period after ``axi_aresetn`` rises. While ``core_rst_n`` is low both
+gated clocks are stopped, which the gate latches do without a short phase, and
+the core clock restarts on ``clk_a`` after the release. The AXI side answers
+SLVERR until 3 ``aclk`` edges after ``core_rst_n`` rises. An access that
+arrives after that but before the core has left reset waits in the handshake
+and completes normally.
 
 In scan mode, ``scan_mode`` holds every internal reset released.
 
