@@ -251,7 +251,8 @@ uses. A transfer that either reset interrupts is cleared on both sides: a write
 in flight either takes effect whole or not at all, and its response is not
 given.
 
-Each reset must stay low for at least 8 periods of ``aclk`` (300 ns). That covers
+Each reset must stay low for at least 300 ns, a little over 11 periods of
+``aclk``. That covers
 the three-flop release synchronizer in the slowest clock (``aclk``, 80 ns), the
 two-flop synchronizers that carry each reset to the other side of the handshake
 (another 80 ns) and the clock switch's return to ``clk_a`` through two flops in
