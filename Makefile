@@ -1,0 +1,46 @@
+# Block build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+NUM_CORES ?= 8
+FLOW_ARGS ?=
+
+WORK = $(abspath $(BUILD))
+RESULTS = $(WORK)/results/sky130hd/pcc/base
+STAMPS = $(WORK)/stamps
+ORFS = cd $(WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PCC_BUILD=$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+STAGE = STAGE_SETTINGS="$(FLOW_ARGS)" scripts/stage.sh
+
+RTL = $(sort $(wildcard rtl/*.v))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) flow/pcc.sdc
+SYNTH_HOOKS = flow/synth.tcl
+FLOORPLAN_HOOKS = flow/pins.tcl flow/floorplan.tcl flow/write_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
+
+.PHONY: all sram synth floorplan place cts-trial check-floorplan
+
+all: place
+
+sram:
+	@$(STAGE) $(STAMPS)/sram $(WORK)/sram "tclsh scripts/sram_views.tcl $(WORK)/sram" scripts/sram_views.tcl
+
+synth: sram
+	@$(STAGE) $(STAMPS)/synth $(RESULTS)/1_synth.odb "$(ORFS) clean_synth synth" \
+	  $(STAMPS)/sram flow/config.mk $(SYNTH_HOOKS) $(RTL) $(CONSTRAINTS)
+
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan $(RESULTS)/2_floorplan.odb "$(ORFS) do-floorplan" \
+	  $(STAMPS)/synth flow/config.mk $(FLOORPLAN_HOOKS)
+
+place: floorplan
+	@$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb "$(ORFS) do-place" \
+	  $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl
+
+cts-trial: place
+	@$(STAGE) $(STAMPS)/cts-trial $(RESULTS)/4_cts.odb "$(ORFS) do-cts" \
+	  $(STAMPS)/place flow/config.mk flow/cts_repair.tcl
+	ODB=$(RESULTS)/4_cts.odb SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_tree_report.tcl
+
+check-floorplan: place
+	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,67 @@
+# Flow settings for pcc
+
+export PCC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export PCC_BUILD ?= $(PCC_ROOT)/build/flow
+export PCC_CONSTRAINTS = $(PCC_ROOT)/constraints
+export PCC_FLOW_SDC = $(PCC_ROOT)/flow/pcc.sdc
+
+export DESIGN_NAME = pcc
+export PLATFORM = sky130hd
+export NUM_CORES ?= 8
+
+# Design sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PCC_ROOT)/rtl/*.v))
+export SDC_FILE = $(PCC_FLOW_SDC)
+
+# SRAM views made at run time
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(PCC_BUILD)/sram/$(SRAM).lef
+export ADDITIONAL_LIBS = $(PCC_BUILD)/sram/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Timing corners
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+# Booth partial products, with adders left to ABC's delay script. Without
+# Booth the netlist held 155,000 cells; with the kit's full-adder cells the
+# multipliers missed by 5.9 ns at placement.
+export SYNTH_ARGS = -booth
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+export SYNTH_SCRIPT = $(PCC_ROOT)/flow/synth.tcl
+
+# Floorplan
+# The outline comes from scripts/floorplan_size.tcl on the first synthesis
+# (0.892 mm2 of cells with scan flops, 1.992 mm2 of SRAM, 45%, 1.6 to 1).
+export DIE_AREA ?= 0 0 3246.68 2029.12
+export CORE_AREA ?= 9.66 10.88 3237.02 2018.24
+export FOOTPRINT_TCL = $(PCC_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PCC_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PCC_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(PCC_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PCC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PCC_ROOT)/flow/supply_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PCC_ROOT)/flow/scan_stitch.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PCC_ROOT)/flow/cts_repair.tcl
+# Repair hold with margin for the routed parasitics, which placement only estimates
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS ?= 1

@@ -1,0 +1,306 @@
+# Floorplan check
+#
+# Usage: ODB=placed.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+set failures {}
+proc fail {reason} {
+  global failures
+  lappend failures $reason
+  puts "check_floorplan: FAIL $reason"
+}
+proc pass {message} { puts "check_floorplan: ok   $message" }
+
+# Read the flow settings
+set settings [dict create]
+set channel [open $::env(CONFIG) r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??[:]?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+}
+close $channel
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+puts "check_floorplan: [$block getName] from $::env(ODB)"
+
+# Check the routing layers
+set top_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
+if {$top_layer eq "met4"} { pass "MAX_ROUTING_LAYER met4" } else { fail "MAX_ROUTING_LAYER is $top_layer, not met4" }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > 4} {
+      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# Check the outline
+set width [um [$die dx]]
+set height [um [$die dy]]
+set ratio [expr {$width / $height}]
+if {abs($ratio - 1.6) <= 0.01} { pass [format "outline %.2f x %.2f um, ratio %.3f" $width $height $ratio] } else {
+  fail [format "outline ratio %.3f, not 1.6" $ratio]
+}
+
+# Check utilization over the core less the keep-out
+set keep_out 250.0
+set x1 [expr {[$die xMax] - round($keep_out * $dbu)}]
+set y1 [expr {[$die yMax] - round($keep_out * $dbu)}]
+set x2 [$die xMax]
+set y2 [$die yMax]
+set overlap_x [expr {max(0, min($x2, [$core xMax]) - max($x1, [$core xMin]))}]
+set overlap_y [expr {max(0, min($y2, [$core yMax]) - max($y1, [$core yMin]))}]
+set free [expr {[um [$core dx]] * [um [$core dy]] - [um $overlap_x] * [um $overlap_y]}]
+set cell_area 0.0
+set macro_area 0.0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}]; continue }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  if {[regexp {^sky130_fd_sc_hd__e?df} [$master getName]]} { lappend plain_flops [$inst getName] }
+  set cell_area [expr {$cell_area + $area}]
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
+set report [format "utilization %.1f%% (cells %.3f mm2, macros %.3f mm2, core less keep-out %.3f mm2)" \
+  $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$free / 1e6}]]
+if {$utilization >= 40 && $utilization <= 52} { pass $report } else { fail "$report, outside 40 to 52%" }
+if {[llength $plain_flops] == 0} { pass "every flop is a scan flop" } else {
+  fail "[llength $plain_flops] flops without scan, [lindex $plain_flops 0] first"
+}
+
+# Trace the scan chains from scan_in to scan_out, through repair buffers
+proc buffered_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {__(buf|clkbuf|dlygate[0-9a-z]*)_[0-9]+$} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$current getBTerms] { lappend loads $bterm }
+  }
+  return $loads
+}
+
+set chained 0
+for {set index 0} {$index < 8} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set last ""
+  set seen [dict create]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach load [buffered_loads $net] {
+      if {[string match *ITerm* $load] == 0 || [[$load getMTerm] getName] ne "SCD"} continue
+      set inst [$load getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      set last $inst
+      dict set seen [$inst getName] 1
+      set next [[$inst findITerm Q] getNet]
+      incr length
+      break
+    }
+    set net $next
+  }
+  set ends_at_port 0
+  if {$last ne ""} {
+    foreach load [buffered_loads [[$last findITerm Q] getNet]] {
+      if {[string match *BTerm* $load] && [$load getName] eq "scan_out\[$index\]"} { set ends_at_port 1 }
+    }
+  }
+  if {$length == 0} {
+    fail "scan chain $index: scan_in\[$index\] reaches no flop"
+  } elseif {!$ends_at_port} {
+    fail "scan chain $index: [$last getName] does not drive scan_out\[$index\]"
+  } elseif {[string match {*/meta$*} [$last getName]] || [string match {*stages?\[0?\]$*} [$last getName]]} {
+    fail "scan chain $index ends on the first stage [$last getName]"
+  } else {
+    pass "scan chain $index: $length flops, ending at [$last getName]"
+  }
+  incr chained $length
+}
+puts "check_floorplan: $chained flops on chains"
+
+# Check the keep-out for every shape
+proc inside {box} {
+  global x1 y1 x2 y2
+  return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[inside [$inst getBBox]]} { lappend intruders "instance [$inst getName]" }
+}
+foreach row [$block getRows] {
+  if {[inside [$row getBBox]]} { lappend intruders "row [$row getName]" }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[inside $shape]} { lappend intruders "supply wire of [$net getName] on [[$shape getTechLayer] getName]"; break }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[inside $shape]} { lappend intruders "wire of [$net getName]"; break }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[inside $box]} { lappend intruders "pin [$bterm getName]"; break }
+    }
+  }
+}
+if {[llength $intruders] == 0} { pass "keep-out [um $x1] [um $y1] to [um $x2] [um $y2] holds no shape" } else {
+  fail "keep-out holds [llength $intruders] shapes: [lrange $intruders 0 4]"
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] ni $blocked} { fail "keep-out has no routing obstruction on [$layer getName]" }
+}
+
+# Check pin sides by interface
+proc side {bterm} {
+  global die
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {$box eq ""} { return unplaced }
+  set distances [list \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  set best [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+  return $best
+}
+set interfaces {
+  composite  west  {cmp_*}
+  reference  west  {ref_*}
+  pause      west  {switch_pause}
+  output     east  {out_*}
+  correction east  {tc_*}
+  axi        south {s_axi_* axi_aresetn}
+  scan       south {scan_mode scan_en scan_in* scan_out*}
+  clocks     north {clk_a clk_b aclk scan_clk core_rst_n}
+}
+set unmatched {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  lappend unmatched [$bterm getName]
+}
+foreach {interface edge patterns} $interfaces {
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns { if {[string match $pattern $name]} { set matched 1 } }
+    if {!$matched} continue
+    set unmatched [lsearch -all -inline -not -exact $unmatched $name]
+    incr count
+    set found [side $bterm]
+    if {$found ne $edge} { lappend wrong "$name on $found" }
+    if {$interface eq "clocks"} {
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set gap [um [expr {$x1 - [$box xMax]}]]
+      if {$gap < 0 || $gap > 300} { lappend wrong [format "%s %.0f um from the keep-out" $name $gap] }
+    }
+  }
+  if {$count == 0} { fail "$interface: no pins found" } elseif {[llength $wrong]} { fail "$interface: [lrange $wrong 0 3]" } else {
+    pass "$interface: $count pins on the $edge edge"
+  }
+}
+if {[llength $unmatched]} { fail "pins of no interface: [lrange $unmatched 0 5]" }
+
+# Check supply pins on the edge outside the keep-out
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { fail "no $name block pin"; continue }
+  set off 0
+  set pins 0
+  foreach bpin [$bterm getBPins] {
+    incr pins
+    set box [$bpin getBBox]
+    if {[$box xMin] > [$die xMin] && [$box xMax] < [$die xMax] && [$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} { incr off }
+  }
+  if {$pins == 0 || $off > 0} { fail "$name: $pins pins, $off off the edge" } else { pass "$name: $pins pins on the block edge" }
+}
+
+# Check that every supply shape and pin is joined to the grid
+foreach name {VDD VSS} {
+  if {[catch {check_power_grid -net $name} message]} { fail "$name grid: $message" } else { pass "$name grid connected" }
+}
+
+# Check macro places and orientations
+proc macros_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  return [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $found]
+}
+proc expect_orientation {label insts orientations} {
+  if {[llength $insts] != [llength $orientations]} {
+    fail "$label: [llength $insts] macros found, [llength $orientations] planned"
+    return
+  }
+  foreach inst $insts orientation $orientations {
+    set status [$inst getPlacementStatus]
+    if {[$inst getOrient] ne $orientation} {
+      fail "$label: [$inst getName] is [$inst getOrient], planned $orientation"
+    } elseif {$status ni {LOCKED FIRM}} {
+      fail "$label: [$inst getName] is $status"
+    } else {
+      pass "$label: [$inst getName] $orientation at [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]"
+    }
+  }
+}
+expect_orientation "fine-delay banks" [macros_matching *delay_buffer*bank*] {R0 R0 MX MX}
+expect_orientation "capture bank" [macros_matching *lms*capture*] {MX}
+expect_orientation "coefficient banks" [macros_matching *resampler*bank*] {R0 MX}
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+foreach a $macros {
+  set box [$a getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "[$a getName] leaves the core"
+  }
+  foreach b $macros {
+    if {$a eq $b} continue
+    set other [$b getBBox]
+    set gap_x [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax])}]
+    set gap_y [expr {max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax])}]
+    set gap [um [expr {max($gap_x, $gap_y)}]]
+    if {$gap < 60} { fail [format "%s and %s are %.1f um apart, under 60" [$a getName] [$b getName] $gap] }
+  }
+}
+
+if {[llength $failures]} {
+  puts "check_floorplan: FAIL ([llength $failures] reasons)"
+  exit 1
+}
+puts "check_floorplan: PASS"

@@ -1,0 +1,100 @@
+# Clock latency and skew
+#
+# Usage: ODB=db.odb SRAM_LIB=sram.lib [SPEF=db.spef] openroad -no_init -exit scripts/clock_tree_report.tcl
+# Every mode and corner is measured in a session of its own, so that no corner
+# lends its latency to another.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corners [dict create \
+  slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  typical $cell_libs/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set modes {func_a func_b shift}
+set target_latency 3.5
+set latency_tolerance 0.4
+set target_skew 0.6
+
+# Measure one mode at one corner
+if {[info exists ::env(CLOCK_MODE)]} {
+  read_liberty [dict get $corners $::env(CLOCK_CORNER)]
+  read_liberty $::env(SRAM_LIB)
+  read_db $::env(ODB)
+  set ::clock_tree_built 1
+  set ::env(PCC_CONSTRAINTS) $root/constraints
+  read_sdc $root/constraints/pcc_$::env(CLOCK_MODE).sdc
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(SPEF)]} { read_spef $::env(SPEF) } else { estimate_parasitics -placement }
+
+  # Collect the sinks: flop clock pins and both SRAM clock pins
+  set sinks [all_registers -clock_pins]
+  foreach inst [get_cells -hier -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
+    lappend sinks {*}[get_pins -of_objects $inst -filter "name == clk0 || name == clk1"]
+  }
+
+  # Split off the sinks that sit ahead of the core tree, such as the switch synchronizers
+  set core_sinks [dict create]
+  foreach pin [get_fanout -from [get_pins -hier */core_test_mux/*/X] -flat -trace_arcs all] {
+    dict set core_sinks [get_full_name $pin] 1
+  }
+  set arrivals [dict create]
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set group [expr {[dict exists $core_sinks $name] ? "core" : "other"}]
+    set rise [get_property $pin arrival_max_rise]
+    if {$rise eq "" || $rise > 1e6} continue
+    foreach clock [get_property $pin clocks] {
+      dict lappend arrivals "[get_full_name $clock] $group" $rise
+    }
+  }
+  dict for {key values} $arrivals {
+    set total 0.0
+    foreach value $values { set total [expr {$total + $value}] }
+    set mean [expr {$total / [llength $values]}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "RESULT %s %s %s %s %d %.3f %.3f %.3f %.3f" $::env(CLOCK_MODE) $::env(CLOCK_CORNER) \
+      {*}$key [llength $values] $mean $low $high [expr {$high - $low}]]
+  }
+  exit 0
+}
+
+# Run every mode and corner
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/sky130hd
+set results {}
+foreach mode $modes {
+  foreach corner [dict keys $corners] {
+    puts "clock_tree_report: measuring $mode at $corner"
+    set ::env(CLOCK_MODE) $mode
+    set ::env(CLOCK_CORNER) $corner
+    if {[catch {exec openroad -no_init -exit [info script] 2>@1} output]} {
+      puts $output
+      puts "clock_tree_report: FAIL $mode at $corner did not run"
+      exit 1
+    }
+    foreach line [split $output "\n"] {
+      if {[string match "RESULT *" $line]} { lappend results [lrange $line 1 end] }
+    }
+  }
+}
+unset ::env(CLOCK_MODE)
+
+# Report against the targets
+set failures 0
+puts [format "%-7s %-8s %-9s %-7s %6s %7s %7s %7s %7s  %s" mode corner clock sinks count mean min max skew verdict]
+foreach result $results {
+  lassign $result mode corner clock group count mean low high skew
+  set verdict ""
+  if {$group eq "core" && $corner eq "slow"} {
+    set verdict PASS
+    if {$skew > $target_skew} { set verdict FAIL }
+    if {$mode in {func_a func_b} && abs($mean - $target_latency) > $latency_tolerance} { set verdict FAIL }
+    if {$verdict eq "FAIL"} { incr failures }
+  }
+  puts [format "%-7s %-8s %-9s %-7s %6d %7.3f %7.3f %7.3f %7.3f  %s" $mode $corner $clock $group $count $mean $low $high $skew $verdict]
+}
+if {![llength $results]} { puts "clock_tree_report: FAIL no arrivals measured"; exit 1 }
+puts "clock_tree_report: targets at slow, core tree: mean $target_latency +/- $latency_tolerance ns in func_a and func_b, skew at most $target_skew ns in every mode"
+if {$failures} { puts "clock_tree_report: FAIL ($failures)"; exit 1 }
+puts "clock_tree_report: PASS"
