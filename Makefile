@@ -44,3 +44,28 @@ cts-trial: place
 
 check-floorplan: place
 	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Checks run on every landing
+SIGNOFF_CONFIG = signoff/pcc.toml
+PLACED = $(RESULTS)/3_place.odb
+
+.PHONY: model-check bench-check early-check floorplan-fault ci
+
+model-check:
+	python3 model/test_model.py
+
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
+
+early-check: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(NUM_CORES) --out build/signoff/early
+
+# The floorplan check must refuse a flow that routes above met4
+floorplan-fault: place
+	mkdir -p build/faults
+	sed 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met5/' flow/config.mk > build/faults/config.mk
+	! ODB=$(PLACED) CONFIG=build/faults/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	@echo "floorplan-fault: the check refused MAX_ROUTING_LAYER met5 as it should"
+
+ci:
+	@scripts/ci_steps.sh model-check bench-check place check-floorplan floorplan-fault early-check

@@ -13,6 +13,10 @@ set_case_analysis 0 [get_ports scan_mode]
 if {[info exists scan_enable_free] && $scan_enable_free} {
   set_input_delay 0 -clock $core_clock -min [get_ports scan_en]
   set_input_delay [expr {0.5 * [get_property [get_clocks $core_clock] period]}] -clock $core_clock -max [get_ports scan_en]
+  # The enable itself is held steady around every capture by the test
+  # controller and is never timed at sign-off, where it is a constant. Only
+  # the shift paths that it opens are of interest here.
+  set_false_path -from [get_ports scan_en]
 } else {
   # Hold the scan enable low for capture
   set_case_analysis 0 [get_ports scan_en]

@@ -181,10 +181,21 @@ module pcc_lms (
         sweep_index_sum <= sweep_index_value;
         sweep_shifted <= shifted_value;
         sweep_index_shifted <= sweep_index_sum;
-        if (sweep_valid_shifted) begin
-            delta[17*sweep_index_shifted +: 17] <= clipped;
-        end
     end
+
+    // Store each delta in its own slot.
+    // The slot is decoded explicitly, because a variable part-select on the
+    // left of an assignment is elaborated wrongly by one of the front ends
+    // that the sign-off flow uses.
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : delta_slot
+            always @(posedge clk) begin
+                if (sweep_valid_shifted && (sweep_index_shifted == j)) begin
+                    delta[17*j +: 17] <= clipped;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

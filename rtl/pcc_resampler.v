@@ -79,6 +79,8 @@ module pcc_resampler (
     reg          pair_last;
     reg  [34:0]  accumulator_i;
     reg  [34:0]  accumulator_q;
+    wire [15:0]  saturated_i;
+    wire [15:0]  saturated_q;
     reg          accumulator_done;
 
     wire [31:0] product_i_even;
@@ -329,7 +331,13 @@ module pcc_resampler (
         end
     end
 
-    // Saturate to the output
+    // Saturate to the output.
+    // The function is called outside the clocked block, because a function
+    // variable inside a block with an asynchronous reset elaborates as a flop
+    // without a reset value in some front ends.
+    assign saturated_i = saturate(accumulator_i[34:15]);
+    assign saturated_q = saturate(accumulator_q[34:15]);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_i <= 16'd0;
@@ -338,8 +346,8 @@ module pcc_resampler (
         end else begin
             out_valid <= accumulator_done;
             if (accumulator_done) begin
-                out_i <= saturate(accumulator_i[34:15]);
-                out_q <= saturate(accumulator_q[34:15]);
+                out_i <= saturated_i;
+                out_q <= saturated_q;
             end
         end
     end

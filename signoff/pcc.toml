@@ -35,3 +35,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# budgets that the limits leave to the specification: the reference ready and
+# the pause go to the neighbours on the core clock like the narrow output
+[[timing.port]]
+name = "ref_ready"
+modes = ["func_a", "func_b"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "switch_pause"
+modes = ["func_a", "func_b"]
+output_pct = [0, 40]
+
+# scan ports, timed on the clock of the chain behind them
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 40]
+
+# in shift, every other port is timed on the scan clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 40]

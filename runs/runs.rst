@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one flow run on the full design. Slack is at the slow corner
+(ss, 1.60 V, 100 C) with placement parasitics, in ``func_a``, read with the
+mode's own constraints in a fresh OpenSTA session. Clocks are ideal at
+placement and propagated after the trial tree. Figures that involve the SRAMs
+rest on their typical-only timing view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesis
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - trial-a
+     - ``-noabc``, ABC delay script, no adder map
+     - placement
+     - 154,955
+     - +1.12
+     - 0
+     - +0.20
+     - not routed
+     - not routed
+     - 0.89
+   * - trial-k
+     - kit full-adder cells, ABC default script
+     - placement
+     - 55,155
+     - -5.92
+     - -5,591
+     - not read
+     - not routed
+     - not routed
+     - 0.58
+   * - trial-b
+     - ``-booth``, ABC delay script, no adder map
+     - placement
+     - 98,178
+     - +0.21
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 0.60
+   * - trial-b tree
+     - as trial-b
+     - trial clock tree and repair
+     - 98,178
+     - +0.01 (flow's own figure)
+     - 0
+     - +0.15 (flow, slow and fast together)
+     - not routed
+     - not routed
+     - 0.73 placed
+
+The run records are in ``trial_netlist.rst``.
