@@ -393,17 +393,23 @@ Floorplan
      - 1.992 mm2
      - 7 macros
    * - Standard cells
-     - about 0.40 mm2
-     - 35,000 cells, scan flops included; recomputed from the first synthesis
+     - 0.639 mm2
+     - 98,178 cells from the first synthesis with Booth multipliers, every flop
+       counted as its scan version
    * - Core less keep-out
-     - 5.31 mm2
-     - (1.992 + 0.40) / 0.45
+     - 5.85 mm2
+     - (1.992 + 0.639) / 0.45
    * - Core
-     - about 2.93 x 1.83 mm
-     - 5.31 + 0.0625 mm2 at a ratio of 1.6
+     - 3083.84 x 1917.60 um
+     - 5.85 + 0.0625 mm2 at a ratio of 1.6
    * - Die
-     - about 2.95 x 1.85 mm
+     - 3103.16 x 1939.36 um
      - core plus a margin of about 10 um for pins and strap ends
+
+The plan's estimate of 35,000 cells is corrected to about 98,000. The 36 real
+multipliers that the lane count and the LMS fix (16 of 10 x 16 bits in the
+filter, 16 of 16 x 10 bits in the LMS, four of 16 x 16 bits in the resampler)
+and the centroid's two squarers take about two thirds of the cells.
 
 The 250 x 250 um keep-out at the north-east corner takes no cells, routing or
 straps. The data flow runs west to east. The four fine-delay banks form a 2 x 2

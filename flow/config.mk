@@ -37,10 +37,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 export SYNTH_SCRIPT = $(PCC_ROOT)/flow/synth.tcl
 
 # Floorplan
-# The outline comes from scripts/floorplan_size.tcl on the first synthesis
-# (0.892 mm2 of cells with scan flops, 1.992 mm2 of SRAM, 45%, 1.6 to 1).
-export DIE_AREA ?= 0 0 3246.68 2029.12
-export CORE_AREA ?= 9.66 10.88 3237.02 2018.24
+# The outline comes from scripts/floorplan_size.tcl on the trial-b synthesis
+# (0.639 mm2 of cells with scan flops, 1.992 mm2 of SRAM, 45%, 1.6 to 1).
+export DIE_AREA ?= 0 0 3103.16 1939.36
+export CORE_AREA ?= 9.66 10.88 3093.50 1928.48
 export FOOTPRINT_TCL = $(PCC_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PCC_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PCC_ROOT)/flow/macros.tcl

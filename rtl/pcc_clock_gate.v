@@ -6,7 +6,7 @@ module pcc_clock_gate (
     output gated_clk
 );
 
-    sky130_fd_sc_hd__dlclkp_1 gate_cell (
+    sky130_fd_sc_hd__dlclkp_4 gate_cell (
         .CLK  (clk),
         .GATE (enable),
         .GCLK (gated_clk)

@@ -7,7 +7,7 @@ module pcc_clock_mux2 (
     output clk_out
 );
 
-    sky130_fd_sc_hd__mux2_1 mux_cell (
+    sky130_fd_sc_hd__mux2_4 mux_cell (
         .A0 (clk0),
         .A1 (clk1),
         .S  (select),

@@ -6,7 +6,7 @@ module pcc_clock_or (
     output clk_out
 );
 
-    sky130_fd_sc_hd__or2_1 or_cell (
+    sky130_fd_sc_hd__or2_4 or_cell (
         .A (clk0),
         .B (clk1),
         .X (clk_out)
