@@ -34,7 +34,7 @@ floorplan: synth
 
 place: floorplan
 	@$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb "$(ORFS) do-place" \
-	  $(STAMPS)/floorplan flow/config.mk flow/scan_stitch.tcl
+	  $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl flow/clock_switch.tcl flow/scan_stitch.tcl
 
 cts-trial: place
 	@$(STAGE) $(STAMPS)/cts-trial $(RESULTS)/4_cts.odb "$(ORFS) do-cts" \

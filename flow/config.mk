@@ -53,10 +53,10 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY ?= 0.55
+export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PCC_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PCC_ROOT)/flow/post_global_place.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -44,32 +44,6 @@ puts "floorplan: $shortened rows shortened at the keep-out"
 set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 
-# Keep the clock switch beside the clock pins, west of the keep-out, so that
-# the clock inputs and the switch's own outputs drive short wires. Left free,
-# the placer pulled the switch to the middle of the die and the tree's root
-# came 5 ns late. The region is set after scan replacement, which makes the
-# flops anew.
-set core [$block getCoreArea]
-set switch_x2 [expr {$x1 - 20 * $dbu}]
-set switch_x1 [expr {$switch_x2 - 120 * $dbu}]
-set switch_y2 [$core yMax]
-set switch_y1 [expr {$switch_y2 - 40 * $dbu}]
-set switch_region [odb::dbRegion_create $block clock_switch]
-$switch_region setRegionType INCLUSIVE
-odb::dbBox_create $switch_region $switch_x1 $switch_y1 $switch_x2 $switch_y2
-set switch_group [odb::dbGroup_create $switch_region clock_switch]
-set switch_cells 0
-foreach inst [$block getInsts] {
-  if {[string match "clock_mux/*" [$inst getName]]} {
-    $switch_group addInst $inst
-    incr switch_cells
-  }
-}
-puts "floorplan: $switch_cells clock switch cells kept in\
-  [expr {$switch_x1 / double($dbu)}] [expr {$switch_y1 / double($dbu)}] to\
-  [expr {$switch_x2 / double($dbu)}] [expr {$switch_y2 / double($dbu)}] um"
-if {$switch_cells == 0} { error "floorplan: no clock switch cells found" }
-
 # Scan replacement makes each flop anew, which drops the constraints on its
 # pins. Write the floorplan here, and its constraints from a fresh session.
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

@@ -46,7 +46,7 @@ rest on their typical-only timing view and are estimates.
      - 98,178
      - +0.21
      - 0
-     - not read
+     - +0.21
      - not routed
      - not routed
      - 0.60
@@ -60,5 +60,9 @@ rest on their typical-only timing view and are estimates.
      - not routed
      - not routed
      - 0.73 placed
+
+Placed slack of trial-b by mode at the slow corner, setup and hold:
+``func_a`` +0.21 and +0.21 ns, ``func_b`` +2.83 and +0.21 ns, ``shift`` +6.00
+and +0.49 ns, with no negative TNS in any mode.
 
 The run records are in ``trial_netlist.rst``.

@@ -98,3 +98,17 @@ for trial-b. Mutation testing stopped before its first mutant, because the
 workload run fails on the RTL as Yosys reads it (output 148 differs), which
 points at a construct that simulates differently in the source and after
 elaboration.
+
+Switch region (failed)
+----------------------
+
+The next floorplan, sized from trial-b for 45%, gave the clock switch an
+inclusive placement region beside the clock pins. Global placement then
+stopped at once::
+
+   [WARNING GPL-0302] Target density 0.5500 is too low for the available free area.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The region was replaced by a hook that moves the switch's cells beside the pins
+after global placement, before legalization, and the target density was raised
+to 0.60 for the higher utilization.

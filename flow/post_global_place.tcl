@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(PCC_ROOT)/flow/clock_switch.tcl
+source $::env(PCC_ROOT)/flow/scan_stitch.tcl
