@@ -58,7 +58,9 @@ foreach register [get_cells -hier -filter "ref_name =~ sky130_fd_sc_hd__*df*" {*
 # Every crossing between the clock domains is synchronized, so its delay is
 # bounded in place of a setup check and it has no hold check. The pairs are
 # written between registers, not pins, to hold in every mode and through
-# scan replacement.
+# scan replacement. In shift both ends run on scan_clk, and the hold check is
+# still void there: with scan_en held at 1 every flop loads its scan input,
+# so no crossing's data input is ever captured in that mode.
 dict for {pair sources} $crossing_sources {
   set from [get_cells [lsort -unique $sources]]
   set to [get_cells [lsort -unique [dict get $crossing_targets $pair]]]

@@ -27,7 +27,9 @@ estimates.
 | Composite to output latency | 32 cycles at most | 11 | bench `test=workload` |
 | Cells | 35,000 planned, 70,000 ceiling | 98,178 at synthesis | trial-b |
 | Starting utilization | 45% | 42.4% at placement | trial-b |
-| Setup at placement, `func_a`, slow | no worse than -0.67 ns | +0.21 ns | trial-b |
+| Setup at placement, slow | no worse than -0.67 ns in `func_a` | +0.21 (`func_a`), +2.83 (`func_b`), +6.00 (`shift`) ns | trial-b |
+| Hold at placement, slow | not negative | +0.21, +0.21, +0.49 ns | trial-b |
+| Constraints before routing | `signoff --early` passes | passes in all three modes | trial-b |
 | Clock insertion delay, slow | 3.5 +/- 0.4 ns | 10.3 ns (fails) | trial-b tree |
 | Clock skew, every mode | 0.6 ns | 0.54 ns | trial-b tree |
 | Setup and hold, all modes and corners, extracted | met | not run | |
