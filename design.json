@@ -75,13 +75,14 @@
       "+test=workload +case=workload",
       "+test=mode_b +case=mode_b +seed=2",
       "+test=cases +cases=resampler_r2,resampler_r5",
-      "+test=cases +cases=bank_swap_r1",
+      "+test=cases +cases=bank_swap_r1,starved_queue",
       "+test=cases +cases=lms_r3,saturation",
       "+test=cases +cases=drift_r7",
-      "+test=cases +cases=centroid_zero",
+      "+test=cases +cases=centroid_zero,centroid_small",
       "+test=overrun +case=resampler_r2",
       "+test=resets +case=resampler_r2 +seed=3",
-      "+test=axi"
+      "+test=axi",
+      "+test=commits"
     ]
   },
   "spec": "doc/spec.rst",

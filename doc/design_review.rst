@@ -148,3 +148,13 @@ Second review
      - The holding register became a two-entry queue. Sustained 7-cycle spacing
        still overruns.
      - Bench run ``overrun``
+   * - S5
+     - Found by a bench test written for a surviving mutant. The LMS commits a
+       group ahead of its boundary sample. A tap write that is applied while
+       that sample is being taken in restores the old taps, but the LMS has
+       already moved to the next group, so the group's update is lost (first
+       differing output 734).
+     - serious
+     - Open. The commit must stay final, or be made again, when its boundary
+       sample meets a restore.
+     - Bench run ``test=commits``, failing and listed in the open items

@@ -567,6 +567,95 @@ def case_saturation():
     return state
 
 
+# Hold ref_valid low for GAP_CYCLES cycles before reference REF_INDEX is offered
+STARVED_GAPS = [(64, 8 * 240)]
+
+
+def case_starved_queue():
+    """Reference starvation with zero taps, so every pass waits for its sample.
+
+    FINE_DELAY is 0 and the taps stay zero, so the echo is zero whatever the
+    buffer holds and the residual is 16 times the composite. gaps.hex holds
+    ref_valid low for 1,920 cycles before reference 64, so from about sample
+    64 every pass starts only when its sample arrives and the next sample waits
+    in the second entry of the queue. The composite is random over the full
+    12-bit range, so an entry that is lost, repeated or stale shows at once, at
+    RATIO 1.0 with a pass-through coefficient set.
+    """
+    rng = np.random.default_rng(17)
+    count = 420
+    reference = qpsk_reference(rng, count + model.REFERENCE_LEAD)
+    values = rng.integers(-2048, 2048, size=(count, 2))
+    composite = [(int(i), int(q)) for i, q in values]
+
+    events = Events()
+    events.load_bank(0, pass_through())
+    events.write(0, model.CTRL, model.CTRL_BANK_SWAP)
+    events.write(0, model.FINE_DELAY, 0)
+    events.write(0, model.RATIO, ratio_word(1.0))
+    events.read_taps(0, [0, 31])
+    events.read(count, model.SAMPLE_COUNT)
+    events.read(count, model.OUTPUT_COUNT)
+
+    residuals, outputs, resolved, state = write_case("starved_queue", composite, reference, events.items, STARVED_GAPS)
+
+    # Check that every sample gives its own output
+    expect(len(outputs) == count, "starved_queue: one output per sample")
+    expect(len(set(outputs)) > count - 8, "starved_queue: outputs distinct")
+    return state
+
+
+def case_centroid_small():
+    """Centroids of small tap sets, where the low bits of M reach the quotient.
+
+    The reference is zero, so every gradient is zero and the LMS (mu 31) leaves
+    the written taps as they are. Block 0 uses w[3] = 3 and w[5] = 2 + 1j
+    (S = 14, M = 52, C = floor(52 * 1024 / 14) = 3803). At sample 1200 the taps
+    are rewritten to w[1] = 1 + 1j and w[6] = 1 (S = 3, M = 8, C = 2730) for
+    block 1. Both M have nonzero bits below bit 5, which the divider shifts in
+    last. CENTROID and DRIFT are read at n0 + 1176 of both blocks, with
+    DRIFT_GAIN 3640. The composite is a tone (200, 0.013 cycles per sample) at
+    RATIO 4.0.
+    """
+    rng = np.random.default_rng(19)
+    count = 2400
+    rewrite = 1200
+    reference = [(0, 0)] * (count + model.REFERENCE_LEAD)
+    composite = composite_signal(rng, reference, echo_profile(), 8, count, 200, 0.013, 1.0)
+    first = [(0, 0)] * model.TAP_COUNT
+    first[3] = (3, 0)
+    first[5] = (2, 1)
+    second = [(0, 0)] * model.TAP_COUNT
+    second[1] = (1, 1)
+    second[6] = (1, 0)
+
+    events = Events()
+    events.load_bank(0, interpolating_lowpass(0.1))
+    events.write(0, model.CTRL, model.CTRL_BANK_SWAP)
+    events.write(0, model.FINE_DELAY, 8)
+    events.write(0, model.LMS_MU_SHIFT, 31)
+    events.write(0, model.DRIFT_GAIN, 3640)
+    events.load_taps(0, first)
+    events.write(0, model.CTRL, model.CTRL_LMS_EN)
+    events.load_taps(rewrite, second)
+    block_starts = [0, model.BLOCK_LENGTH]
+    for n0 in block_starts:
+        events.read(n0 + model.DRIFT_SWITCH + 8, model.CENTROID)
+        events.read(n0 + model.DRIFT_SWITCH + 8, model.DRIFT)
+    events.read_taps(count, [1, 3, 5, 6])
+    events.counters(count)
+
+    residuals, outputs, resolved, state = write_case("centroid_small", composite, reference, events.items)
+
+    # Check both quotients
+    centroids = [read_value(resolved, n0 + model.DRIFT_SWITCH + 8, model.CENTROID) for n0 in block_starts]
+    drifts = [model.to_signed(read_value(resolved, n0 + model.DRIFT_SWITCH + 8, model.DRIFT), 32) for n0 in block_starts]
+    print(f"  centroid_small CENTROID {[hex(c) for c in centroids]}, DRIFT {drifts}")
+    expect(centroids == [0x80000000 | 3803, 0x80000000 | 2730], "centroid_small: quotients")
+    expect(drifts[0] == 0 and drifts[1] != 0, "centroid_small: drift of block 1")
+    return state
+
+
 def case_mode_b():
     """Shortened workload for mode B, with CTRL.CLK_SEL set in every CTRL write.
 
@@ -589,6 +678,8 @@ def main():
     case_centroid_zero()
     case_saturation()
     case_mode_b()
+    case_starved_queue()
+    case_centroid_small()
     print("all cases written")
 
 

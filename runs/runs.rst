@@ -60,9 +60,21 @@ rest on their typical-only timing view and are estimates.
      - not routed
      - not routed
      - 0.73 placed
+   * - place-c
+     - as trial-b; outline for 45%, switch beside the clock pins
+     - trial clock tree and repair
+     - 98,183
+     - -0.18 at placement, -0.01 after the tree (flow)
+     - not read
+     - +0.36 at placement, +0.15 after the tree (flow)
+     - not routed
+     - not routed
+     - 0.731 placed
 
 Placed slack of trial-b by mode at the slow corner, setup and hold:
 ``func_a`` +0.21 and +0.21 ns, ``func_b`` +2.83 and +0.21 ns, ``shift`` +6.00
-and +0.49 ns, with no negative TNS in any mode.
+and +0.49 ns, with no negative TNS in any mode. Place-c at placement:
+``func_a`` -0.18 and +0.36 ns, ``func_b`` +2.95 and +0.36 ns, ``shift``
++5.79 and +0.52 ns.
 
 The run records are in ``trial_netlist.rst``.

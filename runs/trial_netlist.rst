@@ -112,3 +112,26 @@ stopped at once::
 The region was replaced by a hook that moves the switch's cells beside the pins
 after global placement, before legalization, and the target density was raised
 to 0.60 for the higher utilization.
+
+Switch beside the pins (place-c)
+--------------------------------
+
+With the outline for 45% (3,103.16 x 1,939.36 um, 46.5% placed) and the switch
+moved beside the clock pins after global placement, the floorplan check passed
+and placed setup in ``func_a`` is -0.18 ns, inside the bound of -0.67 ns. The
+tree builder's tree gives::
+
+   mode    corner  clock     sinks  mean    min     max     skew
+   func_a  slow    clk_a     6169   7.295   6.974   7.779   0.805  FAIL
+   func_b  slow    clk_b     6169   7.362   7.041   7.846   0.805  FAIL
+   shift   slow    scan_clk  6169   9.189   8.868   9.673   0.805  FAIL
+   func_a  typical clk_a     6169   4.082   3.922   4.369   0.447
+   func_a  fast    clk_a     6169   2.752   2.660   2.951   0.291
+
+Moving the switch took 3 ns off the insertion delay, which is still 3.4 ns over
+the upper bound, and the skew grew from 0.54 to 0.81 ns, because the root now
+sits in the north-east corner and the tree reaches the far south-west. The
+remaining delay is in the tree's depth below the switch. The plan's next step
+is the planned trunk to the die centre with an own H-tree of at most six levels
+(clock_tree_synthesis with the tap nets), so that the far corners are balanced
+by construction.

@@ -267,6 +267,7 @@ module pcc_tb;
 
   // output checker
   reg compare_enable = 1'b0;
+  reg record_enable = 1'b0;
   integer output_index = 0;
   integer outputs_seen = 0;
   realtime last_output_time = 0.0;
@@ -442,6 +443,9 @@ module pcc_tb;
         if (!(rise - edge_time < 1.0 || (rise - edge_time > mode_period(core_mode) - 0.05 && rise - edge_time < mode_period(core_mode) + 0.05)))
           fail($sformatf("output %0d not on a %s edge", output_index, core_mode ? "clk_b" : "clk_a"));
       end
+
+      if (record_enable && outputs_seen <= MAX_OUTPUT)
+        output_memory[outputs_seen - 1] = word;
 
       if (compare_enable) begin
         if (output_index >= output_total) begin
@@ -1791,6 +1795,128 @@ module pcc_tb;
     end
   endtask
 
+  // LMS commits against tap writes
+  function automatic [23:0] commit_composite(input integer index);
+    reg [31:0] value;
+    begin
+      value = index * 32'h9e37_79b9 + 32'h7f4a_7c15;
+      value = value ^ (value >> 15);
+      value = value * 32'h2c1b_3c6d;
+      commit_composite = value[23:0] ^ value[31:8];
+    end
+  endfunction
+
+  function automatic [19:0] commit_reference(input integer index);
+    reg [31:0] value;
+    begin
+      value = index * 32'h85eb_ca6b + 32'h1234_5678;
+      value = value ^ (value >> 13);
+      value = value * 32'hc2b2_ae35;
+      commit_reference = value[19:0] ^ value[31:12];
+    end
+  endfunction
+
+  // Runs four LMS blocks on a fixed stream twice. The second time, at every
+  // group boundary the composite pauses, so that the commit is made ahead of
+  // its boundary sample, and a tap of another group is written with the value
+  // it holds while the boundary sample is sent a chosen number of cycles
+  // later. The write moves no value, so the taps must end as in the first run.
+  task automatic test_commits;
+    integer run;
+    integer index;
+    integer offset;
+    integer group;
+    integer tap;
+    integer trial;
+    integer total;
+    reg boundary;
+    reg [31:0] value;
+    reg [31:0] final_taps [0:31];
+    reg [1:0] response;
+    reg answered;
+    begin
+      case_name = "commits";
+      total = 4 * 1152 + 8;
+      for (index = 0; index < total; index = index + 1)
+        composite_memory[index] = commit_composite(index);
+      for (index = 0; index < total + 64; index = index + 1)
+        reference_memory[index] = commit_reference(index);
+      composite_total = total;
+      reference_total = total + 64;
+      gap_total = 0;
+      for (run = 0; run < 2; run = run + 1) begin
+        $display("progress: commits run %0d, %s", run, run ? "tap writes at the group boundaries" : "reference");
+        if (run > 0)
+          fresh_reset;
+        reset_case_state;
+        compare_enable = (run > 0);
+        record_enable = (run == 0);
+        track_enable = 1'b0;
+        start_reference(1'b0, 1'b0);
+        write_register(MU_SHIFT_ADDRESS, 32'd22);
+        while (reference_taken < 32)
+          @(negedge neighbour_clock);
+        write_control(32'h0000_0001);
+        trial = 0;
+        for (index = 0; index < total; index = index + 1) begin
+          offset = index % 1152;
+          boundary = index >= 592 && (offset == 0 || (offset >= 592 && (offset - 592) % 80 == 0));
+          if (boundary) begin
+            wait_quiet;
+            group = (offset == 0) ? 7 : (offset - 592) / 80;
+            tap = (group == 0) ? 0 : 32 - 4 * group;
+            read_register(TAP_ADDRESS + 4 * tap, value);
+            if (run > 0) begin
+              @(negedge aclk);
+              axi_acquire;
+              axi_start_now = 1'b1;
+              fork
+                axi_transfer(1'b1, 1'b0, TAP_ADDRESS + 4 * tap, value, 4'hf, 12'd0, response, answered,
+                             agent_read_response, agent_read_data, agent_read_answered);
+                begin
+                  repeat (trial % 32) @(negedge neighbour_clock);
+                  send_sample(composite_memory[index], 8);
+                end
+              join
+              axi_release;
+              if (!answered || response !== OKAY)
+                fail($sformatf("commits: tap %0d write at sample %0d, response %0d answered %0d", tap, index, response, answered));
+              $display("progress: commits: tap %0d written as sample %0d is sent %0d cycles later, %0d outputs so far",
+                       tap, index, trial % 32, outputs_seen);
+              trial = trial + 1;
+            end else begin
+              send_sample(composite_memory[index], 8);
+            end
+          end else begin
+            send_sample(composite_memory[index], 8);
+          end
+          if (index % 1152 == 1151)
+            $display("progress: commits run %0d: %0d of %0d samples sent", run, index + 1, total);
+        end
+        wait_quiet;
+        record_enable = 1'b0;
+        if (run == 0)
+          output_total = outputs_seen;
+        else if (outputs_seen != output_total)
+          fail($sformatf("commits: %0d outputs, %0d without the boundary writes", outputs_seen, output_total));
+        read_register(SAMPLE_COUNT_ADDRESS, value);
+        if (value != total)
+          fail($sformatf("commits run %0d: SAMPLE_COUNT %0d, %0d sent", run, value, total));
+        for (tap = 0; tap < 32; tap = tap + 1) begin
+          read_register(TAP_ADDRESS + 4 * tap, value);
+          if (run == 0)
+            final_taps[tap] = value;
+          else if (value !== final_taps[tap])
+            fail($sformatf("commits: tap %0d is %h after the boundary writes, %h without them", tap, value, final_taps[tap]));
+        end
+        if (run == 0 && final_taps[0] == 32'd0 && final_taps[31] == 32'd0)
+          fail("commits: the taps did not move");
+        compare_enable = 1'b0;
+        stop_reference;
+      end
+    end
+  endtask
+
   // register interface
   task automatic test_axi;
     integer tap;
@@ -2040,7 +2166,8 @@ module pcc_tb;
     progress_time = 0.0;
     $display("progress: test %s, clk_a %0.3f ns, clk_b %0.3f ns at offset %0.3f ns, seed %0d",
              test_name, clk_a_period, CLK_B_PERIOD, clk_b_offset, seed);
-    if (test_name == "workload" || test_name == "mode_b" || test_name == "cases" || test_name == "overrun")
+    if (test_name == "workload" || test_name == "mode_b" || test_name == "cases" || test_name == "overrun"
+        || test_name == "commits")
       run_limit = 3.0e7;
 
     // both resets from the start
@@ -2069,6 +2196,8 @@ module pcc_tb;
       test_resets;
     else if (test_name == "axi")
       test_axi;
+    else if (test_name == "commits")
+      test_commits;
     else
       fail({"unknown test ", test_name});
 

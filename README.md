@@ -9,15 +9,16 @@ resampler decimates the residual to two samples per narrow symbol for the
 demodulator. It is one flat block, `pcc`, in sky130hd at 75 MHz (ss, 1.60 V,
 100 C), with seven 512 x 32 SRAMs.
 
-![Placed trial layout](runs/trial_place_b.png)
+![Placed layout](runs/place_c.png)
 
-The picture is the placed trial netlist with its trial clock tree (run trial-b
-in `runs/`), with the power straps hidden. The design is **not signed off**:
+The picture is the placed design with its trial clock tree (run place-c in
+`runs/`), with the power straps hidden. The design is **not signed off**:
 it has not been routed yet.
 
 ## Targets and results
 
-Figures come from the runs named, on commit `HEAD` of this README's landing.
+Figures come from the runs named, recorded in `runs/`, on the RTL and flow of
+this commit.
 Figures that involve the SRAMs rest on their typical-only timing view and are
 estimates.
 
@@ -26,12 +27,12 @@ estimates.
 | Throughput | 8 core cycles per sample | 8 | bench `test=workload` |
 | Composite to output latency | 32 cycles at most | 11 | bench `test=workload` |
 | Cells | 35,000 planned, 70,000 ceiling | 98,178 at synthesis | trial-b |
-| Starting utilization | 45% | 42.4% at placement | trial-b |
-| Setup at placement, slow | no worse than -0.67 ns in `func_a` | +0.21 (`func_a`), +2.83 (`func_b`), +6.00 (`shift`) ns | trial-b |
-| Hold at placement, slow | not negative | +0.21, +0.21, +0.49 ns | trial-b |
+| Starting utilization | 45% | 45.0% at floorplan, 46.5% placed | place-c |
+| Setup at placement, slow | no worse than -0.67 ns in `func_a` | -0.18 (`func_a`), +2.95 (`func_b`), +5.79 (`shift`) ns | place-c |
+| Hold at placement, slow | not negative | +0.36, +0.36, +0.52 ns | place-c |
 | Constraints before routing | `signoff --early` passes | passes in all three modes | trial-b |
-| Clock insertion delay, slow | 3.5 +/- 0.4 ns | 10.3 ns (fails) | trial-b tree |
-| Clock skew, every mode | 0.6 ns | 0.54 ns | trial-b tree |
+| Clock insertion delay, slow | 3.5 +/- 0.4 ns | 7.3 ns (fails) | place-c tree |
+| Clock skew, every mode | 0.6 ns | 0.81 ns (fails) | place-c tree |
 | Setup and hold, all modes and corners, extracted | met | not run | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -40,7 +41,8 @@ estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
-size, the self-checking testbench (ten runs, all passing), the constraints for
+size, the self-checking testbench (eleven runs; ten pass, and `test=commits` fails
+on an RTL fault in the LMS commit window, listed in `signoff/pending`), the constraints for
 the three modes, and the flow through placement with a designed floorplan,
 pins, macros, power grid and scan chains. Open items stand in `signoff/pending`
 with their figures. The largest are the clock tree's insertion delay, routing
