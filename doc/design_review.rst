@@ -151,10 +151,10 @@ Second review
    * - S5
      - Found by a bench test written for a surviving mutant. The LMS commits a
        group ahead of its boundary sample. A tap write that is applied while
-       that sample is being taken in restores the old taps, but the LMS has
-       already moved to the next group, so the group's update is lost (first
-       differing output 734).
+       that sample is being taken in restores the old taps, and the group's
+       update was lost (first differing output 734).
      - serious
-     - Open. The commit must stay final, or be made again, when its boundary
-       sample meets a restore.
-     - Bench run ``test=commits``, failing and listed in the open items
+     - A commit made again after a restore could meet its boundary sample
+       while its tap write was still in the pipeline, and the LMS then moved on
+       before the write. A commit is now final only once its taps are written.
+     - Bench run ``test=commits``

@@ -67,6 +67,7 @@ module pcc_filter (
     reg           commit_applied;
     reg           boundary_taken;
     reg           revoke_pending;
+    reg           commit_writing;
 
     wire          setting_request;
     wire          flush_request;
@@ -224,7 +225,10 @@ module pcc_filter (
     assign tap_write = setting_ready & ~setting_is_delay;
 
     // The commit is final once its boundary sample has been taken in
-    assign commit_final = commit_applied & boundary_taken & ~revoke_pending;
+    // and its taps are written. A commit made again after a restore can meet
+    // its boundary sample while its write is still in the pipeline, and the
+    // LMS must not move to the next group before that write.
+    assign commit_final = commit_applied & boundary_taken & ~revoke_pending & ~commit_writing;
     assign restore = flush & commit_applied & ~commit_final;
 
     // Decide the next pass
@@ -287,12 +291,19 @@ module pcc_filter (
             commit_applied <= 1'b0;
             boundary_taken <= 1'b0;
             revoke_pending <= 1'b0;
+            commit_writing <= 1'b0;
             fine_delay <= 10'd0;
         end else begin
             if (restore | commit_final) begin
                 commit_applied <= 1'b0;
             end else if ((start_pass & boundary_after) | start_commit) begin
                 commit_applied <= 1'b1;
+            end
+
+            if ((start_pass & boundary_after) | start_commit) begin
+                commit_writing <= 1'b1;
+            end else if (multiply_commit) begin
+                commit_writing <= 1'b0;
             end
 
             if (commit_final | ~commit_pending) begin
