@@ -17,9 +17,9 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) flow/pcc.sdc
 SYNTH_HOOKS = flow/synth.tcl
 FLOORPLAN_HOOKS = flow/pins.tcl flow/floorplan.tcl flow/write_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 
-.PHONY: all sram synth floorplan place cts-trial check-floorplan
+.PHONY: all sram synth floorplan place cts grt route final clock-report check-floorplan
 
-all: place
+all: final
 
 sram:
 	@$(STAGE) $(STAMPS)/sram $(WORK)/sram "tclsh scripts/sram_views.tcl $(WORK)/sram" scripts/sram_views.tcl
@@ -36,10 +36,27 @@ place: floorplan
 	@$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb "$(ORFS) do-place" \
 	  $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl flow/clock_switch.tcl flow/scan_stitch.tcl
 
-cts-trial: place
-	@$(STAGE) $(STAMPS)/cts-trial $(RESULTS)/4_cts.odb "$(ORFS) do-cts" \
-	  $(STAMPS)/place flow/config.mk flow/cts_repair.tcl
-	ODB=$(RESULTS)/4_cts.odb SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+cts: place
+	@$(STAGE) $(STAMPS)/cts $(RESULTS)/4_cts.odb "$(ORFS) do-cts" \
+	  $(STAMPS)/place flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl
+
+grt: cts
+	@$(STAGE) $(STAMPS)/grt $(RESULTS)/5_1_grt.odb "$(ORFS) do-5_1_grt" \
+	  $(STAMPS)/cts flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+
+route: grt
+	@$(STAGE) $(STAMPS)/route $(RESULTS)/5_route.odb \
+	  "$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(STAMPS)/grt flow/config.mk
+
+final: route
+	@$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds "$(ORFS) do-finish do-gds" \
+	  $(STAMPS)/route flow/config.mk
+
+# Clock latency and skew from the routed database, or from the tree's estimate
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+clock-report:
+	ODB=$(CLOCK_ODB) SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_tree_report.tcl
 
 check-floorplan: place

@@ -197,7 +197,7 @@ change nothing.
      - 9:0
      - RW
      - 0
-     - delay ``D`` in reference samples, 0 to 767; a larger value in bits 9:0 stores 767
+     - delay ``D`` in reference samples, 0 to 767; a larger value in bits 9:0 stores 767; a change moves the taps by the same amount
    * - 0x00C
      - ``LMS_MU_SHIFT``
      - 4:0
@@ -298,8 +298,9 @@ Where requests meet
    * - An access while the core is in reset
      - SLVERR, no effect.
    * - ``FINE_DELAY`` written in the middle of an LMS block
-     - The block is abandoned, committed groups stay, and a new block starts with
-       the first sample taken in after the B response. ``DRIFT`` of the next
+     - The block is abandoned, committed groups stay and move with the delay
+       (see the re-centring rule in the specification), and a new block starts
+       with the first sample taken in after the B response. ``DRIFT`` of the next
        block is zero.
    * - ``RATIO`` or ``DRIFT_GAIN`` written while outputs are flowing
      - The step is summed again and used from the next phase update after the

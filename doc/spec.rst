@@ -100,6 +100,24 @@ arrive while the write is in flight may use the old or the new value, so
 software changes these settings in a gap of the composite input when the result
 must be exact. ``FINE_DELAY`` takes bits 9:0 of the written word, and a value above 767 stores 767.
 
+Re-centring
+~~~~~~~~~~~
+
+A ``FINE_DELAY`` write moves the taps with the delay, so the echo that the
+filter synthesizes stays at the same lag while it lies within the 32 taps. If
+the stored delay changes from ``D`` to ``D' = D + s`` (``s`` signed), the taps in
+force from the same sample as ``D'`` are
+
+.. code-block:: text
+
+   w'[k] = w[k + s]     for 0 <= k + s <= 31
+   w'[k] = 0            otherwise
+
+for I and Q alike. A write of the value already stored leaves the taps as they
+are, and a change of 32 or more in either direction clears them. The shift acts
+on the taps in force at that sample, whether they were written over AXI or by an
+LMS commit, and ``TAP[k]`` reads the shifted values.
+
 Block LMS
 ~~~~~~~~~
 

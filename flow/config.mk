@@ -65,3 +65,27 @@ export POST_CTS_TCL = $(PCC_ROOT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS ?= 1
+
+# Clock tree
+# The core tree (trunk, spine, ribs and leaves) comes from the project's own
+# script, and the tree builder makes only the aclk tree.
+export PRE_CTS_TCL = $(PCC_ROOT)/flow/clock_tree.tcl
+export PCC_TRUNK_SPACING ?= 1100
+export PCC_TRUNK_DELAYS ?= 0
+export PCC_TREE_RIBS ?= 16
+export PCC_RIB_LEAVES ?= 6
+export PCC_RIB_CELL ?= sky130_fd_sc_hd__clkbuf_16
+export PCC_CLUSTER_SIZE ?= 32
+export PCC_CLUSTER_DIAMETER ?= 80
+# Leaves earlier than the latest by more than the slack get the last pad
+# whose delay (ns, slow corner) the lead covers
+export PCC_PAD_SLACK ?= 0.12
+export PCC_PAD_CELLS ?= 0.15 sky130_fd_sc_hd__clkbuf_2 0.4 sky130_fd_sc_hd__clkdlybuf4s15_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PCC_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PCC_ROOT)/flow/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Finishing
+export USE_FILL = 1

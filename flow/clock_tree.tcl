@@ -1,0 +1,249 @@
+# Core clock trunk and H-tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
+set rib_master [[ord::get_db] findMaster $::env(PCC_RIB_CELL)]
+set trunk_spacing [expr {$::env(PCC_TRUNK_SPACING) * $dbu}]
+set trunk_delays $::env(PCC_TRUNK_DELAYS)
+set ::clock_tree_cells {}
+
+# Find the net that a clock test mux drives
+proc test_mux_net {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  error "clock_tree: no cell matches $pattern"
+}
+
+# Keep a point out of the macros and their halos
+set ::macro_boxes {}
+set margin [expr {20 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { return $box }
+  }
+  return {}
+}
+proc free_point {x y} {
+  for {set step 0} {$step < 8} {incr step} {
+    set box [inside_macro $x $y]
+    if {$box eq {}} { return [list $x $y] }
+    lassign $box x1 y1 x2 y2
+    set moves [lsort -real -index 0 [list \
+      [list [expr {$x - $x1}] [expr {$x1 - 1}] $y] [list [expr {$x2 - $x}] [expr {$x2 + 1}] $y] \
+      [list [expr {$y - $y1}] $x [expr {$y1 - 1}]] [list [expr {$y2 - $y}] $x [expr {$y2 + 1}]]]]
+    set moved 0
+    foreach move $moves {
+      lassign $move distance new_x new_y
+      if {[inside_macro $new_x $new_y] eq {}} {
+        set x $new_x
+        set y $new_y
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} { lassign [lindex $moves 0] distance x y }
+  }
+  error "clock_tree: no free point near $x $y"
+}
+
+# Add one clock cell driving a new net
+proc add_clock_cell {master name input_net x y} {
+  set block [ord::get_db_block]
+  lassign [free_point $x $y] x y
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::clock_tree_cells $inst
+  return $net
+}
+
+# Gather the core clock sinks and take them off the switch output
+set root_net [test_mux_net clock_mux/core_test_mux/*]
+set root_inst {}
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_inst [$iterm getInst]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lappend sinks [list $iterm $x $y]
+}
+foreach sink $sinks { [lindex $sink 0] disconnect }
+puts "clock_tree: [llength $sinks] core clock sinks on [$root_net getName]"
+
+# Lay the trunk south from the switch, then west and south to the core centre,
+# so that it passes east of the capture bank and north of the coefficient banks
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set root_box [$root_inst getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0}]
+set root_y [expr {[$root_box yMin] - 0.0}]
+set turn_y [expr {$centre_y + 0.15 * ([$core yMax] - [$core yMin])}]
+set path [list [list $root_x $root_y] [list $root_x $turn_y] [list $centre_x $turn_y] [list $centre_x $centre_y]]
+set length 0.0
+foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+  set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+}
+set trunk_count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+
+# Set the insertion delay with delay cells right after the switch
+set net $root_net
+for {set i 0} {$i < $trunk_delays} {incr i} {
+  set net [add_clock_cell $delay_master clock_trunk_delay_$i $net \
+    [expr {$root_x - 10 * $dbu * ($i + 1)}] [expr {$root_y - 20 * $dbu}]]
+}
+
+# Place the trunk buffers at equal steps along the path
+for {set i 1} {$i <= $trunk_count} {incr i} {
+  set distance [expr {$length * ($i - 1) / $trunk_count}]
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set segment [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$distance <= $segment + 1} {
+      set fraction [expr {$segment > 0 ? $distance / $segment : 0.0}]
+      set x [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}]
+      set y [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]
+      break
+    }
+    set distance [expr {$distance - $segment}]
+  }
+  set net [add_clock_cell $::buffer_master clock_trunk_$i $net $x $y]
+}
+puts [format "clock_tree: trunk of %.0f um with %d buffers and %d delay cells" \
+  [expr {$length / $dbu}] $trunk_count $trunk_delays]
+
+# Split the core into columns, each with a rib north and south of a spine
+# through the centre. The spine and ribs fan out many buffers a stage, which
+# a binary H-tree of the same reach does in twice the stages.
+set ribs $::env(PCC_TREE_RIBS)
+set column_width [expr {([$core xMax] - [$core xMin]) / double($ribs)}]
+set spine_west [add_clock_cell $::buffer_master clock_spine_west $net [expr {$centre_x - 15 * $dbu}] $centre_y]
+set spine_east [add_clock_cell $::buffer_master clock_spine_east $net [expr {$centre_x + 15 * $dbu}] $centre_y]
+set groups [dict create]
+foreach sink $sinks {
+  lassign $sink iterm x y
+  set column [expr {min($ribs - 1, int(($x - [$core xMin]) / $column_width))}]
+  set side [expr {$y >= $centre_y ? "north" : "south"}]
+  dict lappend groups "$column $side" $sink
+}
+
+# Cut a group of sinks in halves along its longer side until each fits a leaf
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Place the leaf buffers at their clusters' centres, and hang them in groups
+# on rib buffers at the spine, so that every rib drives a similar load
+set leaves 0
+set rib_count 0
+dict for {key members} [dict create {*}[lsort -stride 2 -index 0 [dict get $groups]]] {
+  lassign $key column side
+  set rib_x [expr {[$core xMin] + ($column + 0.5) * $column_width}]
+  set spine [expr {$rib_x < $centre_x ? $spine_west : $spine_east}]
+  set offset [expr {$side eq "north" ? 10 : -10}]
+  set clusters {}
+  foreach leaf_sinks [split_sinks $members $::env(PCC_CLUSTER_SIZE)] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $leaf_sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set count [llength $leaf_sinks]
+    set leaf_y [expr {$sum_y / $count}]
+    lappend clusters [list [expr {abs($leaf_y - $centre_y)}] [expr {$sum_x / $count}] $leaf_y $leaf_sinks]
+  }
+  set clusters [lsort -real -index 0 $clusters]
+  set group_size $::env(PCC_RIB_LEAVES)
+  for {set first 0} {$first < [llength $clusters]} {incr first $group_size} {
+    set rib [add_clock_cell $rib_master clock_rib_${column}_${side}_$first $spine \
+      $rib_x [expr {$centre_y + $offset * $dbu}]]
+    incr rib_count
+    foreach cluster [lrange $clusters $first [expr {$first + $group_size - 1}]] {
+      lassign $cluster distance leaf_x leaf_y leaf_sinks
+      set leaf [add_clock_cell $::buffer_master clock_leaf_${column}_${side}_$leaves $rib $leaf_x $leaf_y]
+      foreach sink $leaf_sinks { [lindex $sink 0] connect $leaf }
+      incr leaves
+    }
+  }
+}
+puts "clock_tree: spine with $rib_count rib buffers and $leaves leaf buffers"
+
+# Connect the new cells to the supplies
+global_connect
+
+# Pad the leaves that come early with a delay cell ahead of them, since the
+# leaves nearest the spine arrive first
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach inst $::clock_tree_cells {
+  if {![string match clock_leaf_* [$inst getName]]} continue
+  set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  lappend leaf_arrivals [list $inst $arrival]
+}
+set latest [tcl::mathfunc::max {*}[lmap leaf $leaf_arrivals { lindex $leaf 1 }]]
+set pads [dict create]
+foreach leaf $leaf_arrivals {
+  lassign $leaf inst arrival
+  set deficit [expr {$latest - $arrival - $::env(PCC_PAD_SLACK)}]
+  set pad {}
+  foreach {delay cell} $::env(PCC_PAD_CELLS) {
+    if {$deficit >= $delay} { set pad $cell }
+  }
+  if {$pad eq {}} continue
+  set input [$inst findITerm A]
+  set rib_net [$input getNet]
+  $input disconnect
+  set box [$inst getBBox]
+  set pad_net [add_clock_cell [[ord::get_db] findMaster $pad] [$inst getName]_pad $rib_net \
+    [expr {[$box xMin] - 4 * $dbu}] [$box yMin]]
+  $input connect $pad_net
+  dict incr pads $pad
+}
+global_connect
+puts "clock_tree: latest leaf at [format %.3f $latest] ns, pads added: $pads"
+
+# Keep repair off the tree
+foreach inst $::clock_tree_cells { $inst setDoNotTouch 1 }
+
+# Build the separate aclk tree
+set clock_nets [list [[test_mux_net clock_mux/axi_test_mux/*] getName]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_size $::env(PCC_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(PCC_CLUSTER_DIAMETER) \
+  -clk_nets $clock_nets]
+puts "clock_tree: leaf trees on [llength $clock_nets] nets"

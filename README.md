@@ -58,7 +58,8 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 | --- | --- |
 | `make ci` | the test command: model checks, bench and mutants, flow through placement, floorplan check and its fault, and `signoff --early` in every mode |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make cts-trial` | trial clock tree and the latency and skew report |
+| `make final` | the whole flow to the GDS in `build/flow`, each stage after the one that changed |
+| `make clock-report` | insertion delay and skew per mode and corner from the routed database |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `python3 model/gen_cases.py` | rewrites the test vectors in `tests/cases` |
 
