@@ -119,9 +119,12 @@ Second review
        the LMS converges again, and ``D + C`` steps and creeps back, which later
        blocks read as drift.
      - serious
-     - Open. Shifting the taps by the change of delay at the boundary is the
-       intended fix and is not built yet.
-     - Listed in the open items
+     - Fixed. A ``FINE_DELAY`` write moves the taps by the change of delay
+       (the re-centring rule in the specification), one group of four per
+       core cycle ahead of the passes, so no pass waits for it. Committed
+       groups move with the rest, and a commit made ahead of its boundary is
+       restored before the move.
+     - Bench case ``recentre``; ``drift_r7`` reads the moved taps
    * - S2
      - During a clock switch this block and its neighbours resume on different
        edges, so a reference or composite sample can be taken twice or lost with

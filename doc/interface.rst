@@ -167,7 +167,9 @@ Registers
 Registers are at 0x000 to 0x0FF and the coefficient window at 0x800 to 0xFFF.
 Every register lives in the core domain, so every access crosses to the core and
 back. An access takes 13 ``aclk`` cycles at the pins, and a ``TAP`` or
-``FINE_DELAY`` write one more, because it waits for a gap between passes.
+``FINE_DELAY`` write one more, because it waits for a gap between passes. A
+``FINE_DELAY`` write that changes the delay takes about 5 more, while the taps
+move.
 Address bits 1:0 are ignored. Writes to read-only registers answer OKAY and
 change nothing.
 

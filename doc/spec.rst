@@ -116,7 +116,10 @@ force from the same sample as ``D'`` are
 for I and Q alike. A write of the value already stored leaves the taps as they
 are, and a change of 32 or more in either direction clears them. The shift acts
 on the taps in force at that sample, whether they were written over AXI or by an
-LMS commit, and ``TAP[k]`` reads the shifted values.
+LMS commit, and ``TAP[k]`` reads the shifted values. The taps move one group of
+four per core cycle while passes go on, and the B response of a write that
+changes the delay comes after the last group, about 10 core cycles later than
+for a write of the stored value.
 
 Block LMS
 ~~~~~~~~~

@@ -184,6 +184,15 @@ def read_value(resolved, sample, address):
     raise KeyError((sample, address))
 
 
+def read_value_after(resolved, sample, address):
+    """Last read of an address at a sample, after the writes made there."""
+    values = [data for kind, event_sample, event_address, data in resolved
+              if kind == model.EVENT_READ and event_sample == sample and event_address == address]
+    if not values:
+        raise KeyError((sample, address))
+    return values[-1]
+
+
 # Cases
 
 def workload_events(events, delay, clock_select=0):
@@ -437,10 +446,11 @@ def case_drift_r7():
     The taps are preloaded with the echo at D = 40, so the LMS starts converged
     and the echo does not drift. DRIFT and CENTROID are read 8 samples after
     every drift switch (n0 + 1176). At 2600 the taps are read, FINE_DELAY is
-    written with 44 and the taps are read again (they do not move). The block
-    that starts at 2600 gives zero drift. FINE_DELAY 800 is then written and
-    read back as 767 before 44 is restored, all at sample 2600. The composite is
-    a tone (100, 0.009 cycles per sample) with noise, at RATIO 4.0.
+    written with 44 and the taps are read again (they have moved down by 4).
+    The block that starts at 2600 gives zero drift, and the next one reads
+    only the drift of the converged taps, because D + C did not move. After
+    the last sample FINE_DELAY 800 is written and read back as 767. The
+    composite is a tone (100, 0.009 cycles per sample) with noise, at RATIO 4.0.
     """
     rng = np.random.default_rng(7)
     count = 5000
@@ -466,11 +476,10 @@ def case_drift_r7():
     events.read_taps(rewrite)
     events.write(rewrite, model.FINE_DELAY, delay + 4)
     events.read_taps(rewrite)
-    events.write(rewrite, model.FINE_DELAY, 800)
-    events.read(rewrite, model.FINE_DELAY)
-    events.write(rewrite, model.FINE_DELAY, delay + 4)
     events.read(rewrite + 100, model.DRIFT)
     events.counters(count)
+    events.write(count, model.FINE_DELAY, 800)
+    events.read(count, model.FINE_DELAY)
 
     residuals, outputs, resolved, state = write_case("drift_r7", composite, reference, events.items)
 
@@ -478,8 +487,73 @@ def case_drift_r7():
     drifts = [model.to_signed(read_value(resolved, n0 + model.DRIFT_SWITCH + 8, model.DRIFT), 32) for n0 in block_starts]
     print(f"  drift_r7 DRIFT per block: {drifts}")
     print(f"  drift_r7 blocks (n0, D0, C, valid, drift): {state.blocks}")
+    positions = [delay * 1024 + centroid for _, delay, centroid, _, _ in state.blocks]
     expect(drifts[0] == 0 and drifts[2] == 0, "drift_r7: first block after enable or FINE_DELAY gives zero drift")
-    expect(drifts[3] != 0, "drift_r7: re-centring shows as drift in the second block (open item)")
+    expect(abs(positions[2] - positions[1]) < 256, "drift_r7: re-centring moved D + C by a quarter tap or more")
+    before = [read_value(resolved, rewrite, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)]
+    after = [read_value_after(resolved, rewrite, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)]
+    expect(after == before[4:] + [0] * 4 and any(after), "drift_r7: taps not moved down by 4")
+    return state
+
+
+def case_recentre():
+    """FINE_DELAY moved by +3, -6, +32, -29 and -32 under traffic, with the LMS running.
+
+    The taps are preloaded with the echo at D = 40 and the LMS runs from sample
+    0 with mu 18, at RATIO 1.0 with a pass-through coefficient set, so every
+    residual gives an output. The composite is the echo at D = 40, a tone (60,
+    0.007 cycles per sample) and noise of 2 rms. At 700, after groups 0 and 1
+    of the first block have committed, FINE_DELAY goes to 43, and at 1420 to 37,
+    so the echo stays cancelled. At 2130 it goes to 69, which clears every tap,
+    and at 2200 back to 40, from where the LMS converges again. At 3500 it goes
+    to 8, a change of -32 over the taps that the LMS has grown by then, which
+    clears them again. Every tap is read before and after each write. Each
+    write lies between two group boundaries and abandons the block in progress.
+    """
+    rng = np.random.default_rng(23)
+    count = 4000
+    delay = 40
+    reference = qpsk_reference(rng, count + model.REFERENCE_LEAD)
+    profile = echo_profile()
+    composite = composite_signal(rng, reference, profile, delay, count, 60, 0.007, 2.0)
+    remote = composite_signal(np.random.default_rng(0), [(0, 0)] * len(reference), profile, delay, count, 60, 0.007, 0.0)
+    moves = [(700, 43), (1420, 37), (2130, 69), (2200, 40), (3500, 8)]
+
+    events = Events()
+    events.load_bank(0, pass_through())
+    events.write(0, model.CTRL, model.CTRL_BANK_SWAP)
+    events.write(0, model.FINE_DELAY, delay)
+    events.load_taps(0, tap_values(profile))
+    events.write(0, model.LMS_MU_SHIFT, 18)
+    events.write(0, model.RATIO, ratio_word(1.0))
+    events.write(0, model.CTRL, model.CTRL_LMS_EN)
+    for sample, value in moves:
+        events.read_taps(sample)
+        events.write(sample, model.FINE_DELAY, value)
+        events.read(sample, model.FINE_DELAY)
+        events.read_taps(sample)
+    events.counters(count)
+
+    residuals, outputs, resolved, state = write_case("recentre", composite, reference, events.items)
+
+    # Check that small moves keep the echo cancelled and large ones clear it
+    echo_left = [(r[0] - 16 * c[0], r[1] - 16 * c[1]) for r, c in zip(residuals, remote)]
+    windows = [(100, 480), (710, 480), (1430, 480), (2140, 60), (3360, 140), (3510, 480)]
+    powers = [block_power(echo_left, start, length) for start, length in windows]
+    print("  recentre echo left: " + ", ".join(f"{start}: {10 * np.log10(power + 1e-9):.1f} dB" for (start, _), power in zip(windows, powers)))
+    expect(powers[3] > 1000 * powers[0] and powers[5] > 1000 * powers[0], "recentre: a move of 32 did not clear the taps")
+    expect(max(powers[1], powers[2]) < powers[3] / 1000, "recentre: echo not kept cancelled over small moves")
+    expect(powers[4] < powers[3] / 10, "recentre: echo not reduced again after the clear")
+    for sample, _ in moves[2:3] + moves[4:]:
+        after = [read_value_after(resolved, sample, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)]
+        expect(after == [0] * model.TAP_COUNT, f"recentre: taps not cleared at {sample}")
+    before = [read_value(resolved, 700, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)]
+    after = [read_value_after(resolved, 700, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)]
+    expect(after == before[3:] + [0] * 3 and any(before[24:]), "recentre: taps at 700 not moved by 3")
+    before = [read_value(resolved, 1420, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)]
+    after = [read_value_after(resolved, 1420, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)]
+    expect(after == [0] * 6 + before[:26], "recentre: taps at 1420 not moved by -6")
+    expect(any(read_value(resolved, 3500, model.TAP_BASE + 4 * k) for k in range(model.TAP_COUNT)), "recentre: taps zero before the move of -32")
     return state
 
 
@@ -680,6 +754,7 @@ def main():
     case_mode_b()
     case_starved_queue()
     case_centroid_small()
+    case_recentre()
     print("all cases written")
 
 

@@ -110,6 +110,11 @@ def echo_residual(composite, taps, ring, n, delay):
     return residual_i, residual_q
 
 
+def recentre_taps(taps, change):
+    """Taps after the delay moves by change: w'[k] = w[k + change], zero outside the 32 taps."""
+    return [taps[k + change] if 0 <= k + change < TAP_COUNT else (0, 0) for k in range(TAP_COUNT)]
+
+
 def lms_gradient(capture, ring, n0, delay, k):
     """Gradient g[k] over the captured block, e times conj(x)."""
     gradient_i = 0
@@ -286,7 +291,9 @@ class Canceller:
             self.check_clear_of_drift_switch(n, "FINE_DELAY write")
             if data > MAX_DELAY and (data & 0x3FF) <= MAX_DELAY:
                 raise SettingConflict(f"FINE_DELAY write {data:#x} clamps differently by word and by field")
-            self.delay = min(data & 0x3FF, MAX_DELAY)
+            delay = min(data & 0x3FF, MAX_DELAY)
+            self.taps = recentre_taps(self.taps, delay - self.delay)
+            self.delay = delay
             self.previous_position = None
             if self.lms_enable:
                 self.block_start = None

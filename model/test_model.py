@@ -115,6 +115,38 @@ def test_phase_advance_at_2_25():
     assert all(b - a == 0x02400000 for a, b in zip(positions, positions[1:]))
 
 
+def test_recentre_moves_taps_with_delay():
+    taps = [(k + 1, -(k + 1)) for k in range(model.TAP_COUNT)]
+    later = model.recentre_taps(taps, 3)
+    assert later[0] == taps[3] and later[28] == taps[31]
+    assert later[29:] == [(0, 0)] * 3
+    earlier = model.recentre_taps(taps, -6)
+    assert earlier[:6] == [(0, 0)] * 6
+    assert earlier[6] == taps[0] and earlier[31] == taps[25]
+    assert model.recentre_taps(taps, 0) == taps
+    assert model.recentre_taps(taps, 31) == [taps[31]] + [(0, 0)] * 31
+    assert model.recentre_taps(taps, -31) == [(0, 0)] * 31 + [taps[0]]
+    for change in (32, -32, 500, -767):
+        assert model.recentre_taps(taps, change) == [(0, 0)] * model.TAP_COUNT
+
+
+def test_delay_write_recentres():
+    # The echo of a tap at lag D + k stays at that lag after the write
+    state = model.Canceller()
+    state.write_register(0, model.FINE_DELAY, 40)
+    state.write_register(0, model.TAP_BASE + 4 * 16, model.pack_pair(8192, -4096))
+    state.write_register(0, model.FINE_DELAY, 44)
+    assert state.read_register(0, model.TAP_BASE + 4 * 12) == model.pack_pair(8192, -4096)
+    assert state.read_register(0, model.TAP_BASE + 4 * 16) == 0
+    state.write_register(0, model.FINE_DELAY, 44)
+    assert state.read_register(0, model.TAP_BASE + 4 * 12) == model.pack_pair(8192, -4096)
+    state.write_register(0, model.FINE_DELAY, 37)
+    assert state.read_register(0, model.TAP_BASE + 4 * 19) == model.pack_pair(8192, -4096)
+    state.write_register(0, model.FINE_DELAY, 800)
+    assert state.read_register(0, model.FINE_DELAY) == model.MAX_DELAY
+    assert state.taps == [(0, 0)] * model.TAP_COUNT
+
+
 def test_lms_commit_samples():
     reference = [(360, -360)] * 1300
     composite = [(100, 0)] * 1250

@@ -44,8 +44,6 @@ module pcc_filter (
     output            commit_final
 );
 
-    localparam [2:0] LAST_STEP = 3'd7;
-
     // Tap bank and updates
     wire [1023:0] tap_bank;
     wire [127:0]  lane_tap;
@@ -57,6 +55,37 @@ module pcc_filter (
     wire          restore;
     reg  [127:0]  shadow;
     reg  [2:0]    shadow_quad;
+
+    // Re-centring
+    reg  [10:0]   delay_change;
+    reg           change_ready;
+    reg  [10:0]   delay_far;
+    reg           recentre_active;
+    reg           recentre_down;
+    reg           recentre_clear;
+    reg  [1:0]    recentre_offset;
+    reg  [4:0]    recentre_read;
+    reg  [3:0]    recentre_left;
+    reg  [2:0]    recentre_target;
+    reg  [127:0]  group_read;
+    reg           group_on;
+    reg           group_first;
+    reg           group_ok;
+    reg           shadow_ok;
+    reg  [127:0]  rotated;
+    reg  [3:0]    rotated_ok;
+    wire          setting_apply;
+    wire          delay_moves;
+    wire          delay_clears;
+    wire          recentre_start;
+    wire          recentre_write;
+    wire          recentre_done;
+    wire          group_fetch;
+    wire [2:0]    group_select;
+    wire [3:0]    from_shadow;
+    wire [127:0]  merged;
+    wire [3:0]    merged_ok;
+    wire [127:0]  shifted;
 
     // Pass sequencer
     reg  [31:0]   pass_index;
@@ -83,6 +112,9 @@ module pcc_filter (
     wire          start_commit;
     wire [10:0]   arrival_gap;
     wire [11:0]   pass_top;
+    wire [11:0]   pass_far;
+    wire [2:0]    first_step;
+    wire          issue_last;
     wire [31:0]   written_margin;
     wire          top_negative;
     wire          top_small;
@@ -203,26 +235,162 @@ module pcc_filter (
 
     // Keep the taps that a commit replaces until its boundary sample is
     // taken in. A setting written before then restores them, and the
-    // commit is made again on top of the setting.
+    // commit is made again on top of the setting. While the taps are
+    // re-centred no commit is pending, and the shadow holds the group read
+    // one cycle before.
     always @(posedge clk) begin
         if (multiply_commit) begin
             shadow <= lane_tap;
             shadow_quad <= commit_quad;
+        end else if (group_on) begin
+            shadow <= group_read;
         end
     end
 
-    assign update_enable = restore | multiply_commit;
-    assign update_quad = restore ? shadow_quad : commit_quad;
-    assign update_value = restore ? shadow : commit_value;
+    assign update_enable = restore | multiply_commit | recentre_write;
+    assign update_quad = recentre_write ? recentre_target : (restore ? shadow_quad : commit_quad);
+    assign update_value = recentre_write ? shifted : (restore ? shadow : commit_value);
 
-    // Settings and restores wait for a safe point between passes
-    assign setting_request = setting_valid & ~centroid_busy;
+    // Re-centre the taps after a delay change s = 4a + b. Each new group is
+    // made from two neighbouring old groups and written just ahead of the
+    // pass that reads it, so passes go on meanwhile.
+    // One group a cycle through a read port of its own costs far fewer cells than a one-step barrel shift of all 1,024 tap bits.
+
+    // Register the change and the delay of tap 28 for passes run downward
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_change <= 11'd0;
+            change_ready <= 1'b0;
+            delay_far <= 11'd28;
+        end else begin
+            delay_change <= {1'b0, setting_data[9:0]} - {1'b0, fine_delay};
+            change_ready <= setting_valid;
+            if (delay_apply) begin
+                delay_far <= {1'b0, setting_data[9:0]} + 11'd28;
+            end
+        end
+    end
+
+    // Any change of 32 or more clears every tap. A change of -32 needs no
+    // flag, because every group it reads lies below group 0.
+    assign delay_moves = (delay_change != 11'd0);
+    assign delay_clears = (delay_change[10:5] != 6'b000000) & (delay_change[10:5] != 6'b111111);
+    assign recentre_start = delay_apply & delay_moves;
+
+    // Read the first group ahead of the start. A restore writes the bank
+    // in the flush cycle, so the reads then start one cycle later.
+    assign group_select = recentre_active ? recentre_read[2:0] : delay_change[4:2];
+    assign group_fetch = (recentre_start & ~restore) | (recentre_active & (recentre_left != 4'd0));
+
+    always @(posedge clk) begin
+        group_read <= tap_bank[128*group_select +: 128];
+    end
+
+    // Take the groups upward for a positive change and downward for a
+    // negative one, so that no group is written before its last read
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recentre_active <= 1'b0;
+            recentre_down <= 1'b0;
+            recentre_clear <= 1'b0;
+            recentre_offset <= 2'd0;
+            recentre_read <= 5'd0;
+            recentre_left <= 4'd0;
+            recentre_target <= 3'd0;
+            group_on <= 1'b0;
+            group_first <= 1'b0;
+            group_ok <= 1'b0;
+            shadow_ok <= 1'b0;
+        end else begin
+            if (recentre_start) begin
+                recentre_active <= 1'b1;
+                recentre_down <= delay_change[10];
+                recentre_clear <= delay_clears;
+                recentre_offset <= delay_change[1:0];
+                recentre_target <= delay_change[10] ? 3'd7 : 3'd0;
+                if (restore) begin
+                    recentre_read <= {2'b00, delay_change[4:2]};
+                    recentre_left <= 4'd9;
+                end else begin
+                    recentre_read <= delay_change[10] ? {2'b00, delay_change[4:2]} - 5'd1 : {2'b00, delay_change[4:2]} + 5'd1;
+                    recentre_left <= 4'd8;
+                end
+            end else begin
+                if (recentre_active & (recentre_left != 4'd0)) begin
+                    recentre_read <= recentre_down ? recentre_read - 5'd1 : recentre_read + 5'd1;
+                    recentre_left <= recentre_left - 4'd1;
+                end
+                if (recentre_write) begin
+                    recentre_target <= recentre_down ? recentre_target - 3'd1 : recentre_target + 3'd1;
+                end
+                if (recentre_done) begin
+                    recentre_active <= 1'b0;
+                end
+            end
+
+            // Groups outside 0 to 7 read as zero
+            group_on <= group_fetch;
+            group_first <= recentre_start | (recentre_left == 4'd9);
+            group_ok <= recentre_active ? (~recentre_clear & (recentre_read[4:3] == 2'b00)) : ~delay_clears;
+            if (group_on) begin
+                shadow_ok <= group_ok;
+            end
+        end
+    end
+
+    assign recentre_write = group_on & ~group_first;
+    assign recentre_done = recentre_write & (recentre_target == (recentre_down ? 3'd0 : 3'd7));
+
+    // Take word p from the lower group when p >= b. The lower group is the
+    // earlier read going up and the later one going down.
+    assign from_shadow = (4'b1111 << recentre_offset) ^ {4{recentre_down}};
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : merge
+            assign merged[32*j +: 32] = from_shadow[j] ? shadow[32*j +: 32] : group_read[32*j +: 32];
+            assign merged_ok[j] = from_shadow[j] ? shadow_ok : group_ok;
+        end
+    endgenerate
+
+    // Rotate by b, so that new tap j is word j + b of the pair
+    always @(*) begin
+        case (recentre_offset)
+            2'd0: begin
+                rotated = merged;
+                rotated_ok = merged_ok;
+            end
+            2'd1: begin
+                rotated = {merged[31:0], merged[127:32]};
+                rotated_ok = {merged_ok[0], merged_ok[3:1]};
+            end
+            2'd2: begin
+                rotated = {merged[63:0], merged[127:64]};
+                rotated_ok = {merged_ok[1:0], merged_ok[3:2]};
+            end
+            default: begin
+                rotated = {merged[95:0], merged[127:96]};
+                rotated_ok = {merged_ok[2:0], merged_ok[3]};
+            end
+        endcase
+    end
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : zero
+            assign shifted[32*j +: 32] = rotated[32*j +: 32] & {32{rotated_ok[j]}};
+        end
+    endgenerate
+
+    // Settings and restores wait for a safe point between passes. A delay
+    // write also waits one cycle for its change, and one that moves the
+    // taps is answered when the last group is written.
+    assign setting_request = setting_valid & ~centroid_busy & ~recentre_active & (change_ready | ~setting_is_delay);
     assign flush_request = setting_request | revoke_pending;
     assign drained = ~issue_pass & ~issue_commit & ~fetch_pass & ~fetch_commit & ~multiply_pass & ~multiply_commit;
-    assign flush = flush_request & drained;
-    assign setting_ready = flush & setting_request;
-    assign delay_apply = setting_ready & setting_is_delay;
-    assign tap_write = setting_ready & ~setting_is_delay;
+    assign flush = flush_request & drained & ~recentre_active;
+    assign setting_apply = flush & setting_request;
+    assign setting_ready = (setting_apply & ~(setting_is_delay & delay_moves)) | recentre_done;
+    assign delay_apply = setting_apply & setting_is_delay;
+    assign tap_write = setting_apply & ~setting_is_delay;
 
     // The commit is final once its boundary sample has been taken in
     // and its taps are written. A commit made again after a restore can meet
@@ -231,8 +399,13 @@ module pcc_filter (
     assign commit_final = commit_applied & boundary_taken & ~revoke_pending & ~commit_writing;
     assign restore = flush & commit_applied & ~commit_final;
 
+    // Run the steps from group 7 down after a negative change, so that each
+    // pass reads a group only after the re-centring has written it
+    assign first_step = {3{recentre_down}};
+    assign issue_last = (issue_step == ~first_step);
+
     // Decide the next pass
-    assign issue_free = ~(issue_pass | issue_commit) | (issue_pass & (issue_step == LAST_STEP));
+    assign issue_free = ~(issue_pass | issue_commit) | (issue_pass & issue_last);
     assign may_issue = issue_free & ~flush_request & (start_hold == 2'd0);
     assign room = (occupancy != 2'd2) | sample_consume;
     assign arrival_gap = sample_count - pass_index[10:0];
@@ -243,6 +416,7 @@ module pcc_filter (
     assign start_commit = may_issue & boundary_now & commit_ready;
 
     assign pass_top = {1'b0, pass_index[10:0]} - {2'b00, fine_delay};
+    assign pass_far = {1'b0, pass_index[10:0]} - {1'b0, delay_far};
     assign written_margin = written_count + {22'd0, fine_delay} - pass_index;
 
     always @(posedge clk or negedge rst_n) begin
@@ -274,9 +448,10 @@ module pcc_filter (
             end
 
             // Wait one cycle after a flush for the written check, and two
-            // after a commit-only read for its tap write
+            // after a commit-only read for its tap write. Wait two after a
+            // restore that re-centring follows, which then reads one cycle late.
             if (flush) begin
-                start_hold <= 2'd1;
+                start_hold <= (recentre_start & restore) ? 2'd2 : 2'd1;
             end else if (start_commit) begin
                 start_hold <= 2'd2;
             end else if (start_hold != 2'd0) begin
@@ -335,17 +510,17 @@ module pcc_filter (
         end else if (start_pass) begin
             issue_pass <= 1'b1;
             issue_commit <= 1'b0;
-            issue_step <= 3'd0;
+            issue_step <= first_step;
             issue_armed <= boundary_after;
-            issue_top <= pass_top;
+            issue_top <= recentre_down ? pass_far : pass_top;
         end else if (start_commit) begin
             issue_pass <= 1'b0;
             issue_commit <= 1'b1;
             issue_step <= commit_quad;
             issue_armed <= 1'b0;
-        end else if (issue_pass & (issue_step != LAST_STEP)) begin
-            issue_step <= issue_step + 3'd1;
-            issue_top <= issue_top - 12'd4;
+        end else if (issue_pass & ~issue_last) begin
+            issue_step <= recentre_down ? issue_step - 3'd1 : issue_step + 3'd1;
+            issue_top <= recentre_down ? issue_top + 12'd4 : issue_top - 12'd4;
         end else begin
             issue_pass <= 1'b0;
             issue_commit <= 1'b0;
@@ -387,8 +562,8 @@ module pcc_filter (
         end else begin
             fetch_pass <= issue_pass;
             fetch_commit <= issue_commit | (issue_pass & issue_armed & (issue_step == commit_quad));
-            fetch_first <= issue_pass & (issue_step == 3'd0);
-            fetch_last <= issue_pass & (issue_step == LAST_STEP);
+            fetch_first <= issue_pass & (issue_step == first_step);
+            fetch_last <= issue_pass & issue_last;
             fetch_step <= issue_step;
             multiply_pass <= fetch_pass;
             multiply_commit <= fetch_commit;
