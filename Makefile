@@ -17,7 +17,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) flow/pcc.sdc
 SYNTH_HOOKS = flow/synth.tcl
 FLOORPLAN_HOOKS = flow/pins.tcl flow/floorplan.tcl flow/write_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 
-.PHONY: all sram synth floorplan place cts grt route final clock-report check-floorplan
+.PHONY: all sram synth floorplan place cts grt route eco final clock-report check-floorplan
 
 all: final
 
@@ -49,14 +49,19 @@ route: grt
 	  "$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(STAMPS)/grt flow/config.mk
 
-final: route
-	@$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds "$(ORFS) do-finish do-gds" \
-	  $(STAMPS)/route flow/config.mk
+eco: route
+	@$(STAGE) $(STAMPS)/eco $(RESULTS)/5_route.odb "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco" \
+	  $(STAMPS)/route flow/config.mk flow/eco.tcl
 
-# Clock latency and skew from the routed database, or from the tree's estimate
+final: eco
+	@$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds "$(ORFS) do-finish do-gds" \
+	  $(STAMPS)/eco flow/config.mk
+
+# Clock latency and skew from the routed database with sign-off's parasitics
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= build/signoff/full/parasitics
 clock-report:
-	ODB=$(CLOCK_ODB) SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	ODB=$(CLOCK_ODB) SPEF_DIR=$(CLOCK_SPEF) SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_tree_report.tcl
 
 check-floorplan: place
@@ -72,7 +77,7 @@ model-check:
 	python3 model/test_model.py
 
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/function
 
 early-check: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(NUM_CORES) --out build/signoff/early

@@ -77,12 +77,13 @@
       "+test=cases +cases=resampler_r2,resampler_r5",
       "+test=cases +cases=bank_swap_r1,starved_queue",
       "+test=cases +cases=lms_r3,saturation",
-      "+test=cases +cases=drift_r7",
+      "+test=cases +cases=drift_r7,recentre",
       "+test=cases +cases=centroid_zero,centroid_small",
       "+test=overrun +case=resampler_r2",
       "+test=resets +case=resampler_r2 +seed=3",
       "+test=axi",
-      "+test=commits"
+      "+test=commits",
+      "+test=recentre"
     ]
   },
   "spec": "doc/spec.rst",

@@ -290,6 +290,7 @@ module pcc_tb;
   reg reference_enable = 1'b0;
   reg reference_endless = 1'b0;
   reg reference_random = 1'b0;
+  integer reference_stop = -1;
   integer reference_taken = 0;
   integer reference_presented = -1;
   reg reference_pending = 1'b0;
@@ -347,7 +348,8 @@ module pcc_tb;
       gap_left = -1;
     end else if (!(ref_valid && reference_presented == reference_taken)) begin
       ref_valid = 1'b0;
-      if (reference_taken < reference_total || reference_endless) begin
+      // hold at reference_stop while it is set
+      if ((reference_taken < reference_total || reference_endless) && !(reference_stop >= 0 && reference_taken >= reference_stop)) begin
         if (gap_pointer < gap_total && gap_memory[2*gap_pointer] == reference_taken && gap_left < 0)
           gap_left = gap_memory[2*gap_pointer+1];
         if (gap_left > 0) begin
@@ -1040,6 +1042,7 @@ module pcc_tb;
       reference_pending = 1'b0;
       gap_pointer = 0;
       gap_left = -1;
+      reference_stop = -1;
       reference_endless = endless;
       reference_random = random_words;
       reference_enable = 1'b1;
@@ -1816,11 +1819,38 @@ module pcc_tb;
     end
   endfunction
 
-  // Runs four LMS blocks on a fixed stream twice. The second time, at every
-  // group boundary the composite pauses, so that the commit is made ahead of
-  // its boundary sample, and a tap of another group is written with the value
-  // it holds while the boundary sample is sent a chosen number of cycles
-  // later. The write moves no value, so the taps must end as in the first run.
+  // sample index of an LMS group boundary in the commits stream
+  function automatic reg commit_boundary_at(input integer index);
+    integer offset;
+    begin
+      offset = index % 1152;
+      commit_boundary_at = index >= 592 && (offset == 0 || (offset >= 592 && (offset - 592) % 80 == 0));
+    end
+  endfunction
+
+  function automatic [15:0] saturate16(input integer value);
+    begin
+      if (value > 32767)
+        saturate16 = 16'h7fff;
+      else if (value < -32768)
+        saturate16 = 16'h8000;
+      else
+        saturate16 = value[15:0];
+    end
+  endfunction
+
+  // Runs four LMS blocks on a fixed stream four times. Run 0 is the
+  // reference. In runs 1 to 3, at every group boundary the composite
+  // pauses, so that the commit is made ahead of its boundary sample, and a
+  // tap of another group is written with the value it holds while the
+  // boundary sample is sent a chosen number of cycles later. The write moves
+  // no value, so the taps and outputs must match run 0.
+  // Run 2 also holds the reference one sample past each boundary, so that
+  // the filter stands idle when the boundary sample comes, and at the
+  // group 6 boundary of the last block it writes new values to the taps of
+  // that group while its commit is pending. Those taps must end as the
+  // written values plus the update that run 0 made. Run 3 stops at the
+  // group 3 boundary of the second block with a FINE_DELAY write.
   task automatic test_commits;
     integer run;
     integer index;
@@ -1828,15 +1858,30 @@ module pcc_tb;
     integer group;
     integer tap;
     integer trial;
+    integer slot;
+    integer delay;
     integer total;
+    integer target;
+    integer lane;
+    integer expected_i;
+    integer expected_q;
     reg boundary;
+    reg moved;
     reg [31:0] value;
     reg [31:0] final_taps [0:31];
+    reg [31:0] before_taps [0:3];
+    reg [31:0] held_taps [0:31];
+    integer move_sample;
+    reg [31:0] written_taps [0:3];
+    reg [15:0] written_high;
+    reg [15:0] written_low;
     reg [1:0] response;
     reg answered;
     begin
       case_name = "commits";
       total = 4 * 1152 + 8;
+      target = 3 * 1152 + 592 + 80 * 6;
+      move_sample = 1152 + 592 + 80 * 3;
       for (index = 0; index < total; index = index + 1)
         composite_memory[index] = commit_composite(index);
       for (index = 0; index < total + 64; index = index + 1)
@@ -1844,8 +1889,20 @@ module pcc_tb;
       composite_total = total;
       reference_total = total + 64;
       gap_total = 0;
-      for (run = 0; run < 2; run = run + 1) begin
-        $display("progress: commits run %0d, %s", run, run ? "tap writes at the group boundaries" : "reference");
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        written_high = 16'h0d00 - lane * 16'h0123;
+        written_low = 16'hf300 + lane * 16'h0321;
+        written_taps[lane] = {written_high, written_low};
+      end
+      for (run = 0; run < 4; run = run + 1) begin
+        if (run == 0)
+          $display("progress: commits run 0, reference");
+        else if (run == 1)
+          $display("progress: commits run 1, tap writes at the group boundaries");
+        else if (run == 2)
+          $display("progress: commits run 2, tap writes with the filter idle, new taps at sample %0d", target);
+        else
+          $display("progress: commits run 3, FINE_DELAY moved at sample %0d while its commit is pending", move_sample);
         if (run > 0)
           fresh_reset;
         reset_case_state;
@@ -1858,14 +1915,64 @@ module pcc_tb;
           @(negedge neighbour_clock);
         write_control(32'h0000_0001);
         trial = 0;
+        slot = 0;
         for (index = 0; index < total; index = index + 1) begin
           offset = index % 1152;
-          boundary = index >= 592 && (offset == 0 || (offset >= 592 && (offset - 592) % 80 == 0));
+          boundary = commit_boundary_at(index);
+
+          // stop the reference one sample past the next boundary
+          if (run == 2 && commit_boundary_at(index + 40))
+            reference_stop = index + 41;
+
+          // taps in force between two commits
+          if (run == 3 && index == move_sample - 69) begin
+            wait_quiet;
+            for (tap = 0; tap < 32; tap = tap + 1)
+              read_register(TAP_ADDRESS + 4 * tap, held_taps[tap]);
+          end
+
+          // Move the delay while the group 3 commit is made but not yet in
+          // force. The commit must be undone before the move, and the
+          // block is abandoned, so the taps read back as the held ones moved.
+          if (run == 3 && index == move_sample) begin
+            wait_quiet;
+            write_register(FINE_DELAY_ADDRESS, 32'd5);
+            for (tap = 0; tap < 32; tap = tap + 1)
+              read_expect(TAP_ADDRESS + 4 * tap, (tap + 5 <= 31) ? held_taps[tap + 5] : 32'd0, 32'hffff_ffff, OKAY);
+            $display("progress: commits: FINE_DELAY 0 to 5 at sample %0d, 32 taps read back", index);
+            break;
+          end
+
           if (boundary) begin
             wait_quiet;
             group = (offset == 0) ? 7 : (offset - 592) / 80;
             tap = (group == 0) ? 0 : 32 - 4 * group;
             read_register(TAP_ADDRESS + 4 * tap, value);
+
+            // group 6 of the last block before its commit
+            if (run == 0 && index == target - 80)
+              for (lane = 0; lane < 4; lane = lane + 1)
+                read_register(TAP_ADDRESS + 4 * (4 + lane), before_taps[lane]);
+
+            // new values while the group 6 commit is pending
+            if (run == 2 && index == target) begin
+              for (lane = 0; lane < 4; lane = lane + 1)
+                write_register(TAP_ADDRESS + 4 * (4 + lane), written_taps[lane]);
+              compare_enable = 1'b0;
+            end
+
+            // Choose the delay of the boundary sample. Run 2 sweeps 4 to 27
+            // cycles over groups 0 to 6 alone, because the centroid holds a
+            // tap write back at the group 7 boundary.
+            if (run == 1) begin
+              delay = trial % 32;
+            end else if (group == 7) begin
+              delay = 0;
+            end else begin
+              delay = 4 + slot % 24;
+              slot = slot + 1;
+            end
+
             if (run > 0) begin
               @(negedge aclk);
               axi_acquire;
@@ -1874,7 +1981,7 @@ module pcc_tb;
                 axi_transfer(1'b1, 1'b0, TAP_ADDRESS + 4 * tap, value, 4'hf, 12'd0, response, answered,
                              agent_read_response, agent_read_data, agent_read_answered);
                 begin
-                  repeat (trial % 32) @(negedge neighbour_clock);
+                  repeat (delay) @(negedge neighbour_clock);
                   send_sample(composite_memory[index], 8);
                 end
               join
@@ -1882,10 +1989,18 @@ module pcc_tb;
               if (!answered || response !== OKAY)
                 fail($sformatf("commits: tap %0d write at sample %0d, response %0d answered %0d", tap, index, response, answered));
               $display("progress: commits: tap %0d written as sample %0d is sent %0d cycles later, %0d outputs so far",
-                       tap, index, trial % 32, outputs_seen);
+                       tap, index, delay, outputs_seen);
               trial = trial + 1;
             end else begin
               send_sample(composite_memory[index], 8);
+            end
+
+            // let the reference run again ahead of the next sample
+            if (run == 2) begin
+              reference_stop = -1;
+              while (reference_taken < index + 2)
+                @(negedge neighbour_clock);
+              repeat (8) @(negedge neighbour_clock);
             end
           end else begin
             send_sample(composite_memory[index], 8);
@@ -1895,6 +2010,11 @@ module pcc_tb;
         end
         wait_quiet;
         record_enable = 1'b0;
+        if (run == 3) begin
+          compare_enable = 1'b0;
+          stop_reference;
+          continue;
+        end
         if (run == 0)
           output_total = outputs_seen;
         else if (outputs_seen != output_total)
@@ -1902,18 +2022,312 @@ module pcc_tb;
         read_register(SAMPLE_COUNT_ADDRESS, value);
         if (value != total)
           fail($sformatf("commits run %0d: SAMPLE_COUNT %0d, %0d sent", run, value, total));
+        read_expect(STATUS_ADDRESS, 32'd0, 32'h0000_0003, OKAY);
+
+        // taps against run 0, and group 6 of run 2 against its written values
         for (tap = 0; tap < 32; tap = tap + 1) begin
           read_register(TAP_ADDRESS + 4 * tap, value);
-          if (run == 0)
+          if (run == 0) begin
             final_taps[tap] = value;
-          else if (value !== final_taps[tap])
+          end else if (run == 2 && tap >= 4 && tap < 8) begin
+            lane = tap - 4;
+            expected_i = $signed(written_taps[lane][15:0]) + $signed(final_taps[tap][15:0]) - $signed(before_taps[lane][15:0]);
+            expected_q = $signed(written_taps[lane][31:16]) + $signed(final_taps[tap][31:16]) - $signed(before_taps[lane][31:16]);
+            if (value !== {saturate16(expected_q), saturate16(expected_i)})
+              fail($sformatf("commits: tap %0d is %h after a write of %h before its commit, expected %h (update %h to %h in run 0)",
+                             tap, value, written_taps[lane], {saturate16(expected_q), saturate16(expected_i)}, before_taps[lane], final_taps[tap]));
+          end else if (value !== final_taps[tap]) begin
             fail($sformatf("commits: tap %0d is %h after the boundary writes, %h without them", tap, value, final_taps[tap]));
+          end
         end
         if (run == 0 && final_taps[0] == 32'd0 && final_taps[31] == 32'd0)
           fail("commits: the taps did not move");
+
+        // the group 6 update must be known and not zero
+        if (run == 0) begin
+          moved = 1'b0;
+          for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (final_taps[4 + lane] !== before_taps[lane])
+              moved = 1'b1;
+            if (final_taps[4 + lane][15:0] == 16'h7fff || final_taps[4 + lane][15:0] == 16'h8000
+                || final_taps[4 + lane][31:16] == 16'h7fff || final_taps[4 + lane][31:16] == 16'h8000)
+              fail($sformatf("commits: tap %0d saturated in run 0, so its update is not known", 4 + lane));
+          end
+          if (!moved)
+            fail("commits: the group 6 commit of the last block moved no tap");
+        end
         compare_enable = 1'b0;
         stop_reference;
       end
+    end
+  endtask
+
+  // re-centring state: taps and delay in force, as the bench expects them
+  integer recentre_tap_i [0:31];
+  integer recentre_tap_q [0:31];
+  integer recentre_delay = 0;
+  integer recentre_set = 0;
+
+  function automatic [31:0] recentre_hash(input integer index, input integer salt);
+    reg [31:0] value;
+    begin
+      value = index * 32'h9e37_79b9 + salt * 32'h85eb_ca6b + 32'h2545_f491;
+      value = value ^ (value >> 16);
+      value = value * 32'h7feb_352d;
+      value = value ^ (value >> 15);
+      value = value * 32'h846c_a68b;
+      recentre_hash = value ^ (value >> 16);
+    end
+  endfunction
+
+  function automatic integer reference_part(input [9:0] part);
+    begin
+      reference_part = $signed(part);
+    end
+  endfunction
+
+  // residual and pass-through output of composite sample n
+  function automatic [31:0] recentre_output(input integer n);
+    integer k;
+    integer index;
+    integer x_i;
+    integer x_q;
+    reg signed [47:0] acc_i;
+    reg signed [47:0] acc_q;
+    reg signed [47:0] residual_i;
+    reg signed [47:0] residual_q;
+    reg [15:0] e_i;
+    reg [15:0] e_q;
+    reg signed [47:0] y_i;
+    reg signed [47:0] y_q;
+    begin
+      acc_i = 0;
+      acc_q = 0;
+      for (k = 0; k < 32; k = k + 1) begin
+        index = n - recentre_delay - k;
+        if (index >= 0) begin
+          x_i = reference_part(reference_memory[index][9:0]);
+          x_q = reference_part(reference_memory[index][19:10]);
+          acc_i = acc_i + recentre_tap_i[k] * x_i - recentre_tap_q[k] * x_q;
+          acc_q = acc_q + recentre_tap_i[k] * x_q + recentre_tap_q[k] * x_i;
+        end
+      end
+      residual_i = 16 * $signed(composite_memory[n][11:0]) - ((acc_i + 256) >>> 9);
+      residual_q = 16 * $signed(composite_memory[n][23:12]) - ((acc_q + 256) >>> 9);
+      e_i = saturate16(residual_i);
+      e_q = saturate16(residual_q);
+      y_i = ($signed(e_i) * 32767 + 16384) >>> 15;
+      y_q = ($signed(e_q) * 32767 + 16384) >>> 15;
+      recentre_output = {saturate16(y_q), saturate16(y_i)};
+    end
+  endfunction
+
+  // Sends count samples. With check set, each output is compared with the
+  // residual of its sample under the taps and delay that the bench holds.
+  task automatic recentre_send(input integer count, input reg check);
+    integer index;
+    integer n;
+    begin
+      for (index = 0; index < count; index = index + 1) begin
+        n = samples_sent;
+        if (check)
+          output_memory[n] = recentre_output(n);
+        send_sample(composite_memory[n], 8);
+      end
+      wait_quiet;
+    end
+  endtask
+
+  // loads a new random tap set in a gap
+  task automatic recentre_load_taps;
+    integer k;
+    reg [31:0] word;
+    reg [15:0] tap_i;
+    reg [15:0] tap_q;
+    begin
+      recentre_set = recentre_set + 1;
+      for (k = 0; k < 32; k = k + 1) begin
+        word = recentre_hash(k, 100 + recentre_set);
+        tap_i = {{5{word[10]}}, word[10:0]};
+        tap_q = {{5{word[26]}}, word[26:16]};
+        recentre_tap_i[k] = $signed(tap_i);
+        recentre_tap_q[k] = $signed(tap_q);
+        write_register(TAP_ADDRESS + 4 * k, {tap_q, tap_i});
+      end
+      $display("progress: recentre: tap set %0d written at FINE_DELAY %0d", recentre_set, recentre_delay);
+    end
+  endtask
+
+  // reads every tap into the bench's copy
+  task automatic recentre_read_taps;
+    integer k;
+    reg [31:0] value;
+    begin
+      for (k = 0; k < 32; k = k + 1) begin
+        read_register(TAP_ADDRESS + 4 * k, value);
+        recentre_tap_i[k] = $signed(value[15:0]);
+        recentre_tap_q[k] = $signed(value[31:16]);
+      end
+    end
+  endtask
+
+  task automatic recentre_check_taps(input string when);
+    integer k;
+    reg [31:0] expected;
+    begin
+      for (k = 0; k < 32; k = k + 1) begin
+        expected = {saturate16(recentre_tap_q[k]), saturate16(recentre_tap_i[k])};
+        read_expect(TAP_ADDRESS + 4 * k, expected, 32'hffff_ffff, OKAY);
+      end
+      $display("progress: recentre: 32 taps read back %s", when);
+    end
+  endtask
+
+  // Writes FINE_DELAY in a gap and moves the bench's taps by the change of
+  // the stored delay: w'[k] = w[k + s], zero where k + s leaves 0 to 31.
+  task automatic recentre_move(input [31:0] written);
+    integer stored;
+    integer shift;
+    integer k;
+    integer moved_i [0:31];
+    integer moved_q [0:31];
+    begin
+      stored = written[9:0];
+      if (stored > 767)
+        stored = 767;
+      shift = stored - recentre_delay;
+      for (k = 0; k < 32; k = k + 1) begin
+        if (k + shift >= 0 && k + shift <= 31) begin
+          moved_i[k] = recentre_tap_i[k + shift];
+          moved_q[k] = recentre_tap_q[k + shift];
+        end else begin
+          moved_i[k] = 0;
+          moved_q[k] = 0;
+        end
+      end
+      for (k = 0; k < 32; k = k + 1) begin
+        recentre_tap_i[k] = moved_i[k];
+        recentre_tap_q[k] = moved_q[k];
+      end
+      $display("progress: recentre: FINE_DELAY %0d to %0d (written %0d), shift %0d, after %0d samples",
+               recentre_delay, stored, written, shift, samples_sent);
+      recentre_delay = stored;
+      write_register(FINE_DELAY_ADDRESS, written);
+      read_expect(FINE_DELAY_ADDRESS, stored, 32'hffff_ffff, OKAY);
+      recentre_check_taps($sformatf("after a shift of %0d", shift));
+    end
+  endtask
+
+  // Re-centring: FINE_DELAY writes in gaps of the composite input move the
+  // taps, which are read back over AXI and seen in the residual. A pass-through
+  // coefficient set at RATIO 1.0 puts every residual on the narrow output.
+  task automatic test_recentre;
+    integer index;
+    integer total;
+    integer loaded_i [0:31];
+    integer loaded_q [0:31];
+    reg moved;
+    reg [31:0] value;
+    begin
+      case_name = "recentre";
+      total = 2600;
+      for (index = 0; index < total; index = index + 1) begin
+        value = recentre_hash(index, 1);
+        composite_memory[index] = {value[27:16] % 12'd1024 - 12'd512, value[11:0] % 12'd1024 - 12'd512};
+      end
+      for (index = 0; index < total + 64; index = index + 1)
+        reference_memory[index] = recentre_hash(index, 2);
+      composite_total = total;
+      reference_total = total + 64;
+      gap_total = 0;
+      reset_case_state;
+      output_total = total;
+      compare_enable = 1'b1;
+
+      // pass-through phase 0 in the spare bank, then swap
+      write_register(COEFFICIENT_ADDRESS, 32'h0000_7fff);
+      for (index = 1; index < 4; index = index + 1)
+        write_register(COEFFICIENT_ADDRESS + 4 * index, 32'd0);
+      write_register(CTRL_ADDRESS, 32'h0000_0010);
+      read_expect(STATUS_ADDRESS, 32'h0000_0100, 32'h0000_0100, OKAY);
+      write_register(RATIO_ADDRESS, 32'h0100_0000);
+      track_ratio = 32'h0100_0000;
+
+      // taps and delay before the first sample
+      recentre_delay = 100;
+      write_register(FINE_DELAY_ADDRESS, 32'd100);
+      recentre_load_taps;
+      recentre_check_taps("as written");
+      start_reference(1'b0, 1'b0);
+      while (reference_taken < 32)
+        @(negedge neighbour_clock);
+      recentre_send(160, 1'b1);
+
+      // shifts inside the tap span, both ways, and no change
+      recentre_move(105);
+      recentre_send(120, 1'b1);
+      recentre_move(96);
+      recentre_send(120, 1'b1);
+      recentre_move(96);
+      recentre_send(80, 1'b1);
+      recentre_move(127);
+      recentre_send(80, 1'b1);
+      recentre_load_taps;
+      recentre_move(96);
+      recentre_send(80, 1'b1);
+
+      // changes of 32 or more clear the taps
+      recentre_load_taps;
+      recentre_move(128);
+      recentre_send(80, 1'b1);
+      recentre_load_taps;
+      recentre_move(96);
+      recentre_send(80, 1'b1);
+      recentre_load_taps;
+      recentre_move(760);
+      recentre_send(60, 1'b1);
+
+      // a value above 767 stores 767, and the shift follows the stored value
+      recentre_load_taps;
+      recentre_move(1000);
+      recentre_send(100, 1'b1);
+      recentre_load_taps;
+      recentre_move(40);
+      recentre_send(60, 1'b1);
+
+      // taps from LMS commits move as well
+      $display("progress: recentre: LMS blocks at FINE_DELAY %0d", recentre_delay);
+      recentre_load_taps;
+      write_control(32'h0000_0001);
+      compare_enable = 1'b0;
+      recentre_send(1152 + 120, 1'b0);
+      for (index = 0; index < 32; index = index + 1) begin
+        loaded_i[index] = recentre_tap_i[index];
+        loaded_q[index] = recentre_tap_q[index];
+      end
+      recentre_read_taps;
+      moved = 1'b0;
+      for (index = 0; index < 32; index = index + 1)
+        if (recentre_tap_i[index] != loaded_i[index] || recentre_tap_q[index] != loaded_q[index])
+          moved = 1'b1;
+      if (!moved)
+        fail("recentre: the LMS block committed no change to the taps");
+      recentre_move(34);
+      write_control(32'h0000_0000);
+      recentre_check_taps("after the LMS is stopped");
+      output_index = outputs_seen;
+      compare_enable = 1'b1;
+      recentre_send(total - samples_sent, 1'b1);
+
+      // counts and status
+      if (output_index != output_total)
+        fail($sformatf("recentre: %0d outputs checked up to %0d, %0d expected", output_index, outputs_seen, output_total));
+      read_register(SAMPLE_COUNT_ADDRESS, value);
+      if (value != samples_sent)
+        fail($sformatf("recentre: SAMPLE_COUNT %0d, %0d samples sent", value, samples_sent));
+      read_expect(STATUS_ADDRESS, 32'd0, 32'h0000_0003, OKAY);
+      stop_reference;
+      $display("progress: recentre done: %0d samples, %0d outputs", samples_sent, outputs_seen);
     end
   endtask
 
@@ -1985,13 +2399,17 @@ module pcc_tb;
 
       // strobes other than 0xF on registers
       $display("progress: partial strobes");
+      // a change of 100 clears the taps, and refused writes move nothing
       write_register(FINE_DELAY_ADDRESS, 32'd100);
+      read_expect(TAP_ADDRESS + 8, 32'd0, 32'hffff_ffff, OKAY);
+      write_register(TAP_ADDRESS + 8, tap_pattern(2));
       write_expect(FINE_DELAY_ADDRESS, 32'd200, 4'h1, SLVERR);
       write_expect(FINE_DELAY_ADDRESS, 32'd201, 4'h3, SLVERR);
       write_expect(FINE_DELAY_ADDRESS, 32'd202, 4'h7, SLVERR);
       write_expect(FINE_DELAY_ADDRESS, 32'd203, 4'he, SLVERR);
       write_expect(FINE_DELAY_ADDRESS, 32'd204, 4'h0, SLVERR);
       read_expect(FINE_DELAY_ADDRESS, 32'd100, 32'hffff_ffff, OKAY);
+      read_expect(TAP_ADDRESS + 8, tap_pattern(2), 32'hffff_ffff, OKAY);
       write_expect(TAP_ADDRESS + 8, 32'h0000_0000, 4'h3, SLVERR);
       read_expect(TAP_ADDRESS + 8, tap_pattern(2), 32'hffff_ffff, OKAY);
       write_expect(CTRL_ADDRESS, 32'h0000_0012, 4'h1, SLVERR);
@@ -2167,7 +2585,7 @@ module pcc_tb;
     $display("progress: test %s, clk_a %0.3f ns, clk_b %0.3f ns at offset %0.3f ns, seed %0d",
              test_name, clk_a_period, CLK_B_PERIOD, clk_b_offset, seed);
     if (test_name == "workload" || test_name == "mode_b" || test_name == "cases" || test_name == "overrun"
-        || test_name == "commits")
+        || test_name == "commits" || test_name == "recentre")
       run_limit = 3.0e7;
 
     // both resets from the start
@@ -2198,6 +2616,8 @@ module pcc_tb;
       test_axi;
     else if (test_name == "commits")
       test_commits;
+    else if (test_name == "recentre")
+      test_recentre;
     else
       fail({"unknown test ", test_name});
 

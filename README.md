@@ -56,7 +56,7 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model checks, bench and mutants, flow through placement, floorplan check and its fault, and `signoff --early` in every mode |
+| `make ci` | the test command: model checks, bench, mutants and coverage, flow through placement, floorplan check and its fault, and `signoff --early` in every mode |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the whole flow to the GDS in `build/flow`, each stage after the one that changed |
 | `make clock-report` | insertion delay and skew per mode and corner from the routed database |
