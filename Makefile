@@ -21,6 +21,8 @@ FLOORPLAN_HOOKS = flow/pins.tcl flow/floorplan.tcl flow/write_constraints.tcl fl
 
 all: final
 
+include tb/netlist/netlist.mk
+
 sram:
 	@$(STAGE) $(STAMPS)/sram $(WORK)/sram "tclsh scripts/sram_views.tcl $(WORK)/sram" scripts/sram_views.tcl
 

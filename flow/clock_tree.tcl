@@ -74,6 +74,54 @@ proc add_clock_cell {master name input_net x y} {
   return $net
 }
 
+# Drive a far load of a clock net through a chain of buffers, since the
+# AXI test mux sits by the AXI pins on the south edge and the clock pins on
+# the north
+proc chain_to_load {net load spacing name} {
+  set block [ord::get_db_block]
+  set driver {}
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getAvgXY] } }
+  if {$driver eq {}} {
+    set bterm [lindex [$net getBTerms] 0]
+    set driver [$bterm getFirstPinLocation]
+  }
+  lassign $driver found start_x start_y
+  lassign [$load getAvgXY] found end_x end_y
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set count [expr {int($length / $spacing)}]
+  if {$count == 0} { return }
+  $load disconnect
+  set chain $net
+  for {set i 0} {$i < $count} {incr i} {
+    set fraction [expr {double($i) / $count}]
+    set chain [add_clock_cell $::buffer_master ${name}_$i $chain \
+      [expr {$start_x + $fraction * ($end_x - $start_x)}] [expr {$start_y + $fraction * ($end_y - $start_y)}]]
+  }
+  $load connect $chain
+  puts [format "clock_tree: %d buffers over %.0f um from %s to %s" $count \
+    [expr {$length / [$block getDbUnitsPerMicron]}] [$net getName] [[$load getInst] getName]]
+}
+
+# Hold the clock switch where it was placed, since timing repair otherwise
+# moves the AXI test mux to its loads by the south edge
+foreach inst [$block getInsts] {
+  if {[string match clock_mux/* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Buffer both clocks of the AXI test mux from their pins
+set axi_mux {}
+foreach inst [$block getInsts] {
+  if {[string match clock_mux/axi_test_mux/* [$inst getName]]} { set axi_mux $inst }
+}
+if {$axi_mux eq {}} { error "clock_tree: no AXI test mux found" }
+foreach pin {A0 A1} {
+  set iterm [$axi_mux findITerm $pin]
+  chain_to_load [$iterm getNet] $iterm [expr {$::env(PCC_PORT_SPACING) * $dbu}] clock_port_$pin
+}
+
 # Gather the core clock sinks and take them off the switch output
 set root_net [test_mux_net clock_mux/core_test_mux/*]
 set root_inst {}
@@ -235,15 +283,87 @@ foreach leaf $leaf_arrivals {
 global_connect
 puts "clock_tree: latest leaf at [format %.3f $latest] ns, pads added: $pads"
 
+# Build the aclk tree as a trunk from its test mux to the AXI registers and
+# leaves there, with delay cells at its head to bring it to the core tree's
+# arrival, because in shift both trees carry the scan clock
+set axi_root [test_mux_net clock_mux/axi_test_mux/*]
+set axi_sinks {}
+set axi_x 0.0
+set axi_y 0.0
+foreach iterm [$axi_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [$iterm getAvgXY] found root_x root_y
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  lappend axi_sinks [list $iterm $x $y]
+  set axi_x [expr {$axi_x + $x}]
+  set axi_y [expr {$axi_y + $y}]
+}
+foreach sink $axi_sinks { [lindex $sink 0] disconnect }
+set axi_x [expr {$axi_x / [llength $axi_sinks]}]
+set axi_y [expr {$axi_y / [llength $axi_sinks]}]
+set axi_length [expr {abs($axi_x - $root_x) + abs($axi_y - $root_y)}]
+set axi_count [expr {max(1, int(ceil($axi_length / $trunk_spacing)))}]
+set axi_head [add_clock_cell $::buffer_master clock_axi_trunk_0 $axi_root $root_x [expr {$root_y - 15 * $dbu}]]
+set net $axi_head
+for {set i 1} {$i < $axi_count} {incr i} {
+  set fraction [expr {double($i) / $axi_count}]
+  set net [add_clock_cell $::buffer_master clock_axi_trunk_$i $net \
+    [expr {$root_x + $fraction * ($axi_x - $root_x)}] [expr {$root_y + $fraction * ($axi_y - $root_y)}]]
+}
+set axi_leaves {}
+set index 0
+foreach leaf_sinks [split_sinks $axi_sinks $::env(PCC_CLUSTER_SIZE)] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $leaf_sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  set count [llength $leaf_sinks]
+  set leaf [add_clock_cell $::buffer_master clock_axi_leaf_$index $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach sink $leaf_sinks { [lindex $sink 0] connect $leaf }
+  lappend axi_leaves clock_axi_leaf_$index
+  incr index
+}
+global_connect
+puts [format "clock_tree: aclk trunk of %.0f um with %d buffers and %d leaves for %d sinks" \
+  [expr {$axi_length / $dbu}] $axi_count [llength $axi_leaves] [llength $axi_sinks]]
+
+# Pad the head of the aclk trunk up to the core leaves' mean arrival
+proc mean_arrival {names} {
+  set total 0.0
+  foreach name $names { set total [expr {$total + [get_property [get_pins $name/X] arrival_max_rise]}] }
+  return [expr {$total / [llength $names]}]
+}
+estimate_parasitics -placement
+set core_leaves [lmap inst $::clock_tree_cells {
+  if {[string match clock_leaf_* [$inst getName]] && ![string match *_pad [$inst getName]]} { $inst getName } else { continue }
+}]
+set core_mean [mean_arrival $core_leaves]
+set added {}
+for {set i 0} {$i < 12} {incr i} {
+  set deficit [expr {$core_mean - [mean_arrival $axi_leaves] - $::env(PCC_PAD_SLACK)}]
+  set pad {}
+  foreach {delay cell} $::env(PCC_PAD_CELLS) {
+    if {$deficit >= $delay} { set pad $cell }
+  }
+  if {$pad eq {}} break
+  set input [[$block findInst clock_axi_trunk_0] findITerm A]
+  set head_net [$input getNet]
+  $input disconnect
+  $input connect [add_clock_cell [[ord::get_db] findMaster $pad] clock_axi_delay_$i $head_net \
+    [expr {$root_x - 10 * $dbu * ($i + 1)}] [expr {$root_y - 25 * $dbu}]]
+  global_connect
+  estimate_parasitics -placement
+  lappend added $pad
+}
+puts [format "clock_tree: core leaves at %.3f ns, aclk leaves at %.3f ns after %d delay cells" \
+  $core_mean [mean_arrival $axi_leaves] [llength $added]]
+
 # Keep repair off the tree
 foreach inst $::clock_tree_cells { $inst setDoNotTouch 1 }
 
-# Build the separate aclk tree
-set clock_nets [list [[test_mux_net clock_mux/axi_test_mux/*] getName]]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size $::env(PCC_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(PCC_CLUSTER_DIAMETER) \
-  -clk_nets $clock_nets]
-puts "clock_tree: leaf trees on [llength $clock_nets] nets"
+# Let the tree builder only repair the clock nets, with no tree of its own
+set ::env(CTS_ARGS) [list -repair_clock_nets -clk_nets [list [$axi_root getName]]]

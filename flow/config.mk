@@ -72,6 +72,7 @@ export SKIP_REPORT_METRICS ?= 1
 export PRE_CTS_TCL = $(PCC_ROOT)/flow/clock_tree.tcl
 export PCC_TRUNK_SPACING ?= 1100
 export PCC_TRUNK_DELAYS ?= 0
+export PCC_PORT_SPACING ?= 700
 export PCC_TREE_RIBS ?= 16
 export PCC_RIB_LEAVES ?= 6
 export PCC_RIB_CELL ?= sky130_fd_sc_hd__clkbuf_16
@@ -86,6 +87,15 @@ export PCC_PAD_CELLS ?= 0.15 sky130_fd_sc_hd__clkbuf_2 0.4 sky130_fd_sc_hd__clkd
 export PRE_GLOBAL_ROUTE_TCL = $(PCC_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PCC_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PCC_GRT_SLEW_MARGIN ?= 30
+export PCC_GRT_CAP_MARGIN ?= 30
+
+# ECO on the routed database
+export PCC_ECO_SLEW_MARGIN ?= 10
+export PCC_ECO_CAP_MARGIN ?= 10
+export PCC_ECO_HOLD ?= 0
 
 # Finishing
-export USE_FILL = 1
+# No metal density fill: the flow's stream-out drops the fill shapes from the
+# GDS, which then differs from the database, and sign-off checks no density.
+export USE_FILL = 0

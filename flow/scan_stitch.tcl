@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 # Tie off the scan inputs of the flops that no chain may hold
 if {[llength $unchained]} {
   set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
-  set tie [odb::dbInst_create $block $tie_master scan_tie_low]
+  set tie [odb::dbInst_create $block $tie_master scan_tie_cell]
   set location [[lindex $unchained 0] getLocation]
   $tie setLocation {*}$location
   $tie setPlacementStatus PLACED

@@ -1,6 +1,6 @@
 # Clock latency and skew
 #
-# Usage: ODB=db.odb SRAM_LIB=sram.lib [SPEF=db.spef] openroad -no_init -exit scripts/clock_tree_report.tcl
+# Usage: ODB=db.odb SRAM_LIB=sram.lib [SPEF_DIR=folder of CORNER.spef] openroad -no_init -exit scripts/clock_tree_report.tcl
 # Every mode and corner is measured in a session of its own, so that no corner
 # lends its latency to another.
 
@@ -25,7 +25,14 @@ if {[info exists ::env(CLOCK_MODE)]} {
   read_sdc $root/constraints/pcc_$::env(CLOCK_MODE).sdc
   set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
-  if {[info exists ::env(SPEF)]} { read_spef $::env(SPEF) } else { estimate_parasitics -placement }
+  set extracted [dict create slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95]
+  if {[info exists ::env(SPEF_DIR)]} {
+    set spef $::env(SPEF_DIR)/[dict get $extracted $::env(CLOCK_CORNER)].spef
+    if {![file exists $spef]} { puts "clock_tree_report: FAIL no parasitics $spef"; exit 1 }
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
 
   # Collect the sinks: flop clock pins and both SRAM clock pins
   set sinks [all_registers -clock_pins]
