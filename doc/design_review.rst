@@ -161,3 +161,20 @@ Second review
        while its tap write was still in the pipeline, and the LMS then moved on
        before the write. A commit is now final only once its taps are written.
      - Bench run ``test=commits``
+   * - S6
+     - Found by the clock-switching run. Narrow outputs go on while
+       ``switch_pause`` is high (3 in 4 switches of one seed). The demodulator
+       switches its own clock too, so it can take such an output twice or
+       miss it.
+     - serious
+     - Open. Holding ``out_valid`` low while ``switch_pause`` is high, and
+       giving the held outputs after it, is the likely fix and is not built.
+     - Clock-switching run on the routed netlist
+   * - S7
+     - Found by the four-state run. In functional mode ``scan_out`` shows the
+       last flop of each chain, and three of them hold X after reset (two
+       flops without reset, one loaded from an unwritten coefficient bank).
+     - minor
+     - Open. Gating each ``scan_out`` with ``scan_mode`` in the scan stitch
+       would hold them low outside test.
+     - Four-state run on the placed and routed netlists

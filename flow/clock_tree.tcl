@@ -103,7 +103,8 @@ proc chain_to_load {net load spacing name} {
 }
 
 # Hold the clock switch where it was placed, since timing repair otherwise
-# moves the AXI test mux to its loads by the south edge
+# moves the AXI test mux to its loads by the south edge. Global routing
+# frees the cells again, because repair must buffer the nets into them.
 foreach inst [$block getInsts] {
   if {[string match clock_mux/* [$inst getName]]} {
     $inst setDoNotTouch 1

@@ -61,6 +61,41 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Add the nets of their neighbours, since the router stops at a pin of an
+# untouched cell beside a moved one that lost its access (DRT-1231)
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bin}]
+  set row [expr {[$box yMin] / $bin}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $bins $key]} continue
+      foreach other [dict get $bins $key] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - 2000 || [$other_box xMin] > [$box xMax] + 2000} continue
+        if {[$other_box yMax] < [$box yMin] - 2000 || [$other_box yMin] > [$box yMax] + 2000} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] 1
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of neighbouring cells added"
+
 # Reroute their nets
 set rerouted 0
 foreach net_name [dict keys $nets] {

@@ -5,6 +5,9 @@
 # Free scan_mode for it, since its case analysis hides a slow net that runs
 # from the south edge to every reset synchronizer and both test muxes.
 unset_case_analysis [get_ports scan_mode]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_mux/* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
 global_route -start_incremental
 repair_design -slew_margin $::env(PCC_GRT_SLEW_MARGIN) -cap_margin $::env(PCC_GRT_CAP_MARGIN) -verbose
 detailed_placement

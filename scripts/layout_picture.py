@@ -23,9 +23,11 @@ view.load_layout(definition, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# Hide the power straps, which would cover everything else
+# Hide the power straps, which would cover everything else, or the layers
+# named in PICTURE_HIDE
+hidden = os.environ.get("PICTURE_HIDE", "met4 met5 via3 via4").split()
 for node in view.each_layer():
-    if any(name in node.source for name in ("met4", "met5", "via3", "via4")):
+    if any(name in node.source for name in hidden):
         node.visible = False
 view.zoom_fit()
 

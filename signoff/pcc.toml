@@ -60,3 +60,32 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 40]
+
+# the AXI byte offset is ignored, as the interface states
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are word-wide and address bits 1:0 are ignored, so the byte offset is never read"
+
+# crossings between clk_a, clk_b and aclk, which come from unrelated sources
+[[crossing]]
+scheme = "synchroniser"
+from = ["clock_mux.clock_a_active", "clock_mux.clock_b_active", "core_regs.clock_select", "handshake.acknowledge_toggle", "handshake.request_toggle"]
+reason = "two-flop synchronizers: the clock select into each source domain of the switch, each side's active flag into the other, and the request and acknowledge toggles of the register handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["clock_mux.reset_a.stages", "clock_mux.reset_b.stages", "core_reset.stages", "core_reset_aclk.stages", "handshake.receiver_reset.stages", "handshake.sender_reset.stages"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["axi_reset.stages", "handshake.receiver_reset.stages", "handshake.sender_reset.stages"]
+reason = "the AXI reset is asserted asynchronously and released through a synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["handshake.held_write", "handshake.held_strobe", "handshake.held_data", "handshake.held_address", "handshake.response_error", "handshake.response_data"]
+reason = "held in the sending domain from before its toggle changes until the acknowledge returns, and taken in the receiving domain only when the synchronized toggle shows the change"

@@ -1,0 +1,100 @@
+First routed runs
+=================
+
+Four runs took the design through routing. Figures are sign-off's unless a
+run is named with the flow's own. Paths that touch the SRAMs rest on their
+typical-only timing view and are estimates.
+
+route-a: the tree builder's tree, routed
+----------------------------------------
+
+The placement of this session (the RTL before the re-centring change) got the
+tree builder's own tree and was routed and streamed with the stock flow and
+the project's hooks. Global routing had no overflow (24% of the met1 to met4
+resources), detailed routing ended with no violation after 28 minutes on 8
+threads, and five rounds of antenna repair after it took another 40 minutes.
+
+The whole sign-off run on it gave setup slack at the slow corner of +0.31 ns
+(``func_a``), +3.11 ns (``func_b``) and +4.40 ns (``shift``), and hold at the
+fast corner of +0.11 ns in both functional modes. KLayout's DRC found nothing,
+and routing, placement, macros, grid and corners passed. What failed pointed
+at the causes below::
+
+   electrical  slew/func_a/ss   1231 pins over; worst clock_mux/reset_a/_4_/A 5.057 ns (at most 0.75)
+   electrical  cap/func_a/ss    worst aclk 561.5 fF (at most 198.7)
+   slack       output_hold/shift/ss  -0.788 ns, axi_regs/s_axi_rdata[22] to s_axi_rdata[22]
+   clocks      port_skew/shift/ss/scan_clk  2.07 ns (at most 1.2); 106 of 213 port registers over
+   netlist     Cannot add cell `\scan_tie_low' because a signal with the same name was already created
+   lvs         5 shapes of the database are missing from the GDS: met1 fill ... met5 fill
+
+* ``scan_mode`` runs from the south edge to every reset synchronizer and both
+  test muxes unbuffered, because the flow holds it by case analysis and repair
+  then skips it. ``aclk`` ran 1.8 mm to the AXI test mux, which timing repair
+  had moved from the clock pins to the south edge. The flow now repairs again
+  after global routing with ``scan_mode`` free and 30% slew and capacitance
+  margin, holds the switch cells in place, and buffers both clocks of the AXI
+  test mux from their pins.
+* In ``shift`` the AXI registers hang on the aclk tree, 2 ns earlier than the
+  core registers, so the output hold and port skew failed. The aclk tree is now
+  built by the project's script and padded to the core tree's arrival.
+* The scan tie cell shared its net's name, which made the netlist illegal
+  Verilog and stopped every netlist check. It has its own name now.
+* The stream-out left the metal fill out of the GDS, and sign-off checks no
+  density, so fill is off.
+
+The tree builder's tree measured, with sign-off's parasitics, 6.87 ns mean
+insertion delay in ``func_a`` and 7.51 ns in ``func_b`` at the slow corner
+(sign-off's clock figures).
+
+Clock tree trials
+-----------------
+
+Trees were tried on the placement with the tree's own estimate, ``func_a`` at
+the slow corner, over all flops and SRAM clock pins behind the switch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean (ns)
+     - Skew (ns)
+   * - tree builder's own (place-c)
+     - 7.30
+     - 0.81
+   * - trunk to the centre, 3-level binary H-tree, tree builder below the taps
+     - 7.52
+     - 1.92
+   * - trunk, spine and one rib per column half, leaves of 32
+     - 4.87
+     - 1.01
+   * - as above, ribs of six leaves each
+     - 4.80
+     - 0.59
+   * - as above, delay pads on early leaves (now in the flow)
+     - 4.88
+     - 0.37
+
+The binary H-tree put 16 buffer stages on the path, each 0.4 to 0.7 ns at the
+slow corner. The spine has five below the switch: two trunk buffers to the
+centre, the spine, the ribs and the leaves. Its latest path reads::
+
+   clock_mux/core_test_mux (mux2_4)   arr 1.413
+   clock_trunk_1 (clkbuf_16)          arr 1.944   cap 0.239 pF
+   clock_trunk_2 (clkbuf_16)          arr 2.595   cap 0.248 pF
+   clock_spine_east (clkbuf_16)       arr 3.678   cap 0.671 pF, slew 1.00
+   clock_rib_12_south_0 (clkbuf_16)   arr 4.572
+   clock_leaf_12_south_87 (clkbuf_16) arr 5.067
+
+The 3.5 ns +/- 0.4 ns target is not reached. The switch alone takes 1.4 ns,
+and the 2.1 mm trunk from the north-east corner and the 1.5 mm spine halves
+take 2.3 ns more before the ribs, so about 4.8 ns is what this outline and root
+allow with the kit's largest clock buffer.
+
+route-b and route-c
+-------------------
+
+route-b put the spine tree on route-a's placement. It met global routing with
+no overflow and +0.34 ns setup after the tree (the flow's figure), and was
+stopped in antenna repair once route-d had started. route-c is the current
+RTL from synthesis through routing with the spine tree but before the fixes
+above. It served as the fallback.
