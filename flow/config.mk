@@ -91,6 +91,9 @@ export PCC_GRT_SLEW_MARGIN ?= 30
 export PCC_GRT_CAP_MARGIN ?= 30
 
 # ECO on the routed database
+# Off by default: on route-a the router stopped at a pin without access
+# (DRT-1231) after the ECO's repair, so the stage passes the database through.
+export PCC_ECO_REPAIR ?= 0
 export PCC_ECO_SLEW_MARGIN ?= 10
 export PCC_ECO_CAP_MARGIN ?= 10
 export PCC_ECO_HOLD ?= 0

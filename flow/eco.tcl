@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance with margin for sign-off's extraction
 global_route -start_incremental
-repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
+if {$::env(PCC_ECO_REPAIR)} {
+  repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
+}
 
 # Repair hold in the flow's mode where asked
 if {$::env(PCC_ECO_HOLD)} {
@@ -51,6 +53,14 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name]} {
     foreach net_name [lrange [dict get $before $name] 1 end] { dict set nets $net_name 1 }
   }
+}
+
+# Keep the routed database as it is when nothing changed
+if {![llength $changed]} {
+  puts "eco: nothing to change"
+  filler_placement $::env(FILL_CELLS)
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
 }
 
 # Legalize only those cells
