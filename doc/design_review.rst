@@ -43,8 +43,8 @@ each row, and says where that is not in place yet.
      - serious
      - Every sample is used. An early sample waits in a one-entry register, and
        only a sample that finds it full is dropped, with ``STATUS.OVERRUN``.
-     - Bench run ``overrun``; clock-switching run on the routed netlist (not run
-       yet)
+     - Bench run ``overrun``; clock-switching run on the routed netlist (passes
+       on route-c)
    * - R5
      - At a ratio of 1.0 with negative drift two outputs fell on one input and
        the backlog never drained. At 255 a positive correction wrapped the
@@ -73,9 +73,12 @@ each row, and says where that is not in place yet.
        5.0 ns, above the 3.9 ns bound.
      - serious
      - The tree is budgeted by stages (1.2 ns through the switch, at most six
-       stages below it) and measured on a trial tree after placement.
+       stages below it) and measured on a trial tree after placement. The
+       binary H-tree needed 16 stages, so the core tree became a trunk to the
+       centre with a spine, ribs and leaves (five stages below the switch). It
+       measures 4.6 ns on route-c, still over the bound, and stays open.
      - Trial clock tree after placement; latency and skew script on every routed
-       run
+       run (route-c: 4.60 ns mean, 0.71 ns skew, slow corner)
    * - R9
      - A core ring crossed the keep-out.
      - serious
@@ -98,8 +101,8 @@ each row, and says where that is not in place yet.
        different latency, giving about 2 ns of hold to repair.
      - minor
      - Crossing exceptions are written between the registers involved.
-     - Hold at the fast corner in ``shift`` in the first full sign-off run (not
-       run yet)
+     - Hold at the fast corner in ``shift`` in the first full sign-off run
+       (+0.037 ns on route-c)
 
 Second review
 -------------
@@ -133,8 +136,8 @@ Second review
      - ``switch_pause`` is high from the ``CTRL.CLK_SEL`` write until the new
        clock has run 16 cycles. ``ref_ready`` is low meanwhile, and the composite
        source holds its samples.
-     - Bench run ``mode_b``; clock-switching run on the routed netlist (not run
-       yet)
+     - Bench run ``mode_b``; clock-switching run on the routed netlist (passes
+       on route-c)
    * - S3
      - All-zero taps make the centroid undefined, and the first real echo then
        reads as drift.

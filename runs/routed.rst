@@ -95,6 +95,71 @@ route-b and route-c
 
 route-b put the spine tree on route-a's placement. It met global routing with
 no overflow and +0.34 ns setup after the tree (the flow's figure), and was
-stopped in antenna repair once route-d had started. route-c is the current
-RTL from synthesis through routing with the spine tree but before the fixes
-above. It served as the fallback.
+stopped in antenna repair once the later runs had started.
+
+route-c is the current RTL, with the re-centring change, from synthesis
+through the GDS with the spine tree, before the fixes below. Its whole
+sign-off passed slack in every mode and corner (setup +0.36 ns in ``func_a``
+at the slow corner, hold +0.04 ns in ``shift`` at the fast corner), DRC, LVS,
+equivalence, power and IR drop. It failed on the same ``scan_mode`` and
+``aclk`` slews as route-a (1,690 pins), three antenna nets on SRAM pins, and
+on 113 crossings that had no entry yet. Its routed netlist passed the
+clock-switching run and the scan shift.
+
+route-d: the current layout
+---------------------------
+
+route-d took route-c's placement through the clock tree with the aclk tree
+built and padded by the project's script and both AXI test mux clocks
+buffered from their pins, then repaired slew and capacitance again after
+global routing with ``scan_mode`` free and 30% margin (2,726 slew and 91
+capacitance misses found, 2,453 cells resized and 391 buffers added). Global
+routing had no overflow (25.8% usage). Detailed routing with antenna repair
+took 82 minutes on 6 threads and ended with no violation and one antenna net
+by the router's check. It did not pass through the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-c
+     - route-d
+   * - Slew misses at the slow corner
+     - 1,690 (``scan_mode`` 4.47 ns)
+     - 194 (``scan_out[5]`` 1.90 ns)
+   * - ``aclk`` capacitance
+     - 558 fF against 199
+     - within the limit
+   * - Antenna nets
+     - 3
+     - 1
+   * - Mean insertion delay, ``func_a``, slow
+     - 4.60 ns
+     - 4.57 ns
+   * - Skew, slow
+     - 0.71 ns
+     - 0.73 ns
+   * - aclk tree mean, slow
+     - not measured
+     - 4.47 ns
+   * - Clock-switching run, routed netlist
+     - passes
+     - passes, 753 of 753 outputs
+   * - Scan shift, routed netlist
+     - passes
+     - passes
+
+The clock figures are from ``make clock-report`` with sign-off's extracted
+parasitics. The skew comes from leaves near the coefficient banks whose sinks
+spread over long wires: the latest leaf in route-c drove 0.21 pF for six
+pins. The clock slew misses at typical (475 pins over 150 ps) and the
+unbuffered synchronizers on ``clk_a`` and ``clk_b`` remain. A tree with leaves
+bounded in size as well as count, and a buffer at each of those two pins, gave
+a skew estimate of 0.35 ns on this placement and is being routed as route-e;
+it is not part of this layout.
+
+The ECO stage was tried on route-a's routed database. Its repair changed 876
+cells and rerouted 2,128 nets, and the router then stopped at a pin without an
+access point (DRT-1231) on an untouched flop, also when the neighbours' nets
+were rerouted too. The stage therefore passes the database through unless
+``PCC_ECO_REPAIR=1`` is set, and no violation was fixed by ECO.

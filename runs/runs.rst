@@ -78,3 +78,51 @@ and +0.49 ns, with no negative TNS in any mode. Place-c at placement:
 +5.79 and +0.52 ns.
 
 The run records are in ``trial_netlist.rst``.
+
+Routed runs
+-----------
+
+Sign-off's figures with extracted parasitics: setup at the slow corner and
+hold at the fast corner, worst over the three modes. Clock figures are from
+``make clock-report`` at the slow corner. Records are in ``routed.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Logic cells
+     - Setup (ns)
+     - Hold (ns)
+     - Clock mean / skew (ns)
+     - Overflow
+     - DRC, LVS
+     - Verdict
+   * - route-a
+     - tree builder's own
+     - 95,178
+     - +0.31
+     - -0.79 (``shift`` output hold)
+     - 6.87 / not read (sign-off's mean)
+     - 0
+     - DRC clean, LVS failed on missing fill
+     - FAIL
+   * - route-c
+     - spine, aclk tree by the tree builder
+     - 98,605
+     - +0.36
+     - +0.04
+     - 4.60 / 0.71
+     - 0
+     - clean
+     - FAIL (crossings, electrical, clocks, antenna)
+   * - route-d
+     - spine, own padded aclk tree, margin repair at global route
+     - 98,605
+     - +0.51
+     - +0.09
+     - 4.57 / 0.73
+     - 0
+     - clean
+     - FAIL (antenna, clocks, electrical open; 26 checks pass)
+

@@ -9,43 +9,55 @@ resampler decimates the residual to two samples per narrow symbol for the
 demodulator. It is one flat block, `pcc`, in sky130hd at 75 MHz (ss, 1.60 V,
 100 C), with seven 512 x 32 SRAMs.
 
-![Placed layout](runs/place_c.png)
+![Routed layout](runs/route_d.png)
 
-The picture is the placed design with its trial clock tree (run place-c in
-`runs/`), with the power straps hidden. The design is **not signed off**:
-it has not been routed yet.
+The picture is the routed design of run route-d in `runs/` (the seven SRAMs,
+the keep-out at the north-east corner and the routing below met4). The design
+is **not signed off**: the whole sign-off run on route-d passes 26 checks and
+leaves antennas, clocks and electrical open, as listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`, on the RTL and flow of
-this commit.
-Figures that involve the SRAMs rest on their typical-only timing view and are
-estimates.
+Figures come from the runs named, recorded in `runs/`, and are sign-off's
+unless a make target is named. Figures that involve the SRAMs rest on their
+typical-only timing and power views and are estimates.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 8 core cycles per sample | 8 | bench `test=workload` |
 | Composite to output latency | 32 cycles at most | 11 | bench `test=workload` |
-| Cells | 35,000 planned, 70,000 ceiling | 98,178 at synthesis | trial-b |
-| Starting utilization | 45% | 45.0% at floorplan, 46.5% placed | place-c |
-| Setup at placement, slow | no worse than -0.67 ns in `func_a` | -0.18 (`func_a`), +2.95 (`func_b`), +5.79 (`shift`) ns | place-c |
-| Hold at placement, slow | not negative | +0.36, +0.36, +0.52 ns | place-c |
-| Constraints before routing | `signoff --early` passes | passes in all three modes | trial-b |
-| Clock insertion delay, slow | 3.5 +/- 0.4 ns | 7.3 ns (fails) | place-c tree |
-| Clock skew, every mode | 0.6 ns | 0.81 ns (fails) | place-c tree |
-| Setup and hold, all modes and corners, extracted | met | not run | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Clock-switching run on the routed netlist | passes | not run | |
+| Cells | 35,000 planned, 70,000 ceiling | 102,013 at synthesis, 98,605 logic cells routed (fails) | route-d |
+| Die and core | 1.6 to 1 | die 3103.16 x 1939.36 um, core 3083.84 x 1917.60 um | route-d |
+| Utilization | 45% at the start | 48.3% routed | route-d |
+| Setup, slow corner | met | +0.51 (`func_a`), +2.44 (`func_b`), +5.36 (`shift`) ns | route-d |
+| Hold, fast corner | met | +0.09, +0.09, +0.13 ns | route-d |
+| Clock insertion delay, slow | 3.5 +/- 0.4 ns | 4.57 ns (`func_a`), 4.61 ns (`func_b`) (fails) | route-d, `make clock-report` |
+| Clock skew, every mode | 0.6 ns | 0.73 ns at slow (fails), 0.46 typical, 0.30 fast | route-d, `make clock-report` |
+| Static IR drop, fed at the edge | 3% per rail | VDD 0.34% (6.1 mV), VSS 0.33% (5.9 mV) | route-d |
+| Power, typical | none set | 111 mW, of which SRAMs 50 mW | route-d |
+| DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | route-d |
+| Antennas | clean | 1 net on an SRAM pin (fails) | route-d |
+| Slew and capacitance | within limits | 194 pins over slew at slow, worst `scan_out[5]` 1.90 ns (fails) | route-d |
+| Mutants | 85% caught | 28 of 30 (93.3%) | sign-off's mutants check |
+| Coverage | 90% of lines and branches | 98.8% and 98.1% | sign-off's coverage check |
+| Clock-switching run, routed netlist | passes | passes, 753 of 753 outputs | route-d, `make netlist-switch` |
+| Four-state run, routed netlist | no control output unknown | `scan_out` unknown (fails) | route-d, `make netlist-four-state` |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 344 to 901 flops, no error | route-d, `make netlist-scan` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
-size, the self-checking testbench (eleven runs, all passing), the constraints for
-the three modes, and the flow through placement with a designed floorplan,
-pins, macros, power grid and scan chains. Open items stand in `signoff/pending`
-with their figures. The largest are the clock tree's insertion delay, routing
-and everything after it, and the cell count.
+size with the re-centring rule, the self-checking testbench (twelve runs), the
+constraints for the three modes, and the flow from RTL to GDS with the
+project's floorplan, pins, macros, power grid, scan chains and clock tree.
+Setup and hold close in every mode and corner, and DRC, LVS, IR drop,
+equivalence and the crossings pass. Open items stand in `signoff/pending` with
+their figures: the clock tree's insertion delay, skew and clock-pin slew, the
+unbuffered switch synchronizers on `clk_a` and `clk_b`, slew on `scan_out`,
+one antenna net on an SRAM pin, the cell count, outputs during a clock switch
+(S6) and `scan_out` in functional mode (S7). The ECO stage passes the routed
+database through, because its repair stopped the router on route-a.
 
 ## Using it
 
@@ -59,6 +71,8 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 | `make ci` | the test command: model checks, bench, mutants and coverage, flow through placement, floorplan check and its fault, and `signoff --early` in every mode |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the whole flow to the GDS in `build/flow`, each stage after the one that changed |
+| `signoff run signoff/pcc.toml` | the whole sign-off of `build/flow`, in every mode and corner |
+| `make netlist-switch`, `netlist-four-state`, `netlist-scan` | Icarus runs of the routed netlist (`netlist-faults` shows each failing on a bad input) |
 | `make clock-report` | insertion delay and skew per mode and corner from the routed database |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `python3 model/gen_cases.py` | rewrites the test vectors in `tests/cases` |
@@ -70,7 +84,7 @@ Stages rerun only when the content of their inputs changes.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, and netlist simulations in `tb/netlist` |
 | `model/` | the reference model, its checks and the vector generator |
 | `tests/cases/` | generated vectors |
 | `constraints/` | SDC by mode |
