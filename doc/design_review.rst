@@ -44,7 +44,7 @@ each row, and says where that is not in place yet.
      - Every sample is used. An early sample waits in a one-entry register, and
        only a sample that finds it full is dropped, with ``STATUS.OVERRUN``.
      - Bench run ``overrun``; clock-switching run on the routed netlist (passes
-       on route-c)
+       on route-e)
    * - R5
      - At a ratio of 1.0 with negative drift two outputs fell on one input and
        the backlog never drained. At 255 a positive correction wrapped the
@@ -76,9 +76,10 @@ each row, and says where that is not in place yet.
        stages below it) and measured on a trial tree after placement. The
        binary H-tree needed 16 stages, so the core tree became a trunk to the
        centre with a spine, ribs and leaves (five stages below the switch). It
-       measures 4.6 ns on route-c, still over the bound, and stays open.
+       measures 4.6 to 4.8 ns on the routed runs, still over the bound, and stays
+       open.
      - Trial clock tree after placement; latency and skew script on every routed
-       run (route-c: 4.60 ns mean, 0.71 ns skew, slow corner)
+       run (route-e: 4.77 ns mean, 0.76 ns skew, slow corner)
    * - R9
      - A core ring crossed the keep-out.
      - serious
@@ -102,7 +103,7 @@ each row, and says where that is not in place yet.
      - minor
      - Crossing exceptions are written between the registers involved.
      - Hold at the fast corner in ``shift`` in the first full sign-off run
-       (+0.037 ns on route-c)
+       (+0.14 ns on route-e)
 
 Second review
 -------------
@@ -137,7 +138,7 @@ Second review
        clock has run 16 cycles. ``ref_ready`` is low meanwhile, and the composite
        source holds its samples.
      - Bench run ``mode_b``; clock-switching run on the routed netlist (passes
-       on route-c)
+       on route-e)
    * - S3
      - All-zero taps make the centroid undefined, and the first real echo then
        reads as drift.

@@ -123,6 +123,28 @@ foreach pin {A0 A1} {
   chain_to_load [$iterm getNet] $iterm [expr {$::env(PCC_PORT_SPACING) * $dbu}] clock_port_$pin
 }
 
+# Give the switch's own synchronizers a buffer at each clock pin, so that no
+# clock port drives registers directly
+foreach port {clk_a clk_b} {
+  set port_net [$block findNet $port]
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} { lappend registers $iterm }
+  }
+  if {![llength $registers]} continue
+  lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+  set local [add_clock_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clock_port_$port $port_net $pin_x [expr {$pin_y - 20 * $dbu}]]
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    set kept [$register isDoNotTouch]
+    $register setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $local
+    $register setDoNotTouch $kept
+  }
+  puts "clock_tree: [llength $registers] registers of $port behind a buffer"
+}
+
 # Gather the core clock sinks and take them off the switch output
 set root_net [test_mux_net clock_mux/core_test_mux/*]
 set root_inst {}
@@ -198,13 +220,17 @@ foreach sink $sinks {
   dict lappend groups "$column $side" $sink
 }
 
-# Cut a group of sinks in halves along its longer side until each fits a leaf
+# Cut a group of sinks in halves along its longer side until each fits a
+# leaf in count and in size
 proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set diameter [expr {$::env(PCC_CLUSTER_DIAMETER) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $diameter)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]

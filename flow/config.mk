@@ -74,12 +74,12 @@ export PCC_TRUNK_SPACING ?= 1100
 export PCC_TRUNK_DELAYS ?= 0
 export PCC_PORT_SPACING ?= 700
 export PCC_TREE_RIBS ?= 16
-export PCC_RIB_LEAVES ?= 6
+export PCC_RIB_LEAVES ?= 8
 export PCC_RIB_CELL ?= sky130_fd_sc_hd__clkbuf_16
-export PCC_CLUSTER_SIZE ?= 32
-export PCC_CLUSTER_DIAMETER ?= 80
+export PCC_CLUSTER_SIZE ?= 26
+export PCC_CLUSTER_DIAMETER ?= 160
 # Leaves earlier than the latest by more than the slack get the last pad
-# whose delay (ns, slow corner) the lead covers
+# whose listed delay (ns, slow corner) the shortfall covers
 export PCC_PAD_SLACK ?= 0.12
 export PCC_PAD_CELLS ?= 0.15 sky130_fd_sc_hd__clkbuf_2 0.4 sky130_fd_sc_hd__clkdlybuf4s15_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2
 

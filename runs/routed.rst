@@ -106,8 +106,8 @@ equivalence, power and IR drop. It failed on the same ``scan_mode`` and
 on 113 crossings that had no entry yet. Its routed netlist passed the
 clock-switching run and the scan shift.
 
-route-d: the current layout
----------------------------
+route-d
+-------
 
 route-d took route-c's placement through the clock tree with the aclk tree
 built and padded by the project's script and both AXI test mux clocks
@@ -153,13 +153,62 @@ The clock figures are from ``make clock-report`` with sign-off's extracted
 parasitics. The skew comes from leaves near the coefficient banks whose sinks
 spread over long wires: the latest leaf in route-c drove 0.21 pF for six
 pins. The clock slew misses at typical (475 pins over 150 ps) and the
-unbuffered synchronizers on ``clk_a`` and ``clk_b`` remain. A tree with leaves
-bounded in size as well as count, and a buffer at each of those two pins, gave
-a skew estimate of 0.35 ns on this placement and is being routed as route-e;
-it is not part of this layout.
+unbuffered synchronizers on ``clk_a`` and ``clk_b`` remain in route-d, and
+route-e addresses both.
 
 The ECO stage was tried on route-a's routed database. Its repair changed 876
 cells and rerouted 2,128 nets, and the router then stopped at a pin without an
 access point (DRT-1231) on an untouched flop, also when the neighbours' nets
 were rerouted too. The stage therefore passes the database through unless
 ``PCC_ECO_REPAIR=1`` is set, and no violation was fixed by ECO.
+
+route-e: the current layout
+---------------------------
+
+route-e took the same placement through a tree whose leaves are bounded in
+size (26 sinks and 160 um of half-perimeter) as well as in count, with eight
+leaves a rib and a clock buffer between each of ``clk_a`` and ``clk_b`` and
+the switch's synchronizers. The tree's estimate was 5.05 ns mean and 0.35 ns
+skew. Global and detailed routing converged as in route-d, in 72 minutes on 7
+threads including antenna repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-d
+     - route-e
+   * - Sign-off's clocks check
+     - fails (tree on ``clk_a``, ``clk_b``; 475 clock pins over 150 ps)
+     - passes
+   * - Ports meeting logic unbuffered
+     - ``clk_a``, ``clk_b``
+     - none
+   * - Slew misses at the slow corner
+     - 194 (``scan_out[5]`` 1.90 ns)
+     - 116 (``scan_out[5]`` 1.85 ns)
+   * - Capacitance misses at the slow corner
+     - none
+     - 1 (SRAM ``dout1[6]`` 37.1 fF against 27.6)
+   * - Antenna nets
+     - 1
+     - 2
+   * - Mean insertion delay, ``func_a``, slow
+     - 4.57 ns
+     - 4.77 ns
+   * - Skew, slow
+     - 0.73 ns
+     - 0.76 ns
+   * - Clock-switching run, routed netlist
+     - passes
+     - passes, 753 of 753 outputs
+   * - Scan shift, routed netlist
+     - passes
+     - passes, chains of 344 to 907 flops
+
+route-e closes sign-off's clock check at the cost of 0.2 ns of insertion delay
+and 30 ps of skew by the project's own measure, which counts the SRAM clock
+pins that sign-off leaves out. The skew stays over 0.6 ns in both runs. The
+latest sinks are still leaves by the coefficient banks, where the rib wires
+run around the macros. A rib per column that stops at the macro edges, or a
+separate branch for the resampler region, is the next step for the tree.

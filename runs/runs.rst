@@ -125,4 +125,12 @@ hold at the fast corner, worst over the three modes. Clock figures are from
      - 0
      - clean
      - FAIL (antenna, clocks, electrical open; 26 checks pass)
-
+   * - route-e
+     - as route-d, leaves bounded in size, buffers on ``clk_a`` and ``clk_b``
+     - 98,605
+     - +0.64
+     - +0.11
+     - 4.77 / 0.76
+     - 0
+     - clean
+     - FAIL (antenna and electrical open; clocks pass; 26 checks pass)

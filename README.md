@@ -9,13 +9,12 @@ resampler decimates the residual to two samples per narrow symbol for the
 demodulator. It is one flat block, `pcc`, in sky130hd at 75 MHz (ss, 1.60 V,
 100 C), with seven 512 x 32 SRAMs.
 
-![Routed layout](runs/route_d.png)
+![Routed layout](runs/route_e.png)
 
-The picture is the routed design of run route-d in `runs/` (the seven SRAMs,
+The picture is the routed design of run route-e in `runs/` (the seven SRAMs,
 the keep-out at the north-east corner and the routing below met4). The design
-is **not signed off**: the whole sign-off run on route-d passes 26 checks and
-leaves antennas, clocks and electrical open, as listed below and in
-`signoff/pending`.
+is **not signed off**: the whole sign-off run on route-e passes 26 checks and
+leaves antennas and electrical open, as listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,23 +26,24 @@ typical-only timing and power views and are estimates.
 | --- | --- | --- | --- |
 | Throughput | 8 core cycles per sample | 8 | bench `test=workload` |
 | Composite to output latency | 32 cycles at most | 11 | bench `test=workload` |
-| Cells | 35,000 planned, 70,000 ceiling | 102,013 at synthesis, 98,605 logic cells routed (fails) | route-d |
-| Die and core | 1.6 to 1 | die 3103.16 x 1939.36 um, core 3083.84 x 1917.60 um | route-d |
-| Utilization | 45% at the start | 48.3% routed | route-d |
-| Setup, slow corner | met | +0.51 (`func_a`), +2.44 (`func_b`), +5.36 (`shift`) ns | route-d |
-| Hold, fast corner | met | +0.09, +0.09, +0.13 ns | route-d |
-| Clock insertion delay, slow | 3.5 +/- 0.4 ns | 4.57 ns (`func_a`), 4.61 ns (`func_b`) (fails) | route-d, `make clock-report` |
-| Clock skew, every mode | 0.6 ns | 0.73 ns at slow (fails), 0.46 typical, 0.30 fast | route-d, `make clock-report` |
-| Static IR drop, fed at the edge | 3% per rail | VDD 0.34% (6.1 mV), VSS 0.33% (5.9 mV) | route-d |
-| Power, typical | none set | 111 mW, of which SRAMs 50 mW | route-d |
-| DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | route-d |
-| Antennas | clean | 1 net on an SRAM pin (fails) | route-d |
-| Slew and capacitance | within limits | 194 pins over slew at slow, worst `scan_out[5]` 1.90 ns (fails) | route-d |
+| Cells | 35,000 planned, 70,000 ceiling | 102,013 at synthesis, 98,605 logic cells routed (fails) | route-e |
+| Die and core | 1.6 to 1 | die 3103.16 x 1939.36 um, core 3083.84 x 1917.60 um | route-e |
+| Utilization | 45% at the start | 48.5% routed | route-e |
+| Setup, slow corner | met | +0.64 (`func_a`), +2.44 (`func_b`), +5.48 (`shift`) ns | route-e |
+| Hold, fast corner | met | +0.11, +0.11, +0.14 ns | route-e |
+| Clock insertion delay, slow | 3.5 +/- 0.4 ns | 4.77 ns (`func_a`), 4.78 ns (`func_b`) (fails) | route-e, `make clock-report` |
+| Clock skew, every mode | 0.6 ns | 0.76 ns at slow (fails), 0.45 typical, 0.28 fast | route-e, `make clock-report` |
+| Static IR drop, fed at the edge | 3% per rail | VDD 0.35% (6.4 mV), VSS 0.34% (6.2 mV) | route-e |
+| Power, typical | none set | 115 mW, of which SRAMs 50 mW | route-e |
+| DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | route-e |
+| Sign-off's clock checks (tree, clock-pin slew, port skew) | pass | pass | route-e |
+| Antennas | clean | 2 nets on SRAM pins (fails) | route-e |
+| Slew and capacitance | within limits | 116 pins over slew at slow, worst `scan_out[5]` 1.85 ns; one SRAM output at 37 fF against 27.6 (fails) | route-e |
 | Mutants | 85% caught | 28 of 30 (93.3%) | sign-off's mutants check |
 | Coverage | 90% of lines and branches | 98.8% and 98.1% | sign-off's coverage check |
-| Clock-switching run, routed netlist | passes | passes, 753 of 753 outputs | route-d, `make netlist-switch` |
-| Four-state run, routed netlist | no control output unknown | `scan_out` unknown (fails) | route-d, `make netlist-four-state` |
-| Scan shift, routed netlist | every chain shifts | 8 chains, 344 to 901 flops, no error | route-d, `make netlist-scan` |
+| Clock-switching run, routed netlist | passes | passes, 753 of 753 outputs | route-e, `make netlist-switch` |
+| Four-state run, routed netlist | no control output unknown | `scan_out` unknown (fails) | route-e, `make netlist-four-state` |
+| Scan shift, routed netlist | every chain shifts | 8 chains, 344 to 907 flops, no error | route-e, `make netlist-scan` |
 
 ## What is closed and what is open
 
@@ -53,9 +53,9 @@ constraints for the three modes, and the flow from RTL to GDS with the
 project's floorplan, pins, macros, power grid, scan chains and clock tree.
 Setup and hold close in every mode and corner, and DRC, LVS, IR drop,
 equivalence and the crossings pass. Open items stand in `signoff/pending` with
-their figures: the clock tree's insertion delay, skew and clock-pin slew, the
-unbuffered switch synchronizers on `clk_a` and `clk_b`, slew on `scan_out`,
-one antenna net on an SRAM pin, the cell count, outputs during a clock switch
+their figures: the clock tree's insertion delay and skew by the project's
+measure, slew on `scan_out`, one SRAM output's load, two antenna nets on SRAM
+pins, the cell count, outputs during a clock switch
 (S6) and `scan_out` in functional mode (S7). The ECO stage passes the routed
 database through, because its repair stopped the router on route-a.
 
