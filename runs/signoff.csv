@@ -1,16 +1,16 @@
 name,figure,value
 pcc,bench_cycles_per_sample,8
 pcc,bench_latency_cycles,11
-pcc,cell_area_um2,805080
+pcc,cell_area_um2,811821
 pcc,core_area_um2,5.91357e+06
 pcc,die_area_um2,6.01814e+06
 pcc,excepted_endpoints,702
 pcc,exceptions,10
-pcc,hold_slack_ns,0.093254
+pcc,hold_slack_ns,0.108651
 pcc,max_delays_ns,10
 pcc,period_ns,13.333
-pcc,power_mw,111.171
-pcc,setup_slack_ns,0.508519
+pcc,power_mw,115.263
+pcc,setup_slack_ns,0.640314
 pcc,synth_cells,102013
 pcc,timed_endpoints,51124
-pcc,wire_length_um,4.42379e+06
+pcc,wire_length_um,4.43676e+06

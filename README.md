@@ -13,8 +13,8 @@ demodulator. It is one flat block, `pcc`, in sky130hd at 75 MHz (ss, 1.60 V,
 
 The picture is the routed design of run route-e in `runs/` (the seven SRAMs,
 the keep-out at the north-east corner and the routing below met4). The design
-is **not signed off**: the whole sign-off run on route-e passes 26 checks and
-leaves antennas and electrical open, as listed below and in `signoff/pending`.
+is **not signed off**: the whole sign-off run on route-e ends SIGNOFF OPEN,
+with 27 checks passed and antennas and electrical open, as listed below and in `signoff/pending`.
 
 ## Targets and results
 
