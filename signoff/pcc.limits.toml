@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned 35,000 cells at four lanes; the ceiling is twice that
-cells = 70000
+# planned about 98,000 cells at four lanes, as the specification corrects the
+# first estimate of 35,000 after synthesis; the ceiling is twice that
+cells = 196000
 
 [limits]
 ir_drop_pct = 3.0
@@ -115,3 +116,9 @@ max = 8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 32
+
+# outline at RTL freeze: 45% starting utilization at 1.6 to 1 gives a die of
+# 3103.16 x 1939.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 6018200
