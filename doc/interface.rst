@@ -60,7 +60,7 @@ register. All data ports are two's complement.
      - 1
      - core
      - west
-     - one sample per cycle that it is high
+     - one sample per cycle that it is high, ignored during a pause
    * - ``ref_i``, ``ref_q``
      - in
      - 10 each
@@ -84,7 +84,7 @@ register. All data ports are two's complement.
      - 1
      - core
      - west
-     - a clock switch is in progress; hold composite samples
+     - a clock switch is in progress (see below)
    * - ``out_i``, ``out_q``
      - out
      - 16 each
@@ -108,7 +108,7 @@ register. All data ports are two's complement.
      - 1
      - core
      - east
-     - ``tc_value`` is taken and held
+     - ``tc_value`` is taken and held, ignored during a pause
    * - ``axi_aresetn``
      - in
      - 1
@@ -321,9 +321,48 @@ Where requests meet
    * - ``RATIO + DRIFT`` outside 1.0 to 256 - 2^-24, or the phase advance with the
        timing correction below 1.0
      - It is clipped and ``STATUS.STEP_CLAMP`` is set.
-   * - A ``CTRL.CLK_SEL`` write
-     - ``switch_pause`` rises, the switch stops both gated clocks low, starts the
-       new one, and ``switch_pause`` falls 16 cycles later. The B response is
-       given once the new clock runs.
+   * - A ``CTRL`` write that changes ``CLK_SEL``
+     - ``switch_pause`` rises at once, and the pause runs as described below.
+       The B response is held until ``switch_pause`` falls, and every other
+       access waits behind it.
+   * - A ``CTRL`` write that leaves ``CLK_SEL`` as it is (a ``BANK_SWAP`` write,
+       for example)
+     - No pause starts.
+   * - Two ``CLK_SEL`` writes back to back
+     - The second is taken only after the first one's B response, so it starts
+       its own pause after the first has ended.
+   * - ``tc_valid`` during a pause
+     - Ignored. The last timing correction stays in force.
+   * - ``core_rst_n`` during a pause
+     - The pause ends, and the switch returns to ``clk_a``.
    * - ``axi_aresetn`` alone, in mode B under traffic
      - The core stays on ``clk_b`` and its output is unchanged.
+
+Clock switch
+------------
+
+A ``CTRL`` write that changes ``CLK_SEL`` raises ``switch_pause`` at the edge
+``E`` at which it lands. For the first 32 cycles of the old clock (the drain
+window) the core keeps its clock, ``ref_ready`` is low, and every output already
+in the pipeline is given normally within its 32-cycle bound. The core then
+switches, and no ``out_valid`` is given until ``switch_pause`` falls, 18 cycles
+of the new clock after its first edge at the core. The specification derives
+these lengths.
+
+The neighbours' part is as follows:
+
+- The down-converter and the demodulator stop sending composite samples and
+  timing corrections when ``switch_pause`` rises. A ``cmp_valid`` or
+  ``tc_valid`` on the pins at ``E + 1`` is still taken, so a neighbour that
+  registers ``switch_pause`` loses nothing. From ``E + 2`` to the edge at which
+  ``switch_pause`` falls, ``cmp_valid`` and ``tc_valid`` are ignored, and a
+  sample sent then is lost without a flag.
+- Each neighbour changes its own clock only after the drain window, that is
+  after 32 cycles of the old clock from the edge at which it sees
+  ``switch_pause`` high, and must be on the new clock before ``switch_pause``
+  falls. Starting within 8 cycles of its old clock after the drain window
+  meets this with a switch built like this block's.
+- They resume sending from the first edge after ``switch_pause`` falls.
+
+The B response of the ``CLK_SEL`` write is given after ``switch_pause`` falls.
+A read of ``STATUS`` after it shows the new clock in ``CLK_ACTIVE``.

@@ -79,14 +79,17 @@ Rounding is half up, toward positive infinity.
 The filter has four complex-MAC lanes. In cycle ``m`` of a pass (m = 0 to 7),
 lane ``j`` multiplies tap ``4m + j`` by ``x[n - D - 4m - j]``. Each bank is read
 once per cycle through port 1, and a 4:1 rotation puts each bank's data on its
-lane. The bank's read data appears only after the falling edge, so it is
-registered right after the rotation, with no arithmetic in front of that
-register. The four lane sums meet in a two-level adder tree, and the subtraction
-is registered alone.
+lane. The bank's read data appears only after the falling edge, so each bank's
+port-1 data is registered beside its read port, before the rotation. The
+rotation and the lane registers follow in the next cycle, which then has the
+whole period for the wire across the channel. The four lane sums meet in a
+two-level adder tree, and the subtraction is registered alone.
 
 A pass for sample ``n`` starts only when ``x[n - D]`` has been written. If
 sample ``n`` arrives first, the pass starts at once, uses what the buffer holds,
-and sets the sticky ``STATUS.REF_UNDERRUN``. Passes may run ahead of the
+and sets the sticky ``STATUS.REF_UNDERRUN``. Such a pass starts in the cycle in
+which its sample is taken in, so that at full rate its echo is ready before a
+third sample would find the queue full. Passes may run ahead of the
 composite input, but the taps and delay that a pass uses are those in force for
 its sample (see below), so an early pass gives the same result as a late one.
 
@@ -143,10 +146,34 @@ before that boundary. The block ends at the boundary of group 7,
 ``n0 + 1152``, which is also the next block's ``n0`` while the enable stays set.
 
 Within a group, four complex MACs share a four-sample shift register that takes
-one new reference sample per cycle from one bank's port 0, so a group takes 512
-cycles plus the pipeline whatever the reference traffic does. At the highest
-rate that is about 65 samples, which leaves 15 samples of margin to each
-boundary.
+one new reference sample per cycle from one bank's port 0, so a group takes a
+fixed time whatever the reference traffic does. The port-0 data is registered
+beside its bank and again after the bank select, so ``x`` reaches the shift
+register three cycles after its read, and ``e`` is read from the capture bank
+five cycles behind ``x`` to meet it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a group
+     - Core cycles
+   * - reads of ``x`` (515) and ``e`` (512, starting 5 cycles behind)
+     - 517
+   * - last product through the MAC pipeline
+     - 4
+   * - rounding and clipping of the eight deltas
+     - 11
+   * - from the start of the group to its commit being ready
+     - 532
+
+At the highest rate, 8 cycles per sample, 532 cycles are 66.5 samples against
+the 80 between boundaries, which leaves 13.5 samples of margin. A group starts
+when the previous group's boundary sample is taken in (the first group when
+``e[n0 + 511]`` is written), and its commit rides with the pass of the sample
+before its boundary, which may run up to two samples ahead of the input. That
+still leaves about 11 samples. The reads of ``x`` take place in the same cycles as
+without the bank register, so at ``D = 767`` the oldest sample that a group reads
+is still in the buffer when it is read.
 
 Clearing ``CTRL.LMS_EN`` abandons the block in progress, and a ``FINE_DELAY``
 write abandons it and starts a new one. Groups already committed stay.
@@ -233,7 +260,13 @@ Composite input to narrow output takes at most 32 core cycles, because that path
 lies inside the demodulator's timing loop. With the echo ready, the budget is
 input register 1, subtraction 2, resampler decision 1, MAC 4, multiplier pipeline
 2, accumulation and rounding 2 and output register 1, which is 13 cycles. A
-sample held for a late pass adds at most 14, which gives 27.
+sample held for a late pass adds at most 14, and the bank-side read register at
+most 1, which gives 28.
+
+The testbench counts from the edge that takes the sample to the edge at which
+``out_valid`` rises. It measures 11 cycles with the echo ready, 17 in the overrun
+run and 27 with the reference starved, because a starved pass starts in the
+cycle its sample is taken and so gains back the cycle of the bank register.
 
 Control and crossings
 ---------------------
@@ -321,11 +354,60 @@ select changes and the core clock never shows a phase shorter than the shorter
 source phase. A static test mux after the switch selects ``scan_clk`` when
 ``scan_mode`` is high, and a second one gives the ``aclk`` domain ``scan_clk``.
 
-``switch_pause`` is high from the cycle in which a ``CTRL.CLK_SEL`` write lands
-until 16 cycles of the new clock have passed. While it is high, ``ref_ready`` is
-low, and the composite source must hold its samples, because the two blocks'
-switches change on different edges and a sample sent in that window could be
-taken twice or not at all.
+Clock switch pause
+~~~~~~~~~~~~~~~~~~
+
+A ``CTRL`` write that changes ``CLK_SEL`` raises ``switch_pause`` at the edge at
+which it lands. A ``CTRL`` write that leaves ``CLK_SEL`` as it is, such as a
+``BANK_SWAP`` write, starts no pause. The pause runs as follows, with ``E`` the
+edge at which ``switch_pause`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Length
+     - What happens
+   * - Drain
+     - 32 cycles of the old clock, to edge ``E + 32``
+     - The core keeps the old clock. ``ref_ready`` falls with ``switch_pause``.
+       A composite sample or ``tc_valid`` on the pins at ``E + 1`` is still
+       taken. From ``E + 2`` to the edge at which ``switch_pause`` falls both
+       are ignored. Every output already in the pipeline is given normally.
+   * - Switch
+     - about 3 cycles of the old clock and 3 of the new one
+     - The select changes at ``E + 32``. The old source stops after its
+       two-flop select synchronizer and enable flop, and the new one starts
+       after its two-flop synchronizer has seen the old enable fall.
+   * - Settle
+     - N = 18 cycles of the new clock
+     - No ``out_valid`` is given. ``switch_pause`` falls 18 cycles after the
+       first edge of the new clock at the core.
+
+The drain window holds the 32-cycle latency bound. The last sample that can be
+taken is the one on the pins at ``E + 1``, and its output comes at most 28
+cycles later, at ``E + 29``, so the pipeline is empty before the old clock
+stops. No output is held, dropped or repeated.
+
+N is made of two parts. The first 2 cycles are the core's own two-flop
+synchronizers of the two enables, which must show the new source running and
+the old one stopped before ``STATUS.CLK_ACTIVE`` and the B response can be given.
+The other 16 cycles are the neighbours' window. Their switches are built like
+this one and need the same 3 + 3 source cycles, and each may start only after
+the drain window, which it sees one edge late from its own register. A
+neighbour that starts within 8 cycles of its old clock after the drain window
+reaches its new clock at most 10 cycles of the new clock after this block (8
+cycles of ``clk_b`` are 10 of ``clk_a``). With 2 more cycles for its own input
+register of ``switch_pause``, that uses 12 of the 16 cycles and leaves 4 cycles
+of margin. The AXI handshake needs nothing from N,
+because the ``CLK_SEL`` write holds it until the pause ends, and its core-side
+synchronizer stops with the core clock while the toggle it samples is stable.
+
+While ``switch_pause`` is high, ``tc_valid`` is ignored and the last timing
+correction stays in force. The B response of the ``CLK_SEL`` write is held until
+``switch_pause`` falls, so a second switch cannot land inside a pause, and every
+other access waits behind it in the handshake. A core reset ends a pause at
+once and returns the switch to ``clk_a``.
 
 .. list-table::
    :header-rows: 1

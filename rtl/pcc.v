@@ -48,6 +48,7 @@ module pcc (
 );
 
     wire        switch_pause_next;
+    wire        input_pause;
     wire        clk;
     wire        axi_clk;
     wire        rst_n;
@@ -114,6 +115,7 @@ module pcc (
 
     reg  [15:0] tc_value_in;
     reg         tc_valid_in;
+    wire        tc_taken;
 
     // Clocks
     pcc_clock_mux clock_mux (
@@ -231,6 +233,7 @@ module pcc (
         .clock_select     (clock_select),
         .switch_pause     (switch_pause),
         .switch_pause_next(switch_pause_next),
+        .input_pause      (input_pause),
         .lms_enable       (lms_enable),
         .mu_shift         (mu_shift),
         .drift_gain       (drift_gain),
@@ -276,6 +279,7 @@ module pcc (
         .ref_valid        (ref_valid),
         .ref_ready        (ref_ready),
         .pause            (switch_pause_next),
+        .input_pause      (input_pause),
         .resid_valid      (resid_valid),
         .resid_i          (resid_i),
         .resid_q          (resid_q),
@@ -312,6 +316,9 @@ module pcc (
         tc_value_in <= tc_value;
     end
 
+    // Keep the last correction through a clock switch pause
+    assign tc_taken = tc_valid_in & ~input_pause;
+
     // Resampler
     pcc_resampler resampler (
         .clk             (clk),
@@ -322,7 +329,7 @@ module pcc (
         .ratio           (ratio),
         .drift           (drift),
         .tc_value        (tc_value_in),
-        .tc_valid        (tc_valid_in),
+        .tc_valid        (tc_taken),
         .coef_enable     (coef_enable),
         .coef_write      (coef_write),
         .coef_mask       (coef_mask),

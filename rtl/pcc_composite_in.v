@@ -6,6 +6,7 @@ module pcc_composite_in (
     input      [11:0] cmp_i,
     input      [11:0] cmp_q,
     input             cmp_valid,
+    input             input_pause,
     input             sample_consume,
     output            sample_valid,
     output     [11:0] sample_i,
@@ -26,6 +27,7 @@ module pcc_composite_in (
     reg  [11:0] newer_q;
     reg         newer_valid;
 
+    wire        arrived;
     wire        pop_older;
     wire        store_input;
 
@@ -43,8 +45,11 @@ module pcc_composite_in (
         end
     end
 
+    // Drop what arrives during a clock switch pause
+    assign arrived = input_valid & ~input_pause;
+
     // Offer the oldest sample to the subtractor
-    assign sample_valid = older_valid | input_valid;
+    assign sample_valid = older_valid | arrived;
     assign sample_i = older_valid ? older_i : input_i;
     assign sample_q = older_valid ? older_q : input_q;
 
@@ -52,7 +57,7 @@ module pcc_composite_in (
     // starved each pass starts only when its sample arrives, and its echo
     // comes after the next sample, so one register would drop every other
     // sample and slip the sample index.
-    assign sample_taken = input_valid & (~newer_valid | sample_consume);
+    assign sample_taken = arrived & (~newer_valid | sample_consume);
     assign pop_older = sample_consume & older_valid;
     assign store_input = sample_taken & (older_valid | ~sample_consume);
 
@@ -81,7 +86,7 @@ module pcc_composite_in (
         end else begin
             older_valid <= (older_valid & ~pop_older) | newer_valid | store_input;
             newer_valid <= (newer_valid & ~pop_older) | (store_input & older_valid & (newer_valid | ~pop_older));
-            overrun_event <= input_valid & ~sample_taken;
+            overrun_event <= arrived & ~sample_taken;
             if (sample_taken) begin
                 sample_count <= sample_count + 11'd1;
             end

@@ -21,6 +21,7 @@ module pcc_core_regs (
     output reg        clock_select,
     output reg        switch_pause,
     output            switch_pause_next,
+    output reg        input_pause,
 
     // Canceller settings and status
     output reg        lms_enable,
@@ -64,6 +65,11 @@ module pcc_core_regs (
     localparam [2:0] WAIT_CONTROL = 3'd3;
     localparam [2:0] READ_TAP = 3'd4;
 
+    localparam [1:0] RUN = 2'd0;
+    localparam [1:0] DRAIN = 2'd1;
+    localparam [1:0] SWITCH = 2'd2;
+    localparam [1:0] SETTLE = 2'd3;
+
     localparam [5:0] WORD_CTRL = 6'd0;
     localparam [5:0] WORD_STATUS = 6'd1;
     localparam [5:0] WORD_FINE_DELAY = 6'd2;
@@ -82,9 +88,9 @@ module pcc_core_regs (
     reg  [31:0] sample_count;
     reg  [31:0] output_count;
     reg         wait_swap;
-    reg         wait_clock;
-    reg         pause_counting;
-    reg  [3:0]  pause_count;
+    reg  [1:0]  pause_state;
+    reg  [4:0]  pause_count;
+    reg         pause_seen;
 
     wire        clock_a_seen;
     wire        clock_b_seen;
@@ -99,6 +105,8 @@ module pcc_core_regs (
     wire        bad_access;
     wire        accept;
     wire        write_ctrl;
+    wire        select_change;
+    wire        pause_end;
     wire        write_status;
     wire        write_fine_delay;
     wire        write_mu_shift;
@@ -240,7 +248,7 @@ module pcc_core_regs (
                     state <= IDLE;
                 end
                 WAIT_CONTROL: begin
-                    if (!wait_swap & !wait_clock) begin
+                    if (!wait_swap & !switch_pause) begin
                         complete <= 1'b1;
                         state <= IDLE;
                     end
@@ -294,37 +302,67 @@ module pcc_core_regs (
 
     // Give the pause one cycle ahead, so that ref_ready can fall with it
     // from a flop of its own
-    assign switch_pause_next = (write_ctrl & (request_data[1] != clock_select))
-                             | (switch_pause & ~(pause_counting & (pause_count == 4'd0)));
+    assign select_change = write_ctrl & (request_data[1] != clock_select);
+    assign pause_end = (pause_state == SETTLE) & (pause_count == 5'd0);
+    assign switch_pause_next = select_change | (switch_pause & ~pause_end);
 
-    // Switch the clock and pause the inputs.
-    // The pause ends 16 cycles after the new clock is seen running here,
-    // which is two synchronizer cycles after it starts.
+    // Drain, switch and settle.
+    // The core stays on the old clock for 32 cycles, so that every output
+    // already in the pipeline is given before the clock stops. The pause
+    // then ends 16 cycles after the new clock is seen running here, which
+    // is two synchronizer cycles after it starts.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clock_select <= 1'b0;
             switch_pause <= 1'b0;
-            wait_clock <= 1'b0;
-            pause_counting <= 1'b0;
-            pause_count <= 4'd0;
+            pause_state <= RUN;
+            pause_count <= 5'd0;
         end else begin
-            if (write_ctrl & (request_data[1] != clock_select)) begin
-                clock_select <= request_data[1];
-                switch_pause <= 1'b1;
-                wait_clock <= 1'b1;
-                pause_counting <= 1'b0;
-            end else if (wait_clock & clock_settled) begin
-                wait_clock <= 1'b0;
-                pause_counting <= 1'b1;
-                pause_count <= 4'd15;
-            end else if (pause_counting) begin
-                if (pause_count == 4'd0) begin
-                    switch_pause <= 1'b0;
-                    pause_counting <= 1'b0;
-                end else begin
-                    pause_count <= pause_count - 4'd1;
+            case (pause_state)
+                RUN: begin
+                    if (select_change) begin
+                        switch_pause <= 1'b1;
+                        pause_count <= 5'd31;
+                        pause_state <= DRAIN;
+                    end
                 end
-            end
+                DRAIN: begin
+                    if (pause_count == 5'd0) begin
+                        clock_select <= ~clock_select;
+                        pause_state <= SWITCH;
+                    end else begin
+                        pause_count <= pause_count - 5'd1;
+                    end
+                end
+                SWITCH: begin
+                    if (clock_settled) begin
+                        pause_count <= 5'd15;
+                        pause_state <= SETTLE;
+                    end
+                end
+                default: begin
+                    if (pause_count == 5'd0) begin
+                        switch_pause <= 1'b0;
+                        pause_state <= RUN;
+                    end else begin
+                        pause_count <= pause_count - 5'd1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Ignore cmp_valid and tc_valid from the second edge after the pause
+    // rises to the edge at which it falls. A neighbour that registers the
+    // pause stops one edge late, so what it sent at the first edge is
+    // still taken.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pause_seen <= 1'b0;
+            input_pause <= 1'b0;
+        end else begin
+            pause_seen <= switch_pause;
+            input_pause <= pause_seen & switch_pause;
         end
     end
 

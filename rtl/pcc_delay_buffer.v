@@ -25,15 +25,23 @@ module pcc_delay_buffer (
     reg  [1:0]   lms_bank_late;
     reg          lms_zero_late;
     reg          lms_valid_late;
+    reg          pass_valid_late;
+    reg  [1:0]   lms_bank_held;
+    reg          lms_zero_held;
+    reg          lms_valid_held;
     reg  [1:0]   pass_rotate_late;
     reg  [3:0]   pass_zero_late;
-    reg          pass_valid_late;
+    reg  [1:0]   pass_rotate_held;
+    reg  [3:0]   pass_zero_held;
+    reg          pass_valid_held;
 
     wire [3:0]   lms_hit;
     wire [3:0]   hold_write;
     wire [3:0]   new_write;
     wire [127:0] port0_data;
     wire [127:0] port1_data;
+    wire [79:0]  port0_held;
+    wire [79:0]  port1_held;
     wire         new_blocked;
     wire [1:0]   write_count;
 
@@ -72,6 +80,24 @@ module pcc_delay_buffer (
                 .p1_address    (pass_read_address[9*b +: 9]),
                 .p1_read_data  (port1_data[32*b +: 32])
             );
+
+            // Register both read ports beside the bank. The data comes out
+            // after the falling edge, so these flops take the half-cycle
+            // path and the rotation and bank select get a whole cycle.
+            reg [19:0] read_data;
+            reg [19:0] port0_read_data;
+
+            always @(posedge clk) begin
+                if (pass_valid_late) begin
+                    read_data <= port1_data[32*b +: 20];
+                end
+                if (lms_valid_late & (lms_bank_late == b)) begin
+                    port0_read_data <= port0_data[32*b +: 20];
+                end
+            end
+
+            assign port1_held[20*b +: 20] = read_data;
+            assign port0_held[20*b +: 20] = port0_read_data;
         end
     endgenerate
 
@@ -98,14 +124,18 @@ module pcc_delay_buffer (
         end
     end
 
-    // Align the read controls with the read data
+    // Align the read controls with the SRAM output and the bank registers
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lms_valid_late <= 1'b0;
+            lms_valid_held <= 1'b0;
             pass_valid_late <= 1'b0;
+            pass_valid_held <= 1'b0;
         end else begin
             lms_valid_late <= lms_read_enable;
+            lms_valid_held <= lms_valid_late;
             pass_valid_late <= pass_read_enable;
+            pass_valid_held <= pass_valid_late;
         end
     end
 
@@ -114,15 +144,19 @@ module pcc_delay_buffer (
         lms_zero_late <= lms_read_zero;
         pass_rotate_late <= pass_read_rotate;
         pass_zero_late <= pass_read_zero;
+        lms_bank_held <= lms_bank_late;
+        lms_zero_held <= lms_zero_late;
+        pass_rotate_held <= pass_rotate_late;
+        pass_zero_held <= pass_zero_late;
     end
 
-    // Register the LMS read straight after the bank select
+    // Register the LMS read after the bank select
     always @(posedge clk) begin
-        if (lms_valid_late) begin
-            if (lms_zero_late) begin
+        if (lms_valid_held) begin
+            if (lms_zero_held) begin
                 lms_read_data <= 20'd0;
             end else begin
-                lms_read_data <= port0_data[32*lms_bank_late +: 20];
+                lms_read_data <= port0_held[20*lms_bank_held +: 20];
             end
         end
     end
@@ -132,15 +166,15 @@ module pcc_delay_buffer (
         for (j = 0; j < 4; j = j + 1) begin : lane
             localparam [1:0] OFFSET = j;
 
-            wire [1:0] source = pass_rotate_late - OFFSET;
+            wire [1:0] source = pass_rotate_held - OFFSET;
             reg  [19:0] data;
 
             always @(posedge clk) begin
-                if (pass_valid_late) begin
-                    if (pass_zero_late[j]) begin
+                if (pass_valid_held) begin
+                    if (pass_zero_held[j]) begin
                         data <= 20'd0;
                     end else begin
-                        data <= port1_data[32*source +: 20];
+                        data <= port1_held[20*source +: 20];
                     end
                 end
             end

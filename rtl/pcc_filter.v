@@ -130,6 +130,11 @@ module pcc_filter (
     reg           fetch_first;
     reg           fetch_last;
     reg  [2:0]    fetch_step;
+    reg           rotate_pass;
+    reg           rotate_commit;
+    reg           rotate_first;
+    reg           rotate_last;
+    reg  [2:0]    rotate_step;
     reg           multiply_pass;
     reg           multiply_commit;
     reg           multiply_first;
@@ -216,7 +221,7 @@ module pcc_filter (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .taps       (taps),
-                .tap_select (fetch_step),
+                .tap_select (rotate_step),
                 .x_data     (lane_data[20*j +: 20]),
                 .step_valid (multiply_pass),
                 .step_first (multiply_first),
@@ -385,7 +390,7 @@ module pcc_filter (
     // taps is answered when the last group is written.
     assign setting_request = setting_valid & ~centroid_busy & ~recentre_active & (change_ready | ~setting_is_delay);
     assign flush_request = setting_request | revoke_pending;
-    assign drained = ~issue_pass & ~issue_commit & ~fetch_pass & ~fetch_commit & ~multiply_pass & ~multiply_commit;
+    assign drained = ~issue_pass & ~issue_commit & ~fetch_pass & ~fetch_commit & ~rotate_pass & ~rotate_commit & ~multiply_pass & ~multiply_commit;
     assign flush = flush_request & drained & ~recentre_active;
     assign setting_apply = flush & setting_request;
     assign setting_ready = (setting_apply & ~(setting_is_delay & delay_moves)) | recentre_done;
@@ -409,7 +414,10 @@ module pcc_filter (
     assign may_issue = issue_free & ~flush_request & (start_hold == 2'd0);
     assign room = (occupancy != 2'd2) | sample_consume;
     assign arrival_gap = sample_count - pass_index[10:0];
-    assign arrived = (arrival_gap != 11'd0) & ~arrival_gap[10];
+    // Count a sample as arrived in the cycle it is taken in. A starved pass
+    // then starts one cycle sooner, which keeps the two-entry queue from
+    // overflowing at full rate now that the bank read takes one more cycle.
+    assign arrived = ((arrival_gap != 11'd0) & ~arrival_gap[10]) | (sample_taken & (arrival_gap == 11'd0));
     assign boundary_now = commit_pending & ~commit_applied & (pass_index[10:0] == commit_boundary);
     assign boundary_after = commit_pending & commit_ready & ~commit_applied & ((pass_index[10:0] + 11'd1) == commit_boundary);
     assign start_pass = may_issue & room & (written_ok | arrived) & ~boundary_now;
@@ -547,7 +555,7 @@ module pcc_filter (
     assign pass_read_enable = issue_pass;
     assign pass_read_rotate = issue_top[1:0];
 
-    // Follow each step through fetch and multiply
+    // Follow each step through fetch, rotation and multiply
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_pass <= 1'b0;
@@ -555,6 +563,11 @@ module pcc_filter (
             fetch_first <= 1'b0;
             fetch_last <= 1'b0;
             fetch_step <= 3'd0;
+            rotate_pass <= 1'b0;
+            rotate_commit <= 1'b0;
+            rotate_first <= 1'b0;
+            rotate_last <= 1'b0;
+            rotate_step <= 3'd0;
             multiply_pass <= 1'b0;
             multiply_commit <= 1'b0;
             multiply_first <= 1'b0;
@@ -565,10 +578,15 @@ module pcc_filter (
             fetch_first <= issue_pass & (issue_step == first_step);
             fetch_last <= issue_pass & issue_last;
             fetch_step <= issue_step;
-            multiply_pass <= fetch_pass;
-            multiply_commit <= fetch_commit;
-            multiply_first <= fetch_first;
-            multiply_last <= fetch_last;
+            rotate_pass <= fetch_pass;
+            rotate_commit <= fetch_commit;
+            rotate_first <= fetch_first;
+            rotate_last <= fetch_last;
+            rotate_step <= fetch_step;
+            multiply_pass <= rotate_pass;
+            multiply_commit <= rotate_commit;
+            multiply_first <= rotate_first;
+            multiply_last <= rotate_last;
         end
     end
 

@@ -61,6 +61,7 @@ module pcc_lms (
     reg  [31:0]  e_data;
     reg  [79:0]  window;
     reg          x_valid_late;
+    reg          x_valid_bank;
     reg          x_valid_data;
     reg          step_valid_late;
     reg          step_valid_data;
@@ -109,10 +110,11 @@ module pcc_lms (
         .p1_read_data  (capture_read_data)
     );
 
-    // Read x once per cycle, and e four cycles behind it
+    // Read x once per cycle, and e five cycles behind it, because x comes
+    // through the bank register one cycle later than e
     assign x_fetch = (state == READ) & (read_step <= 10'd514);
-    assign e_fetch = (state == READ) & (read_step >= 10'd4) & (read_step <= 10'd515);
-    assign step_first = (state == READ) & (read_step == 10'd4);
+    assign e_fetch = (state == READ) & (read_step >= 10'd5) & (read_step <= 10'd516);
+    assign step_first = (state == READ) & (read_step == 10'd5);
 
     assign lms_read_enable = x_fetch;
     assign lms_read_bank = x_index[1:0];
@@ -136,6 +138,7 @@ module pcc_lms (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x_valid_late <= 1'b0;
+            x_valid_bank <= 1'b0;
             x_valid_data <= 1'b0;
             step_valid_late <= 1'b0;
             step_valid_data <= 1'b0;
@@ -143,7 +146,8 @@ module pcc_lms (
             step_first_data <= 1'b0;
         end else begin
             x_valid_late <= x_fetch;
-            x_valid_data <= x_valid_late;
+            x_valid_bank <= x_valid_late;
+            x_valid_data <= x_valid_bank;
             step_valid_late <= e_fetch;
             step_valid_data <= step_valid_late;
             step_first_late <= step_first;
@@ -300,8 +304,8 @@ module pcc_lms (
                     if (e_fetch) begin
                         e_address <= e_address + 9'd1;
                     end
-                    // Last accumulation lands five cycles after the last read
-                    if (read_step == 10'd519) begin
+                    // Last accumulation lands four cycles after the last e read
+                    if (read_step == 10'd520) begin
                         sweep_step <= 4'd0;
                         mu_used <= mu_shift;
                         state <= SWEEP;
