@@ -76,14 +76,14 @@
       "+test=mode_b +case=mode_b +seed=2",
       "+test=cases +cases=resampler_r2,resampler_r5",
       "+test=cases +cases=bank_swap_r1,starved_queue",
-      "+test=cases +cases=lms_r3,saturation",
+      "+test=cases +cases=lms_r3,saturation,centroid_zero,centroid_small",
       "+test=cases +cases=drift_r7,recentre",
-      "+test=cases +cases=centroid_zero,centroid_small",
       "+test=overrun +case=resampler_r2",
       "+test=resets +case=resampler_r2 +seed=3",
       "+test=axi",
       "+test=commits",
-      "+test=recentre"
+      "+test=recentre",
+      "+test=switch +case=resampler_r5 +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,6 +34,7 @@ module pcc_tb;
   localparam real SCAN_PERIOD = 40.0;
   localparam real RESET_LENGTH = 300.0;
   localparam integer LATENCY_LIMIT = 32;
+  localparam integer DRAIN_CYCLES = 32;
   localparam integer QUIET_CYCLES = 48;
 
   // ports
@@ -237,6 +238,12 @@ module pcc_tb;
   integer pause_count = 0;
   reg pause_active = 1'b0;
   realtime pause_rise_time = 0.0;
+  realtime pause_fall_time = 0.0;
+  reg neighbours_moved = 1'b0;
+  integer drain_outputs = 0;
+  integer drain_min = 0;
+  integer drain_max = 0;
+  integer drain_total = 0;
   realtime core_reset_time = -1.0e9;
   realtime core_release_time = -1.0e9;
   realtime axi_reset_time = -1.0e9;
@@ -433,17 +440,26 @@ module pcc_tb;
     real cycles;
     integer latency;
     integer position;
+    reg in_drain;
     begin
       word = {out_q, out_i};
       outputs_seen = outputs_seen + 1;
       last_output_time = rise;
       progress_time = $realtime;
 
+      // In a pause the old clock runs on for the drain window, and then no
+      // output may come until switch_pause falls
+      in_drain = pause_active && rise - pause_rise_time < (DRAIN_CYCLES - 0.5) * mode_period(core_mode);
+      if (pause_active && !in_drain)
+        fail($sformatf("out_valid %0.3f ns into switch_pause, after the drain window of %0d cycles",
+                       rise - pause_rise_time, DRAIN_CYCLES));
+
       // check the core clock edge behind the output
-      if (!pause_active) begin
+      if (!pause_active || in_drain) begin
         edge_time = core_mode ? clk_b_rise : clk_a_rise;
         if (!(rise - edge_time < 1.0 || (rise - edge_time > mode_period(core_mode) - 0.05 && rise - edge_time < mode_period(core_mode) + 0.05)))
-          fail($sformatf("output %0d not on a %s edge", output_index, core_mode ? "clk_b" : "clk_a"));
+          fail($sformatf("output %0d not on a %s edge%s", output_index, core_mode ? "clk_b" : "clk_a",
+                         in_drain ? ", in the drain window" : ""));
       end
 
       if (record_enable && outputs_seen <= MAX_OUTPUT)
@@ -463,7 +479,8 @@ module pcc_tb;
             fail($sformatf("case %s: output %0d has no position, tracking lost", case_name, output_index));
           end else begin
             position = position_queue[output_index];
-            if (sample_pause[position] == pause_count && !pause_active && sample_mode[position] == core_mode) begin
+            if (sample_mode[position] == core_mode && (sample_pause[position] == pause_count && !pause_active
+                || sample_pause[position] == pause_count - 1 && in_drain)) begin
               cycles = (rise - sample_time[position]) / mode_period(core_mode);
               latency = $rtoi(cycles + 0.5);
               if (latency < 1 || latency > LATENCY_LIMIT)
@@ -473,6 +490,15 @@ module pcc_tb;
               if (latency < latency_min || latency_count == 0)
                 latency_min = latency;
               latency_count = latency_count + 1;
+              if (in_drain) begin
+                if (latency < drain_min || drain_outputs == 0)
+                  drain_min = latency;
+                if (latency > drain_max)
+                  drain_max = latency;
+                drain_outputs = drain_outputs + 1;
+              end
+            end else if (sample_pause[position] != pause_count && core_reset_time < sample_time[position]) begin
+              fail($sformatf("case %s: output %0d of sample %0d held over a clock switch", case_name, output_index, position));
             end
           end
         end
@@ -482,25 +508,48 @@ module pcc_tb;
   endtask
 
   // clock switch monitor
+  always @(negedge switch_pause) pause_fall_time = $realtime;
+
   always begin : pause_monitor
     realtime fall;
     realtime edge_time;
+    realtime move_time;
     reg target;
+    reg old_mode;
     @(posedge switch_pause);
     if (monitor_enable && core_rst_n) begin
       pause_rise_time = $realtime;
       pause_active = 1'b1;
       pause_count = pause_count + 1;
+      neighbours_moved = 1'b0;
+      drain_outputs = 0;
+      drain_min = 0;
+      drain_max = 0;
+      old_mode = core_mode;
       if (switch_expected) begin
         target = clock_target;
         $display("progress: switch_pause rose at %0.3f ns, moving to %s", $realtime, target ? "clk_b" : "clk_a");
       end else begin
         target = core_mode;
-        $display("note: switch_pause rose at %0.3f ns with no change of CTRL.CLK_SEL", $realtime);
+        fail("switch_pause rose with no change of CTRL.CLK_SEL");
       end
 
-      // move the neighbours to the new clock
-      if (target != neighbour_select) begin
+      // Move the neighbours at a random new-clock cycle within 4 cycles after
+      // the drain window, while switch_pause is still high
+      move_time = pause_rise_time + DRAIN_CYCLES * mode_period(old_mode) + random_below(4) * mode_period(target);
+      while (target != neighbour_select && switch_pause && core_rst_n) begin
+        if (target)
+          @(negedge clk_b);
+        else
+          @(negedge clk_a);
+        if ($realtime >= move_time && switch_pause) begin
+          #1.0;
+          neighbour_select = target;
+        end
+      end
+      neighbours_moved = 1'b1;
+      if (target != neighbour_select && core_rst_n) begin
+        fail("switch_pause fell before the neighbours could change clocks");
         if (target)
           @(negedge clk_b);
         else
@@ -509,17 +558,24 @@ module pcc_tb;
         neighbour_select = target;
       end
 
-      @(negedge switch_pause or negedge core_rst_n);
-      fall = $realtime;
+      fall = pause_fall_time;
+      if (switch_pause && core_rst_n) begin
+        @(negedge switch_pause or negedge core_rst_n);
+        fall = $realtime;
+      end
       #0.5;
       if (core_rst_n) begin
         edge_time = target ? clk_b_rise : clk_a_rise;
+        if (fall - pause_rise_time < DRAIN_CYCLES * mode_period(old_mode))
+          fail($sformatf("switch_pause high for %0.3f ns, inside the drain window of %0d cycles", fall - pause_rise_time, DRAIN_CYCLES));
         if (fall - pause_rise_time < 16.0 * mode_period(target))
           fail($sformatf("switch_pause high for %0.3f ns, less than 16 cycles of the new clock", fall - pause_rise_time));
-        if (fall - edge_time > 1.0)
+        if (fall - edge_time > 1.0 && $realtime - fall < 1.0)
           fail("switch_pause did not fall on an edge of the new clock");
-        $display("progress: switch_pause fell after %0.3f ns", fall - pause_rise_time);
+        $display("progress: switch_pause fell after %0.3f ns, drain window gave %0d measured outputs, latency %0d to %0d cycles",
+                 fall - pause_rise_time, drain_outputs, drain_min, drain_max);
       end
+      drain_total = drain_total + drain_outputs;
       core_mode = core_rst_n ? target : 1'b0;
       pause_active = 1'b0;
       if (switch_expected) begin
@@ -803,13 +859,16 @@ module pcc_tb;
     end
   endtask
 
-  // Writes CTRL and, when CLK_SEL changes, waits for the switch to finish.
-  task automatic write_control(input [31:0] data);
+  // Writes CTRL. The B response of a write that changes CLK_SEL must wait
+  // for switch_pause to fall.
+  task automatic write_control_only(input [31:0] data);
     reg [1:0] response;
     reg answered;
-    integer wait_cycles;
+    reg changes;
+    integer pauses_before;
     begin
-      if (data[1] != clock_select) begin
+      changes = data[1] != clock_select;
+      if (changes) begin
         clock_target = data[1];
         switch_expected = 1'b1;
         switches_requested = switches_requested + 1;
@@ -818,9 +877,20 @@ module pcc_tb;
       if (data[0] && !control_shadow[0])
         enable_sample = samples_sent;
       control_shadow = data & 32'h0000_0003;
+      pauses_before = pause_count;
       axi_write(CTRL_ADDRESS, data, 4'hf, response, answered);
       if (!answered || response !== OKAY)
         fail($sformatf("CTRL write %h: response %0d, answered %0d", data, response, answered));
+      else if (changes && (switch_pause || pause_count == pauses_before))
+        fail($sformatf("CTRL write %h: B response before switch_pause fell", data));
+    end
+  endtask
+
+  // Writes CTRL and, when CLK_SEL changes, waits for the switch to finish.
+  task automatic write_control(input [31:0] data);
+    integer wait_cycles;
+    begin
+      write_control_only(data);
       wait_cycles = 0;
       while (switches_done != switches_requested && wait_cycles < 2000) begin
         @(negedge aclk);
@@ -1383,6 +1453,105 @@ module pcc_tb;
           $display("FIGURE latency_cycles %0d", latency_max);
         $display("progress: %0d latencies measured, largest %0d cycles", latency_count, latency_max);
         force_clock_select = 1'b0;
+      end
+    end
+  endtask
+
+  // Timing corrections offered during a pause, three in the drain window and
+  // one after the neighbours have moved. The core must ignore all four.
+  reg pause_correction_enable = 1'b0;
+  integer pause_corrections = 0;
+
+  always begin : pause_correction_agent
+    integer pulse;
+    @(posedge switch_pause);
+    if (pause_correction_enable) begin
+      for (pulse = 0; pulse < 4; pulse = pulse + 1) begin
+        if (pulse < 3)
+          repeat (2 + random_below(7)) @(negedge neighbour_clock);
+        else begin
+          wait (neighbours_moved || !switch_pause);
+          @(negedge neighbour_clock);
+        end
+        if (switch_pause && core_rst_n) begin
+          tc_value = next_random(0);
+          tc_valid = 1'b1;
+          @(negedge neighbour_clock);
+          tc_valid = 1'b0;
+          pause_corrections = pause_corrections + 1;
+        end
+      end
+    end
+  end
+
+  // Switches under traffic with corrections offered in each pause, which
+  // must leave every output as the model gives it. Then, under random
+  // traffic, BANK_SWAP writes on either clock and two CLK_SEL writes back to
+  // back.
+  task automatic test_switch;
+    reg loaded;
+    reg [31:0] value;
+    integer pauses_before;
+    integer point;
+    begin
+      if (case_name == "")
+        case_name = "resampler_r5";
+      load_case(case_name, loaded);
+      if (loaded) begin
+        // keep the switches 100 samples or more from the case's events
+        switch_points[0] = 500;
+        switch_points[1] = 700;
+        switch_points[2] = 1500;
+        switch_points[3] = 3750;
+        switch_point_count = 4;
+        force_clock_select = 1'b1;
+        pause_correction_enable = 1'b1;
+        switch_agent_enable = 1'b1;
+        run_case(8, 1'b0, MAX_COMPOSITE);
+        switch_agent_enable = 1'b0;
+        pause_correction_enable = 1'b0;
+        force_clock_select = 1'b0;
+        if (switches_done < 4)
+          fail($sformatf("only %0d clock switches completed", switches_done));
+        if (pause_corrections < 12)
+          fail($sformatf("only %0d timing corrections offered during pauses", pause_corrections));
+        $display("progress: %0d timing corrections offered during %0d pauses, %0d outputs measured in drain windows",
+                 pause_corrections, pause_count, drain_total);
+
+        // BANK_SWAP under traffic on clk_a and on clk_b
+        reset_case_state;
+        track_enable = 1'b0;
+        compare_enable = 1'b0;
+        start_reference(1'b1, 1'b1);
+        random_traffic = 1'b1;
+        for (point = 0; point < 2; point = point + 1) begin
+          if (point == 1)
+            switch_clock(1'b1);
+          repeat (100 + random_below(50)) @(negedge neighbour_clock);
+          read_register(STATUS_ADDRESS, value);
+          pauses_before = pause_count;
+          $display("progress: BANK_SWAP under traffic on %s", point ? "clk_b" : "clk_a");
+          write_register(CTRL_ADDRESS, {27'd0, 1'b1, 2'b00, control_shadow[1:0]});
+          repeat (60) @(negedge neighbour_clock);
+          if (pause_count != pauses_before)
+            fail("BANK_SWAP write started a pause");
+          read_expect(STATUS_ADDRESS, {21'd0, control_shadow[1], ~value[8], 8'd0}, 32'h0000_0300, OKAY);
+        end
+
+        // CLK_SEL written twice back to back, from clk_b to clk_a and back
+        $display("progress: two CLK_SEL writes back to back");
+        pauses_before = pause_count;
+        write_control_only({control_shadow[31:2], 1'b0, control_shadow[0]});
+        write_control_only({control_shadow[31:2], 1'b1, control_shadow[0]});
+        repeat (100) @(negedge aclk);
+        if (pause_count != pauses_before + 2 || switches_done != switches_requested)
+          fail($sformatf("%0d pauses and %0d of %0d switches after two CLK_SEL writes", pause_count - pauses_before,
+                         switches_done, switches_requested));
+        read_expect(STATUS_ADDRESS, 32'h0000_0200, 32'h0000_0200, OKAY);
+        if (core_mode != 1'b1)
+          fail("core did not end on clk_b");
+        random_traffic = 1'b0;
+        stop_reference;
       end
     end
   endtask
@@ -2585,7 +2754,7 @@ module pcc_tb;
     $display("progress: test %s, clk_a %0.3f ns, clk_b %0.3f ns at offset %0.3f ns, seed %0d",
              test_name, clk_a_period, CLK_B_PERIOD, clk_b_offset, seed);
     if (test_name == "workload" || test_name == "mode_b" || test_name == "cases" || test_name == "overrun"
-        || test_name == "commits" || test_name == "recentre")
+        || test_name == "commits" || test_name == "recentre" || test_name == "switch")
       run_limit = 3.0e7;
 
     // both resets from the start
@@ -2618,6 +2787,8 @@ module pcc_tb;
       test_commits;
     else if (test_name == "recentre")
       test_recentre;
+    else if (test_name == "switch")
+      test_switch;
     else
       fail({"unknown test ", test_name});
 

@@ -17,6 +17,13 @@ module clock_switch_tb;
   localparam real SHORTEST_PHASE = CLK_A_PERIOD / 2.0;
   localparam real RESET_LENGTH = 400.0;
   localparam real OUTPUT_DELAY = 1.0;
+  localparam real STOP_LENGTH = 10.0;
+  localparam integer DRAIN_CYCLES = 32;
+  localparam integer LATENCY_LIMIT = 32;
+
+  // Each neighbour switches within 4 cycles of the new clock after the drain
+  // window, which leaves room inside any pause that lasts past its own switch.
+  localparam real SWITCH_SPREAD = 4.0;
 
   localparam integer SWITCHES = 4;
   localparam integer MAX_SAMPLES = 16384;
@@ -95,6 +102,7 @@ module clock_switch_tb;
   reg [31:0] expected [0:MAX_SAMPLES-1];
   reg [31:0] setup [0:2*MAX_SETUP-1];
   reg [31:0] meta [0:5];
+  reg [31:0] position [0:MAX_SAMPLES-1];
   integer composite_count;
   integer reference_count;
   integer output_count;
@@ -119,6 +127,11 @@ module clock_switch_tb;
     $readmemh({case_folder, "/ref.hex"}, reference, 0, reference_count - 1);
     $readmemh({case_folder, "/out.hex"}, expected, 0, output_count - 1);
     $readmemh({case_folder, "/setup.hex"}, setup, 0, 2 * setup_count - 1);
+    $readmemh({case_folder, "/pos.hex"}, position, 0, output_count - 1);
+    if (^position[output_count - 1] === 1'bx) begin
+      $display("CLOCK-SWITCH FAIL: case %0s has no output positions", case_folder);
+      $fatal(1);
+    end
   end
 
   // Sources at random phase, and aclk from clk_a divided by 2 as in the chip clock unit
@@ -145,19 +158,33 @@ module clock_switch_tb;
 
   always @(posedge clk_a) aclk <= ~aclk;
 
-  // Down-converter clock, with its own glitch-free switch
+  // Down-converter and demodulator clocks, each with its own glitch-free switch
   reg source_on_a = 1'b1;
   reg source_on_b = 1'b0;
+  reg demodulator_on_a = 1'b1;
+  reg demodulator_on_b = 1'b0;
   wire source_clk = (clk_a & source_on_a) | (clk_b & source_on_b);
+  wire demodulator_clk = (clk_a & demodulator_on_a) | (clk_b & demodulator_on_b);
 
-  task switch_source(input to_b);
+  task automatic switch_neighbour(input demodulator, input to_b);
     begin
-      if (to_b) begin
-        @(negedge clk_a) source_on_a = 1'b0;
-        @(negedge clk_b) source_on_b = 1'b1;
+      if (to_b) @(negedge clk_a);
+      else @(negedge clk_b);
+      if (demodulator) begin
+        demodulator_on_a = demodulator_on_a & ~to_b;
+        demodulator_on_b = demodulator_on_b & to_b;
       end else begin
-        @(negedge clk_b) source_on_b = 1'b0;
-        @(negedge clk_a) source_on_a = 1'b1;
+        source_on_a = source_on_a & ~to_b;
+        source_on_b = source_on_b & to_b;
+      end
+      if (to_b) @(negedge clk_b);
+      else @(negedge clk_a);
+      if (demodulator) begin
+        demodulator_on_a = ~to_b;
+        demodulator_on_b = to_b;
+      end else begin
+        source_on_a = ~to_b;
+        source_on_b = to_b;
       end
     end
   endtask
@@ -170,7 +197,17 @@ module clock_switch_tb;
   real longest_low = 0.0;
   real stop_length = 0.0;
   real restart_time = 0.0;
+  real last_core_rise = 0.0;
   integer core_edges = 0;
+
+  // Pause state of the core, from the rise of switch_pause
+  real pause_rise = 0.0;
+  real pause_length = 0.0;
+  real old_period = CLK_A_PERIOD;
+  real core_period = CLK_A_PERIOD;
+  reg core_on_b = 1'b0;
+  reg core_switched = 1'b0;
+  integer pauses = 0;
 
   always @(core_clock) begin
     if (monitor_on) begin
@@ -184,6 +221,18 @@ module clock_switch_tb;
           stop_length = $realtime - last_change;
           restart_time = $realtime;
         end
+
+        // The core clock must run on through the drain window
+        if (core_clock === 1'b1 && $realtime - last_change > STOP_LENGTH && switch_pause === 1'b1 && !core_switched) begin
+          core_switched = 1'b1;
+          if (last_change - pause_rise < (DRAIN_CYCLES - 0.5) * old_period - 0.01) begin
+            if (reports < MAX_REPORTS)
+              $display("ERROR at %0.3f ns: core clock stopped %0.1f ns into switch_pause, inside the drain window of %0.1f ns",
+                       $realtime, last_change - pause_rise, DRAIN_CYCLES * old_period);
+            errors = errors + 1;
+            reports = reports + 1;
+          end
+        end
         if ($realtime - last_change < SHORTEST_PHASE - 1.0e-6) begin
           if (reports < MAX_REPORTS)
             $display("ERROR at %0.3f ns: core clock %0s phase of %0.4f ns, shorter than %0.4f ns",
@@ -194,6 +243,7 @@ module clock_switch_tb;
       end
       core_edges = core_edges + 1;
       last_change = $realtime;
+      if (core_clock === 1'b1) last_core_rise = $realtime;
     end
   end
 
@@ -256,6 +306,19 @@ module clock_switch_tb;
     end
   end
 
+  // Time and pause count of each composite sample as the core takes it
+  integer composite_taken = 0;
+  real sample_time [0:MAX_SAMPLES-1];
+  integer sample_pauses [0:MAX_SAMPLES-1];
+
+  always @(posedge source_clk) begin
+    if (monitor_on && cmp_valid === 1'b1 && composite_taken < MAX_SAMPLES) begin
+      sample_time[composite_taken] = $realtime;
+      sample_pauses[composite_taken] = pauses;
+      composite_taken = composite_taken + 1;
+    end
+  end
+
   // Output check against the model
   integer outputs_seen = 0;
   integer outputs_in_pause = 0;
@@ -272,7 +335,9 @@ module clock_switch_tb;
     end
   end
 
-  always @(negedge core_clock) begin
+  // Demodulator view, sampled mid-cycle of its own clock, so that an output
+  // given on the other clock shows up as lost or repeated
+  always @(negedge demodulator_clk) begin
     if (monitor_on && core_rst_n) begin
       if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
         fail("out_valid is X or Z");
@@ -290,8 +355,74 @@ module clock_switch_tb;
         end
         outputs_seen = outputs_seen + 1;
         outputs_after_switch[switches_done] = outputs_after_switch[switches_done] + 1;
-        if (switch_pause === 1'b1) outputs_in_pause = outputs_in_pause + 1;
       end
+    end
+  end
+
+  // Pause rule and latency of every output, on the core clock
+  integer outputs_given = 0;
+  integer latency;
+  integer latency_max = 0;
+  integer latency_count = 0;
+  integer sample_index;
+  integer drain_outputs [0:SWITCHES];
+  integer drain_min [0:SWITCHES];
+  integer drain_max [0:SWITCHES];
+  reg in_drain;
+
+  initial begin
+    for (index = 0; index <= SWITCHES; index = index + 1) begin
+      drain_outputs[index] = 0;
+      drain_min[index] = 0;
+      drain_max[index] = 0;
+    end
+  end
+
+  always @(negedge core_clock) begin
+    if (monitor_on && core_rst_n && out_valid === 1'b1) begin
+      in_drain = switch_pause === 1'b1 && !core_switched
+                 && last_core_rise - pause_rise < (DRAIN_CYCLES - 0.5) * old_period;
+      if (switch_pause === 1'b1) begin
+        outputs_in_pause = outputs_in_pause + 1;
+        if (!in_drain) begin
+          if (reports < MAX_REPORTS)
+            $display("ERROR at %0.3f ns: out_valid %0.1f ns into switch_pause, after the drain window%0s",
+                     $realtime, last_core_rise - pause_rise, core_switched ? " and the clock switch" : "");
+          errors = errors + 1;
+          reports = reports + 1;
+        end
+      end
+
+      // Count from the edge that took the sample at the output's position
+      if (outputs_given < output_count) begin
+        sample_index = position[outputs_given];
+        if (sample_index >= composite_taken) begin
+          fail("output given before the sample at its position was taken");
+        end else begin
+          latency = $rtoi((last_core_rise - sample_time[sample_index]) / core_period + 0.5);
+          if (sample_pauses[sample_index] != pauses && !(in_drain && sample_pauses[sample_index] == pauses - 1)) begin
+            if (reports < MAX_REPORTS)
+              $display("ERROR at %0.3f ns: output %0d of sample %0d held over a clock switch", $realtime,
+                       outputs_given, sample_index);
+            errors = errors + 1;
+            reports = reports + 1;
+          end else if (latency > LATENCY_LIMIT || latency < 1) begin
+            if (reports < MAX_REPORTS)
+              $display("ERROR at %0.3f ns: output %0d given %0d cycles after sample %0d, limit %0d", $realtime,
+                       outputs_given, latency, sample_index, LATENCY_LIMIT);
+            errors = errors + 1;
+            reports = reports + 1;
+          end
+          if (latency > latency_max) latency_max = latency;
+          latency_count = latency_count + 1;
+          if (in_drain) begin
+            if (drain_outputs[pauses] == 0 || latency < drain_min[pauses]) drain_min[pauses] = latency;
+            if (latency > drain_max[pauses]) drain_max[pauses] = latency;
+            drain_outputs[pauses] = drain_outputs[pauses] + 1;
+          end
+        end
+      end
+      outputs_given = outputs_given + 1;
     end
   end
 
@@ -302,12 +433,31 @@ module clock_switch_tb;
                composite_sent, outputs_seen, errors, $realtime);
   end
 
-  // Pause length
-  real pause_rise = 0.0;
-  real pause_length = 0.0;
+  // Pause length, which covers the drain window and the switch
+  always @(posedge switch_pause) begin
+    if (core_rst_n) begin
+      pause_rise = $realtime;
+      old_period = core_on_b ? CLK_B_PERIOD : CLK_A_PERIOD;
+      core_switched = 1'b0;
+      if (pauses < SWITCHES) pauses = pauses + 1;
+    end
+  end
 
-  always @(posedge switch_pause) pause_rise = $realtime;
-  always @(negedge switch_pause) if (core_rst_n) pause_length = $realtime - pause_rise;
+  always @(negedge switch_pause) begin
+    if (core_rst_n) begin
+      pause_length = $realtime - pause_rise;
+      if (pause_length < DRAIN_CYCLES * old_period) begin
+        if (reports < MAX_REPORTS)
+          $display("ERROR at %0.3f ns: switch_pause fell after %0.1f ns, inside the drain window of %0.1f ns",
+                   $realtime, pause_length, DRAIN_CYCLES * old_period);
+        errors = errors + 1;
+        reports = reports + 1;
+      end
+      if (!core_switched) fail("switch_pause fell with no stop of the core clock");
+      core_on_b = ~core_on_b;
+      core_period = core_on_b ? CLK_B_PERIOD : CLK_A_PERIOD;
+    end
+  end
 
   `include "axi_master.vh"
 
@@ -320,47 +470,57 @@ module clock_switch_tb;
     end
   endtask
 
-  // Switch the core and, at a random offset inside the pause, the down-converter
+  // Switch the core, then each neighbour at its own random point after the
+  // drain window
   reg [31:0] control = LMS_EN;
-  real source_offset;
   real switch_start;
   real switch_end;
   real source_switch_time;
+  real demodulator_switch_time;
   reg [1:0] response;
   reg [31:0] read_data;
+
+  task automatic switch_in_window(input demodulator, input to_b, output real switched);
+    real offset;
+    begin
+      offset = ($unsigned($random(seed)) % 1000) / 1000.0 * SWITCH_SPREAD * (to_b ? CLK_B_PERIOD : CLK_A_PERIOD);
+      wait (switch_pause === 1'b1);
+      #(DRAIN_CYCLES * (to_b ? CLK_A_PERIOD : CLK_B_PERIOD) + offset);
+      if (switch_pause !== 1'b1)
+        fail(demodulator ? "demodulator switch due after switch_pause fell" : "down-converter switch due after switch_pause fell");
+      switch_neighbour(demodulator, to_b);
+      switched = $realtime - pause_rise;
+      if (switch_pause !== 1'b1)
+        fail(demodulator ? "demodulator switch ends after switch_pause fell" : "down-converter switch ends after switch_pause fell");
+    end
+  endtask
 
   task clock_switch(input to_b);
     begin
       control = to_b ? (LMS_EN | CLK_SEL) : LMS_EN;
-      source_offset = ($unsigned($random(seed)) % 160000) / 1000.0;
       switch_start = $realtime;
       stop_length = 0.0;
       fork
         begin
           axi_write(CTRL_ADDRESS, control, response);
           expect_okay(response, CTRL_ADDRESS);
+          if (switch_pause !== 1'b0) fail("B response of the CLK_SEL write given while switch_pause is high");
         end
-        begin
-          @(posedge pause_seen);
-          #(source_offset);
-          if (pause_seen !== 1'b1) fail("down-converter switch starts outside switch_pause");
-          switch_source(to_b);
-          source_switch_time = $realtime;
-          @(negedge source_clk);
-          if (pause_seen !== 1'b1) fail("down-converter switch ends after switch_pause fell");
-        end
+        switch_in_window(1'b0, to_b, source_switch_time);
+        switch_in_window(1'b1, to_b, demodulator_switch_time);
       join
       switch_end = $realtime;
       switches_done = switches_done + 1;
 
-      // The B response comes once the new clock runs
       axi_read(STATUS_ADDRESS, read_data, response);
       expect_okay(response, STATUS_ADDRESS);
       if (read_data[9] !== to_b) fail("STATUS.CLK_ACTIVE does not show the new clock");
       wait (switch_pause === 1'b0);
-      $display("progress: switch %0d to clk_%0s at sample %0d: write to B %0.1f ns, pause %0.1f ns, core clock low %0.1f ns up to %0.1f ns into the pause, down-converter switched %0.1f ns into it",
+      $display("progress: switch %0d to clk_%0s at sample %0d: write to B %0.1f ns, pause %0.1f ns, core clock low %0.1f ns up to %0.1f ns into the pause, down-converter switched %0.1f ns and demodulator %0.1f ns into it",
                switches_done, to_b ? "b" : "a", composite_sent, switch_end - switch_start, pause_length,
-               stop_length, restart_time - pause_rise, source_switch_time - pause_rise);
+               stop_length, restart_time - pause_rise, source_switch_time, demodulator_switch_time);
+      $display("progress: switch %0d drain window: %0d outputs, latency %0d to %0d cycles",
+               switches_done, drain_outputs[pauses], drain_min[pauses], drain_max[pauses]);
     end
   endtask
 
@@ -430,8 +590,8 @@ module clock_switch_tb;
       $display("ERROR: STATUS %h, OVERRUN or REF_UNDERRUN set, or not back on clk_a", read_data);
       errors = errors + 1;
     end
-    if (outputs_seen != output_count) begin
-      $display("ERROR: %0d outputs seen, model %0d", outputs_seen, output_count);
+    if (outputs_seen != output_count || outputs_given != output_count) begin
+      $display("ERROR: %0d outputs given, %0d taken by the demodulator, model %0d", outputs_given, outputs_seen, output_count);
       errors = errors + 1;
     end
     if (switches_done != SWITCHES) begin
@@ -442,6 +602,10 @@ module clock_switch_tb;
     // Summary
     $display("result: %0d samples, %0d outputs checked, %0d output errors, %0d catch-up bursts, %0d outputs given during switch_pause",
              composite_sent, outputs_seen, output_errors, bursts, outputs_in_pause);
+    $display("result: %0d latencies measured, largest %0d cycles", latency_count, latency_max);
+    for (index = 1; index <= SWITCHES; index = index + 1)
+      $display("result: drain window %0d, %0d outputs, latency %0d to %0d cycles", index, drain_outputs[index],
+               drain_min[index], drain_max[index]);
     for (index = 0; index <= SWITCHES; index = index + 1)
       $display("result: after switch %0d, %0d outputs, %0d wrong", index, outputs_after_switch[index],
                errors_after_switch[index]);

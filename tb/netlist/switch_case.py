@@ -85,6 +85,9 @@ def main():
     write_hex(os.path.join(arguments.out, "cmp.hex"), [model.pack_pair(i, q, 12) for i, q in composite], 6)
     write_hex(os.path.join(arguments.out, "ref.hex"), [model.pack_pair(i, q, 10) for i, q in reference], 5)
     write_hex(os.path.join(arguments.out, "out.hex"), [model.pack_pair(i, q) for i, q in outputs], 8)
+
+    # Write the composite sample that each output falls on, for the latency
+    write_hex(os.path.join(arguments.out, "pos.hex"), [n for n, _ in state.output_phases], 8)
     setup_words = [word for write in writes for word in write]
     write_hex(os.path.join(arguments.out, "setup.hex"), setup_words, 8)
     write_hex(os.path.join(arguments.out, "meta.hex"),
