@@ -36,15 +36,15 @@ floorplan: synth
 
 place: floorplan
 	@$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb "$(ORFS) do-place" \
-	  $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl flow/clock_switch.tcl flow/scan_stitch.tcl flow/sram_inputs.tcl
+	  $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl flow/clock_switch.tcl flow/scan_stitch.tcl flow/sram_inputs.tcl flow/sram_outputs.tcl flow/data_buffers.tcl
 
 cts: place
 	@$(STAGE) $(STAMPS)/cts $(RESULTS)/4_cts.odb "$(ORFS) do-cts" \
-	  $(STAMPS)/place flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl
+	  $(STAMPS)/place flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl flow/data_buffers.tcl
 
 grt: cts
 	@$(STAGE) $(STAMPS)/grt $(RESULTS)/5_1_grt.odb "$(ORFS) do-5_1_grt" \
-	  $(STAMPS)/cts flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+	  $(STAMPS)/cts flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/data_buffers.tcl
 
 route: grt
 	@$(STAGE) $(STAMPS)/route $(RESULTS)/5_route.odb \
@@ -53,7 +53,7 @@ route: grt
 
 eco: route
 	@$(STAGE) $(STAMPS)/eco $(RESULTS)/5_route.odb "$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco" \
-	  $(STAMPS)/route flow/config.mk flow/eco.tcl flow/eco_extract.tcl
+	  $(STAMPS)/route flow/config.mk flow/eco.tcl flow/eco_extract.tcl flow/data_buffers.tcl
 
 final: eco
 	@$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds "$(ORFS) do-finish do-gds" \
@@ -74,17 +74,51 @@ VIEWS ?= $(WORK)/views
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_SPEF ?= build/signoff/pcc/parasitics
-.PHONY: views
+.PHONY: views check-views
 views:
 	ODB=$(VIEWS_ODB) GDS=$(VIEWS_GDS) SPEF_DIR=$(VIEWS_SPEF) OUT=$(VIEWS) \
 	  SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	  tclsh scripts/handoff_views.tcl
+	VIEWS=$(VIEWS) tclsh scripts/check_views.tcl
+
+# Read the hand-off views back in fresh sessions
+check-views:
+	VIEWS=$(VIEWS) tclsh scripts/check_views.tcl
+
+# Whole sign-off from an empty build: the flow to GDS with its ECO stage,
+# sign-off's run, the project's own scripts on the routed design, the layout
+# picture and the hand-off views. Every step runs even after another has
+# failed, and any failure fails the target.
+.PHONY: signoff signoff-run signoff-clock signoff-views
+signoff: final
+	@$(MAKE) --no-print-directory -k -j 4 signoff-run signoff-clock signoff-views cell-count check-floorplan \
+	  netlist-scan netlist-four-state netlist-switch picture && echo "signoff: every step passed" || \
+	  { echo "signoff: FAILED, see the steps above"; exit 1; }
+
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
+
+signoff-clock: signoff-run
+	@$(MAKE) --no-print-directory clock-report
+
+signoff-views: signoff-run
+	@$(MAKE) --no-print-directory views
 
 # Checks run on every landing
 SIGNOFF_CONFIG = signoff/pcc.toml
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: model-check bench-check early-check floorplan-fault ci
+.PHONY: model-check bench-check early-check floorplan-fault cell-count cell-count-fault ci
+
+# Synthesized cells against the specification's plan of about 98,000
+SYNTH_STAT = $(WORK)/reports/sky130hd/pcc/base/synth_stat.txt
+cell-count: synth
+	python3 scripts/cell_count.py $(SYNTH_STAT)
+
+# The count must fail against a plan half the size
+cell-count-fault: synth
+	! python3 scripts/cell_count.py $(SYNTH_STAT) --plan 49000
+	@echo "cell-count-fault: the check refused a plan of 49,000 as it should"
 
 model-check:
 	python3 model/test_model.py
@@ -103,4 +137,12 @@ floorplan-fault: place
 	@echo "floorplan-fault: the check refused MAX_ROUTING_LAYER met5 as it should"
 
 ci:
-	@scripts/ci_steps.sh model-check bench-check place check-floorplan floorplan-fault early-check
+	@scripts/ci_steps.sh model-check bench-check place cell-count cell-count-fault check-floorplan floorplan-fault early-check
+
+# Picture of a routed database
+.PHONY: picture
+picture: ODB ?= $(RESULTS)/6_final.odb
+picture: OUT ?= $(BUILD)/layout.png
+picture: RUN ?= $(shell git describe --always --dirty 2>/dev/null || echo local)
+picture:
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py --run "$(RUN)" $(ODB) $(OUT)

@@ -6,6 +6,7 @@ set core [$block getCoreArea]
 set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
 set rib_master [[ord::get_db] findMaster $::env(PCC_RIB_CELL)]
+set spine_master [[ord::get_db] findMaster $::env(PCC_SPINE_CELL)]
 set trunk_spacing [expr {$::env(PCC_TRUNK_SPACING) * $dbu}]
 set trunk_delays $::env(PCC_TRUNK_DELAYS)
 set ::clock_tree_cells {}
@@ -105,6 +106,11 @@ proc chain_to_load {net load spacing name} {
     [expr {$length / [$block getDbUnitsPerMicron]}] [$net getName] [[$load getInst] getName]]
 }
 
+# Size up the switch's output mux, which drives the trunk
+set core_mux [$block findInst clock_mux/core_test_mux/mux_cell]
+if {$core_mux eq "NULL"} { error "clock_tree: no core test mux found" }
+$core_mux swapMaster [[ord::get_db] findMaster $::env(PCC_CORE_MUX_CELL)]
+
 # Hold the clock switch where it was placed, since timing repair otherwise
 # moves the AXI test mux to its loads by the south edge. Global routing
 # frees the cells again, because repair must buffer the nets into them.
@@ -195,11 +201,16 @@ foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
 }
 set trunk_count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
 
-# Build the trunk from inverters in pairs where asked, since an inverter
-# stage on a long wire takes about 0.25 ns less than a clock buffer at the
-# slow corner
+# Build the trunk from inverters where asked, since an inverter stage on a
+# long wire takes about 0.25 ns less than a clock buffer at the slow corner.
+# Add a stage where the spine and ribs would otherwise invert the clock.
 set trunk_master [[ord::get_db] findMaster $::env(PCC_TRUNK_CELL)]
-if {[string match *inv* $::env(PCC_TRUNK_CELL)] && $trunk_count % 2} { incr trunk_count }
+set inversions [expr {[string match *inv* $::env(PCC_SPINE_CELL)] + [string match *inv* $::env(PCC_RIB_CELL)]}]
+if {[string match *inv* $::env(PCC_TRUNK_CELL)]} {
+  if {($trunk_count + $inversions) % 2} { incr trunk_count }
+} elseif {$inversions % 2} {
+  error "clock_tree: the spine and rib cells invert the clock an odd number of times"
+}
 
 # Set the insertion delay with delay cells right after the switch
 set net $root_net
@@ -239,7 +250,7 @@ foreach group $::env(PCC_SPINE_GROUPS) {
     set name clock_spine_${side}_$group_index
     set x [expr {$centre_x + ($side eq "west" ? -15 : 15) * $dbu}]
     set y [expr {$centre_y + (10 * $group_index - 10) * $dbu}]
-    set driver [add_clock_cell $::buffer_master $name $net $x $y]
+    set driver [add_clock_cell $spine_master $name $net $x $y]
     foreach offset $group {
       set column [expr {$side eq "west" ? $half - 1 - $offset : $half + $offset}]
       dict set spine_drivers $column $driver
@@ -366,11 +377,15 @@ foreach inst $::clock_tree_cells {
   set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
   lappend leaf_arrivals [list $inst $arrival]
 }
-set latest [tcl::mathfunc::max {*}[lmap leaf $leaf_arrivals { lindex $leaf 1 }]]
+# Pad up to a high quantile of the arrivals rather than to the latest leaf,
+# so that a few far leaves by the core edge do not lift the whole tree
+set ordered [lsort -real [lmap leaf $leaf_arrivals { lindex $leaf 1 }]]
+set latest [lindex $ordered end]
+set level [lindex $ordered [expr {int($::env(PCC_PAD_QUANTILE) * ([llength $ordered] - 1))}]]
 set pads [dict create]
 foreach leaf $leaf_arrivals {
   lassign $leaf inst arrival
-  set deficit [expr {$latest - $arrival - $::env(PCC_PAD_SLACK)}]
+  set deficit [expr {$level - $arrival - $::env(PCC_PAD_SLACK)}]
   set pad {}
   foreach {delay cell} $::env(PCC_PAD_CELLS) {
     if {$deficit >= $delay} { set pad $cell }
@@ -386,7 +401,7 @@ foreach leaf $leaf_arrivals {
   dict incr pads $pad
 }
 global_connect
-puts "clock_tree: latest leaf at [format %.3f $latest] ns, pads added: $pads"
+puts "clock_tree: latest leaf at [format %.3f $latest] ns, padded to [format %.3f $level] ns, pads added: $pads"
 
 # Build the aclk tree as a trunk from its test mux to the AXI registers and
 # leaves there, with delay cells at its head to bring it to the core tree's

@@ -57,6 +57,7 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PCC_ROOT)/flow/post_global_place.tcl
+export PRE_RESIZE_TCL = $(PCC_ROOT)/flow/data_buffers.tcl
 # SRAM inputs driven from farther than the reach (um) get a buffer at the pin
 export PCC_SRAM_INPUT_BUFFER ?= sky130_fd_sc_hd__buf_4
 export PCC_SRAM_INPUT_REACH ?= 120
@@ -77,20 +78,28 @@ export PRE_CTS_TCL = $(PCC_ROOT)/flow/clock_tree.tcl
 export PCC_TRUNK_SPACING ?= 1100
 export PCC_TRUNK_DELAYS ?= 0
 export PCC_TRUNK_CELL ?= sky130_fd_sc_hd__clkinv_16
+# The switch gives its mux2_4 in the RTL, which took 0.4 ns into the trunk
+export PCC_CORE_MUX_CELL ?= sky130_fd_sc_hd__mux2_8
 export PCC_PORT_SPACING ?= 700
 export PCC_TREE_RIBS ?= 12
 export PCC_RIB_LEAVES ?= 12
-# Column offsets from the centre that share a spine driver, near to far
-export PCC_SPINE_GROUPS ?= {0 1} {2 3} {4 5}
+# Column offsets from the centre that share a spine driver, near to far.
+# One driver a column kept the spine edge near 0.3 ns, against 0.6 ns with
+# pairs on route-f, and took 0.1 ns off the tree.
+export PCC_SPINE_GROUPS ?= {0} {1} {2} {3} {4} {5}
 # Estimated rib load at most (pF), with clock wire at met3's 0.215 fF/um
 export PCC_RIB_LOAD ?= 0.22
 export PCC_CLOCK_WIRE_CAP ?= 0.000215
+export PCC_SPINE_CELL ?= sky130_fd_sc_hd__clkbuf_16
 export PCC_RIB_CELL ?= sky130_fd_sc_hd__clkbuf_16
 export PCC_CLUSTER_SIZE ?= 26
 export PCC_CLUSTER_DIAMETER ?= 160
-# Leaves earlier than the latest by more than the slack get the last pad
+# Leaves earlier than the padding level by more than the slack get the last pad
 # whose listed delay (ns, slow corner) the shortfall covers
-export PCC_PAD_SLACK ?= 0.12
+export PCC_PAD_SLACK ?= 0.15
+# The padding level is this quantile of the leaf arrivals, so that a few
+# far leaves by the core edge do not lift the whole tree
+export PCC_PAD_QUANTILE ?= 0.97
 export PCC_PAD_CELLS ?= 0.15 sky130_fd_sc_hd__clkbuf_2 0.4 sky130_fd_sc_hd__clkdlybuf4s15_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2
 
 # Global and detailed routing

@@ -6,6 +6,7 @@ read_sdc $::env(PCC_FLOW_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold at the slow and fast corners together
+source $::env(PCC_ROOT)/flow/data_buffers.tcl
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

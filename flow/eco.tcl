@@ -49,6 +49,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
+source $::env(PCC_ROOT)/flow/data_buffers.tcl
+
 # Repair slew and capacitance with margin for sign-off's extraction
 global_route -start_incremental
 if {$::env(PCC_ECO_REPAIR)} {

@@ -10,3 +10,5 @@ set_global_routing_layer_adjustment met4 0.10
 
 # Keep tie cells off their neighbours, since some pairs break npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+source $::env(PCC_ROOT)/flow/data_buffers.tcl

@@ -90,6 +90,7 @@ lappend chains {*}[order_units [dict get $units axi] 1]
 set enable_net [[$block findBTerm scan_en] getNet]
 set mode_net [[$block findBTerm scan_mode] getNet]
 set gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach chain $chains {
@@ -120,11 +121,19 @@ foreach chain $chains {
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
   set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
-  $gate setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
+  $gate setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + 4 * $dbu}]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $mode_net
-  [$gate findITerm X] connect $out_net
+
+  # Drive the port from a buffer of its own, as every output port is
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated_net
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  $port_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm X] connect $out_net
   puts "scan_stitch: chain $index holds [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index
 }

@@ -37,8 +37,11 @@ foreach inst [$block getInsts] {
       [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $halo}]] \
       [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $halo}]]]]
     lassign [lindex $edges 0] distance x y
-    set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_[[$iterm getMTerm] getName]_buffer"]
-    set buffered [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]_buffered"]
+    # Name the buffer without the pin's bus brackets, since a bracket inside
+    # a name reads as a bus index in the netlist
+    set pin_name [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+    set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_${pin_name}_buffer"]
+    set buffered [odb::dbNet_create $block "[$inst getName]_${pin_name}_buffered"]
     $iterm disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
