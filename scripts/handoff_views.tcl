@@ -15,10 +15,39 @@ set modes {func_a func_b shift}
 # is not the one that sign-off picks at the typical and fast corners.
 set sdc_corner slow
 
-# Write the abstract and the netlist
+# Write the abstract and the netlists
 if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "layout"} {
   read_db $::env(ODB)
-  write_abstract_lef $::env(OUT)/pcc.lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Cover every occupied layer, so that the chip router keeps off the block
+  # and joins it only at its edge pins
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/pcc.lef
+
+  # Repeat the keep-out on every routing layer. The whole-die cover already
+  # contains it, but the reserved corner should stay marked as such.
+  set keep_out {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    append keep_out [format "    LAYER %s ;\n     RECT  %.3f %.3f %.3f %.3f ;\n" [$layer getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  if {$keep_out eq ""} { puts "handoff_views: FAIL no routing obstruction in the database"; exit 1 }
+  set channel [open $::env(OUT)/pcc.lef r]
+  set lef [read $channel]
+  close $channel
+  if {![regsub {\n  END\nEND pcc} $lef "\n$keep_out  END\nEND pcc" lef]} {
+    puts "handoff_views: FAIL no OBS section in the abstract"
+    exit 1
+  }
+  set channel [open $::env(OUT)/pcc.lef w]
+  puts -nonewline $channel $lef
+  close $channel
+  puts "handoff_views: abstract with [regexp -all {LAYER} $keep_out] keep-out obstructions"
 
   # Leave out the cells that have supply pins only, so that the netlist
   # names exactly the instances that the parasitics name.
@@ -32,8 +61,12 @@ if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "layout"} {
       if {!$signals} { lappend physical [$master getName] }
     }
   }
-  puts "handoff_views: netlist without [llength $physical] supply-only masters"
+  puts "handoff_views: timing netlist without [llength $physical] supply-only masters"
   write_verilog -remove_cells $physical $::env(OUT)/pcc.v
+
+  # Keep every cell and its supplies in the netlist for LVS
+  write_verilog -include_pwr_gnd $::env(OUT)/pcc_pg.v
+  puts "handoff_views: LVS netlist with supply connections"
   exit 0
 }
 
@@ -98,10 +131,50 @@ if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "timing"} {
   set library $::env(OUT)/pcc_${mode}_$corner.lib
   write_timing_model -library_name pcc_${mode}_$corner -cell_name pcc $library
 
+  # Give the model its supplies as pg_pin groups and its footprint as area.
+  # The model writer lists VDD and VSS as plain inputs, which a chip flow
+  # would then try to time and to connect as signals.
+  set voltage [dict get {slow 1.60 typical 1.80 fast 1.95} $corner]
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+  set channel [open $library r]
+  set text [read $channel]
+  close $channel
+  set edits [regsub {(\n\s*nom_voltage\s*:[^\n]*)} $text \
+    "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text]
+  incr edits [regsub {\n\s*area\s*:\s*[0-9.]+[ \t]*;?} $text [format "\n    area : %.3f;" $area] text]
+  incr edits [regsub {\n\s*pin\("VSS"\)\s*\{[^\}]*\}} $text \
+    "\n    pg_pin (VSS) {\n      voltage_name : VSS;\n      pg_type : primary_ground;\n    }" text]
+  incr edits [regsub {\n\s*pin\("VDD"\)\s*\{[^\}]*\}} $text \
+    "\n    pg_pin (VDD) {\n      voltage_name : VDD;\n      pg_type : primary_power;\n    }" text]
+  set pins [regsub -all {(\n(\s*)pin\("[^"]+"\)\s*\{)} $text \
+    "\\1\n\\2  related_power_pin : VDD;\n\\2  related_ground_pin : VSS;" text]
+  if {$edits != 4 || $pins == 0} {
+    puts "handoff_views: FAIL $library: $edits of 4 supply and area edits, $pins pins"
+    exit 1
+  }
+  set channel [open $library w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "handoff_views: VDD and VSS as pg_pin groups at $voltage V, $pins signal pins related to them"
+
   # Write the constraints with their driving cells
   if {$corner eq $sdc_corner} {
     foreach drive $drives { sta::set_driving_cell {*}$drive }
-    write_sdc -no_timestamp -digits 6 $::env(OUT)/pcc_$mode.sdc
+    set sdc $::env(OUT)/pcc_$mode.sdc
+    write_sdc -no_timestamp -digits 6 $sdc
+
+    # Name the generator above the writer's own banner
+    set channel [open $sdc r]
+    set text [read $channel]
+    close $channel
+    set channel [open $sdc w]
+    puts $channel "# Constraints of pcc in mode $mode, written by scripts/handoff_views.tcl from"
+    puts $channel "# constraints/pcc_$mode.sdc on [file tail $::env(ODB)]. Port delays refer to the"
+    puts $channel "# register nearest the mean clock arrival at the $corner corner."
+    puts -nonewline $channel $text
+    close $channel
   }
   exit 0
 }
@@ -185,7 +258,7 @@ dict for {corner stem} $extracted {
   produced $out/pcc_$corner.spef
 }
 
-session layout {VIEW_SESSION layout} [list $out/pcc.lef $out/pcc.v]
+session layout {VIEW_SESSION layout} [list $out/pcc.lef $out/pcc.v $out/pcc_pg.v]
 
 # Write each mode and corner in a session of its own, since with several
 # corners loaded the fast view gets the slow corner's delays.

@@ -1,0 +1,358 @@
+Integration
+===========
+
+``pcc`` is delivered as one hardened block in sky130hd: a rectangle with its
+signal pins on all four edges, a power grid on met4 and met5 that ends in
+supply pins on the edges, and a 250 x 250 um keep-out at the north-east corner
+for the sampling PLL. This page gives what you need to place, power, clock and
+time it in the chip. The function of the ports is given in the interface
+description, and the behaviour behind them in the specification.
+
+Figures marked route-f come from that run's routed database and sign-off. They
+are replaced by those of the run from which the block is released.
+
+Views
+-----
+
+``make views`` writes every view from the routed database and sign-off's
+parasitics, then reads each one back in a fresh session (``make check-views``
+repeats the second part alone). Both targets stop on any error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``pcc.gds``
+     - layout, with the SRAMs' own cells included
+   * - ``pcc.lef``
+     - abstract: outline, pins on the edges, ``VDD`` and ``VSS`` pins, obstructions
+   * - ``pcc_<mode>_<corner>.lib``
+     - timing model for each mode (``func_a``, ``func_b``, ``shift``) and corner
+       (``slow``, ``typical``, ``fast``)
+   * - ``pcc.v``
+     - netlist for timing, without supply connections or supply-only cells
+   * - ``pcc_pg.v``
+     - netlist for LVS, with ``VDD`` and ``VSS`` and every cell
+   * - ``pcc_<corner>.spef``
+     - parasitics for each corner, as sign-off extracted them
+   * - ``pcc_<mode>.sdc``
+     - constraints for each mode, which read on their own
+
+Each timing model comes from a session with one corner loaded, because with
+several corners loaded the fast model takes the slow clock-to-output delays and
+hides hold misses in the chip. The models were written without the boundary
+driving cells, so no arc includes the neighbour's buffer. The constraints put
+those drivers back (``sky130_fd_sc_hd__buf_2``, with 20 fF loads), and need
+nothing but the kit's Liberty and ``pcc.v``. They time the block alone, and
+their port delays refer to the clock pin of a register inside it that sees the
+mean clock arrival at the slow corner. The netlist's instance names contain
+``/``, so the parasitics use ``|`` as their divider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell library
+     - Supply
+   * - ``slow``
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - 1.60 V
+   * - ``typical``
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - 1.80 V
+   * - ``fast``
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - 1.95 V
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-f
+   * - Outline
+     - 3103.16 x 1939.36 um, origin at the south-west corner
+   * - Core
+     - (9.66, 10.88) to (3093.50, 1928.48) um
+   * - Keep-out
+     - (2853.16, 1689.36) to (3103.16, 1939.36) um
+
+Every signal pin is an edge pin of the layer and size below, and pins on one
+edge are at least the pitch given apart. They lie in a window near the middle of the edge,
+beside the logic that they serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer and size
+     - Pitch
+     - Window (route-f)
+   * - west
+     - composite, reference, ``switch_pause``
+     - 48
+     - met3, 0.8 x 0.3 um
+     - 1.36 um
+     - y = 937.4 to 1001.3 um
+   * - east
+     - narrow output, timing correction
+     - 50
+     - met3, 0.8 x 0.3 um
+     - 1.36 um
+     - y = 964.6 to 1066.6 um
+   * - south
+     - AXI4-Lite, ``axi_aresetn``, scan
+     - 125
+     - met2, 0.14 x 0.485 um
+     - 0.92 um
+     - x = 1614.8 to 1728.9 um
+   * - north
+     - ``clk_a``, ``clk_b``, ``core_rst_n``, ``scan_clk``, ``aclk``
+     - 5
+     - met2, 0.14 x 0.485 um
+     - 0.92 um
+     - x = 2733.6 to 2737.2 um
+
+The clock pins sit about 116 um west of the keep-out.
+
+Signals inside the block route on met1 to met4, and the power grid adds met4
+and met5 straps over the whole core. The abstract therefore obstructs li1 to
+met5 over the whole outline, and no layer is left free above the block. Route
+your signals around it. The keep-out carries no cells, wires or straps, and the
+abstract repeats it as an obstruction on every routing layer, so your router
+never enters it. The abstract is a plain rectangle, so placing the PLL in the
+keep-out needs your floorplan to allow that overlap, and the PLL's connections
+must come from beyond the block's north or east edge.
+
+Power
+-----
+
+The block has no ring, since a ring would cross the keep-out. Its met4 straps
+run north to south and its met5 straps west to east, and each strap ends in a
+supply pin where it meets the edge. Your grid joins the block only at these
+pins, because the block's grid is fed nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Edges
+     - Size
+     - Pitch of one net
+   * - ``VDD``, ``VSS``
+     - met4
+     - north and south (north only up to the keep-out)
+     - 1.6 um wide, 2 um deep
+     - 27.14 um
+   * - ``VDD``, ``VSS``
+     - met5
+     - west and east (east only below the keep-out)
+     - 1.6 um wide, 2 um deep
+     - 27.2 um
+
+The static IR-drop limit is 3% of the supply on each rail, counted from the
+chip's supply pads to the worst cell, so the block and your grid share it. The
+block takes 0.5% and your grid up to the block's pins the remaining 2.5%.
+Sign-off measured the block's own drop with ideal supplies at its met5 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-f
+   * - Power in the workload, typical corner, mode A
+     - 117.1 mW
+   * - Current per rail at 1.80 V
+     - 65 mA
+   * - Block's own drop, ``VDD`` / ``VSS``
+     - 0.36% / 0.36% (6.6 / 6.5 mV)
+   * - Left for your grid (2.5% at 1.80 V)
+     - 45 mV, so at most about 0.69 ohm from the pads to the pins on each rail
+
+Clocks
+------
+
+Each clock enters on its own pin. ``clk_a`` and ``clk_b`` come from the
+sampling PLL, ``aclk`` is ``clk_a`` divided by 2 in your clock unit, and
+``scan_clk`` comes from the test controller. Inside the block a glitch-free
+switch selects ``clk_a`` or ``clk_b`` for the core tree, and test muxes give
+the core and the ``aclk`` flops ``scan_clk`` in scan mode. The port budgets in
+the specification count from the mean clock arrival at the registers, so the
+insertion delays below are what your tree must allow for when you time the
+paths to and from the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock, sinks
+     - Slow mean (min to max)
+     - Typical mean
+     - Fast mean
+   * - ``func_a``
+     - ``clk_a``, core tree
+     - 3.857 (3.695 to 4.048) ns
+     - 2.123 ns
+     - 1.414 ns
+   * - ``func_b``
+     - ``clk_b``, core tree
+     - 3.850 (3.688 to 4.041) ns
+     - 2.118 ns
+     - 1.411 ns
+   * - ``func_a``, ``func_b``
+     - ``aclk``, AXI side
+     - 3.471 (3.379 to 3.500) ns
+     - 1.907 ns
+     - 1.267 ns
+   * - ``func_a``, ``func_b``
+     - ``clk_a`` and ``clk_b``, switch synchronizers
+     - 0.83 ns
+     - 0.46 ns
+     - 0.31 ns
+   * - ``shift``
+     - ``scan_clk``, core tree
+     - 3.889 (3.727 to 4.080) ns
+     - 2.157 ns
+     - 1.434 ns
+   * - ``shift``
+     - ``scan_clk``, AXI side
+     - 4.206 (4.114 to 4.234) ns
+     - 2.298 ns
+     - 1.517 ns
+
+These are route-f's figures from ``make clock-report``, with sign-off's
+parasitics. The specification's target is a mean of 3.5 ns +/- 0.4 ns at the
+slow corner in ``func_a`` and ``func_b``, to match the down-converter and the
+demodulator behind identical muxes. The timing models also carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
+
+Switching between the sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software switches the core between ``clk_a`` and ``clk_b`` by writing
+``CTRL.CLK_SEL``. Both sources must run while they are switched. A write that
+leaves the select unchanged does nothing. A write that changes it raises
+``switch_pause`` at once, and the blocks around this one must then follow the
+steps below.
+
+#. Drain window, the first 32 cycles of the old clock. The block keeps its
+   clock and gives every output already in its pipeline normally, and
+   ``ref_ready`` is low. The down-converter sends no composite sample and the
+   demodulator no timing correction after the first old-clock edge (a sample
+   or correction on the pins at that edge is still taken).
+#. After the drain window the block switches to the new source. The
+   neighbours may change their own clocks from this point on.
+#. ``switch_pause`` falls 18 cycles of the new source after the switch has
+   completed. The neighbours must have changed their clocks by then, and
+   resume sending after it falls.
+
+While ``switch_pause`` is high, ``tc_valid`` is ignored and the last correction
+is kept, and no ``out_valid`` is given after the drain window. The B response
+of the ``CLK_SEL`` write comes only after ``switch_pause`` falls, so a second
+switch cannot start inside a pause. A core reset ends a pause and returns the
+switch to ``clk_a``.
+
+Resets
+------
+
+``core_rst_n`` resets the core and the clock switch, and ``axi_aresetn`` resets
+the AXI side alone. Both are asserted asynchronously and released through
+synchronizers inside the block, so you need no synchronizer of your own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 300 ns
+     - Returns every core setting to its reset value (mode A, bank 0) and the
+       switch to ``clk_a``. ``ref_ready`` is low and composite samples are
+       ignored. AXI accesses that need the core complete with SLVERR and have
+       no effect. The AXI side keeps running.
+   * - ``axi_aresetn``
+     - 300 ns
+     - No AXI channel accepts a transfer and no response is valid. Nothing
+       that the core uses changes, and the core keeps running.
+
+The minimum length covers the synchronizers in the slowest clock, the
+handshake between the two sides and the switch's return to ``clk_a``, so
+``clk_a``, ``clk_b`` and ``aclk`` must run while a reset is held. The resets
+need no order. The first AXI access may follow one ``aclk`` period after
+``axi_aresetn`` rises. After ``core_rst_n`` rises, the AXI side answers SLVERR
+for 3 more ``aclk`` edges, and an access after that waits until the core has
+left reset. The resets are timed as crossings, bounded to 10 ns from the pin
+and with no removal check. In scan mode ``scan_mode`` holds every internal
+reset released.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops per chain (route-f)
+   * - 0 to 6
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - core tree, on ``scan_clk``
+     - 907, 902, 901, 901, 901, 901, 899
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``aclk`` flops, on ``scan_clk``
+     - 344
+
+The 16 flops of the clock switch's own synchronizers are on no chain. Shift
+runs at the ``scan_clk`` period of 40 ns. Each ``scan_out`` is gated by
+``scan_mode``, so it stays low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - ``scan_mode``
+     - ``scan_en``
+   * - Functional (``func_a``, ``func_b``)
+     - 0, held
+     - 0, held
+   * - Shift
+     - 1
+     - 1
+
+Both inputs are static in functional operation and are timed there only as
+constants. No capture mode is constrained, so the views time shift only.
+
+What the block leaves to you
+----------------------------
+
+* The layout has no metal fill, so density fill is added in the chip.
+* The SRAMs are black boxes in the block's LVS. They are compared at their
+  pins only, and their inside is the kit's.
+* The abstract carries no antenna figures for its pins. Check your wires into
+  the block against the gate area of the cells that each pin drives in
+  ``pcc.v``.
+* The SRAMs have only a typical timing view, which is used at every corner
+  with 10% on-chip variation. The SRAM arcs in every timing model are
+  therefore estimates, as are route-f's setup slack (-0.05 ns on one read path
+  in ``func_a``), the power and current figures and the IR drop, in which each
+  SRAM counts as 3 mW.
+
+Checking the views
+------------------
+
+The read-back in ``make views`` and ``make check-views`` uses only the kit's
+Liberty and these views. It reads each mode's constraints alone on ``pcc.v``
+in a fresh ``sta`` session and fails on any warning or error there, times
+``pcc.v`` with each corner's parasitics and one mode's constraints and fails
+when a loaded driver has no parasitics, reads every timing model and checks
+its supply pins and pin names against the abstract, and compares the abstract
+with the layout: outline, every pin shape and label, and the keep-out.
