@@ -168,18 +168,79 @@ Second review
        before the write. A commit is now final only once its taps are written.
      - Bench run ``test=commits``
    * - S6
-     - Found by the clock-switching run. Narrow outputs go on while
-       ``switch_pause`` is high (3 in 4 switches of one seed). The demodulator
-       switches its own clock too, so it can take such an output twice or
-       miss it.
+     - Found by the clock-switching run on route-f. Four narrow outputs were
+       given while ``switch_pause`` was high, after the core had moved to the
+       new clock. The demodulator switches its own clock in that window, so
+       it can take such an output twice or miss it.
      - serious
-     - Open, and the RTL is not frozen because of it. The outputs that are in
-       the pipeline when a ``CTRL.CLK_SEL`` write lands still come out.
-       Holding them until ``switch_pause`` falls, about 20 core cycles later,
-       takes their latency past the 32 cycles that the requirements fix, and
-       dropping them loses samples. The specification must first say whether
-       the pause counts in that latency. The fix is not built.
-     - Clock-switching run on the routed netlist
+     - The pause opens with a drain window of 32 cycles of the old clock. The
+       core keeps its clock, takes nothing new, and gives every output already
+       in the pipeline as usual. Only then does the switch move, and no
+       output is given until the pause ends, 18 cycles of the new clock after
+       the new clock reaches the core.
+     - Clock-switching run on the routed netlist and bench run
+       ``test=switch``: no output after the drain window while the pause is
+       high, every output within 32 cycles, none lost or repeated. Both fail
+       on the RTL before the change.
+   * - S6a
+     - Holding the outputs until the pause ended put the last ones past the
+       32-cycle bound (28 cycles of worst path and a pause of at least 5), and
+       exempting held outputs from the bound would have eased a requirement.
+     - serious
+     - The drain window replaces the hold. The last sample taken is the one
+       on the pins at the first edge of the pause, and its output leaves by
+       the 29th edge, before the switch.
+     - As S6. The runs print the latency of the outputs given in each drain
+       window.
+   * - S6b
+     - The pause relied on the composite source holding its samples, but
+       nothing said when the neighbours may change clocks. A down-converter
+       that switched early lost a sample, the sample index slipped by one, and
+       the slip read as drift.
+     - serious
+     - The interface gives the neighbours' part: stop sending when
+       ``switch_pause`` rises, change clocks only after the drain window and
+       before the pause ends, and resume after it falls.
+     - Clock-switching run, with the composite source and the demodulator
+       switching at seeded random points inside their window.
+   * - S6c
+     - A ``tc_valid`` from a demodulator already on the new clock was taken on
+       the old one, so a correction could be missed, taken twice or torn.
+     - serious
+     - ``tc_valid`` is ignored from the second edge of the pause until it
+       ends, and the last correction is kept.
+     - Bench run ``test=switch``: 16 ``tc_valid`` pulses in 4 pauses leave
+       every output equal to the model's. It fails on the RTL before the
+       change (output 494).
+   * - S6d
+     - A ``CTRL`` write for ``BANK_SWAP`` writes ``CLK_SEL`` again with its
+       current value, and could start a pause with no switch. A second
+       ``CLK_SEL`` write could land inside a pause.
+     - minor
+     - A pause starts only when the select changes. The B response of a
+       ``CLK_SEL`` write is held until the pause ends.
+     - Bench run ``test=switch``: a ``BANK_SWAP`` under traffic on each clock
+       gives no pause, and two ``CLK_SEL`` writes back to back give two
+       pauses and end on ``clk_b``.
+   * - F1
+     - Route-f missed setup at the slow corner in ``func_a`` by 0.05 ns on the
+       fine-delay read (bank 1 ``dout1[7]`` to lane 2). The SRAM gives its data
+       after the falling edge, so the path had half a cycle, and it crossed
+       the channel through nine ``clkbuf_2`` wire buffers. Its figure rests on
+       a typical-only SRAM view, so it needs margin rather than a pass by a
+       few picoseconds.
+     - serious
+     - Each bank's read data is registered beside its read port, port 1
+       before the rotation and port 0 before the bank select. The filter and
+       the LMS take one more cycle, and the worst latency becomes 28 cycles.
+       A starved pass now starts in the cycle its sample is taken, since
+       without that the extra cycle filled the sample queue at full rate (the
+       bench runs on ``starved_queue`` and ``overrun`` failed). The flow
+       places the new registers at their pins and keeps clock buffers out of
+       data repair.
+     - Setup at the slow corner in every mode in the closing run, with the
+       worst paths listed in its record. The bench passes with the model
+       unchanged, since the model counts no cycles.
    * - S7
      - Found by the four-state run. In functional mode ``scan_out`` shows the
        last flop of each chain, and three of them hold X after reset (two
@@ -188,3 +249,32 @@ Second review
      - Closed. Each ``scan_out`` comes through an AND with ``scan_mode``,
        placed by its pin.
      - Four-state run on the placed and routed netlists
+   * - P1
+     - Found by sign-off on route-f. 87 pins broke the slew limit at the slow
+       corner (worst 1.006 ns against 0.75 ns), all on long nets that the
+       antenna repair had loaded with diodes after the last slew repair.
+     - serious
+     - At global route the flow repairs slew and capacitance, repairs
+       antennas, repairs slew and capacitance again and mends the antennas
+       of the nets that the second repair split, so detailed routing starts
+       from a clean design.
+     - Sign-off's electrical check in the closing run
+   * - P2
+     - Found by sign-off on route-f. The eight ``scan_out`` ports were driven
+       by their ``scan_mode`` gates, with no port buffer.
+     - minor
+     - The scan stitch puts a ``buf_2`` between each gate and its port.
+     - Sign-off's electrical check, and the scan shift run through the
+       buffers, in the closing run
+   * - P3
+     - The core tree's insertion delay at the slow corner was 3.86 ns in
+       ``func_a``, 40 ps inside its bound, leaving nothing for closure ECOs.
+       Each spine driver served two columns with a 0.6 ns edge, and the pads
+       lifted every leaf to the two latest, which sit under an SRAM by the
+       south edge.
+     - minor
+     - One spine driver a column, pads aimed at the 97th percentile of the
+       leaf arrivals, and ``mux2_8`` for the switch's output mux.
+     - Tree trials on route-f's placement (run record tree-g), and
+       ``make clock-report`` in the closing run
+

@@ -497,8 +497,8 @@ which then only makes the small ``aclk`` tree. Its levels are:
      - two ``clkinv_16``
      - from the switch to the core centre, about 2.1 mm
    * - Spine
-     - one ``clkbuf_16`` for each pair of columns on each side
-     - along the centre line to its columns
+     - one ``clkbuf_16`` for each of the twelve columns
+     - along the centre line to its column
    * - Ribs
      - ``clkbuf_16`` at the spine
      - north or south along a column, to leaves of at most 0.22 pF of estimated
@@ -508,12 +508,17 @@ which then only makes the small ``aclk`` tree. Its levels are:
      - at most 26 sinks within 160 um of half-perimeter
 
 The trunk is made of inverters in pairs because an inverter on a long wire is
-about 0.25 ns faster than a clock buffer at the slow corner. Each side of the
-spine has its own drivers for the near, middle and far pairs of its six
-columns, since one driver for the whole side gave 1 ns edges at the ribs. A rib
-whose straight path would cross a macro runs beside the macro instead, so that
-its leaves are estimated with the wire that routing will give them. Leaves that
-come more than 0.12 ns before the latest get a delay cell ahead of them.
+about 0.25 ns faster than a clock buffer at the slow corner. The switch's output
+mux, a ``mux2_4`` in the RTL, is sized up to ``mux2_8`` by the flow, which takes
+0.1 ns off every sink. Each column has its own spine driver, since a driver for
+two columns gave 0.6 ns edges at the ribs and one for a whole side gave 1 ns. A
+rib whose straight path would cross a macro runs beside the macro instead, so
+that its leaves are estimated with the wire that routing will give them. Leaves
+that come more than 0.15 ns before the 97th percentile of the leaf arrivals get
+a delay cell ahead of them. The few leaves later than that level, in the channel
+under an SRAM by the south edge, are left as they are, because padding every
+other leaf up to them cost about 0.15 ns of insertion delay to save about
+0.18 ns of skew (placement estimates on route-f's database).
 
 Floorplan
 ---------
