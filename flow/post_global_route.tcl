@@ -31,6 +31,13 @@ repair_with_margin congestion_post_antenna.rpt
 
 # Mend antennas on the nets that the second repair split
 repair_antennas -iterations 3 -ratio_margin 30
+
+# Legalize once more, because the antenna repair places its diodes without
+# the cells' padding. On one trial a diode beside a fixed reset synchronizer
+# flop failed the placement check (DPL-0033).
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diodes.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
 estimate_parasitics -global_routing
