@@ -1424,6 +1424,30 @@ module pcc_tb;
     switch_agent_enable = 1'b0;
   end
 
+  // Registers and their aliases at 0x400 read on clk_b, each after a
+  // random gap, so that the handshake meets clk_b at many aclk phases. The
+  // register file is at its reset values here apart from CTRL.
+  task automatic check_address_decode;
+    integer access;
+    begin
+      $display("progress: register and alias accesses on clk_b at random aclk phases");
+      for (access = 0; access < 32; access = access + 1) begin
+        repeat (random_below(4)) @(negedge aclk);
+        case (access % 8)
+          0: read_expect(CTRL_ADDRESS, 32'h0000_0002, 32'hffff_ffff, OKAY);
+          1: read_expect(MU_SHIFT_ADDRESS, MU_SHIFT_RESET, 32'hffff_ffff, OKAY);
+          2: read_expect(RATIO_ADDRESS, RATIO_RESET, 32'hffff_ffff, OKAY);
+          3: read_expect(TAP_ADDRESS + 4 * 31, 32'd0, 32'hffff_ffff, OKAY);
+          4: read_expect(RATIO_ADDRESS | 12'h400, 32'd0, 32'hffff_ffff, SLVERR);
+          5: read_expect(MU_SHIFT_ADDRESS | 12'h400, 32'd0, 32'hffff_ffff, SLVERR);
+          6: write_expect(MU_SHIFT_ADDRESS | 12'h400, 32'd3, 4'hf, SLVERR);
+          default: read_expect(TAP_ADDRESS + 4 * 31 + 12'h400, 32'd0, 32'hffff_ffff, SLVERR);
+        endcase
+      end
+      read_expect(MU_SHIFT_ADDRESS, MU_SHIFT_RESET, 32'hffff_ffff, OKAY);
+    end
+  endtask
+
   // mode B
   task automatic test_mode_b;
     reg loaded;
@@ -1435,6 +1459,7 @@ module pcc_tb;
       if (loaded) begin
         switch_clock(1'b1);
         read_expect(CTRL_ADDRESS, 32'h0000_0002, 32'hffff_ffff, OKAY);
+        check_address_decode;
         force_clock_select = 1'b1;
         latency_required = 1'b1;
         for (point = 0; point < 4; point = point + 1)
@@ -1963,7 +1988,72 @@ module pcc_tb;
           read_expect(COEFFICIENT_ADDRESS + 4 * index, 32'hc0de_0000 + index, 32'hffff_ffff, OKAY);
         write_register(COEFFICIENT_ADDRESS + 4 * 20, 32'h1234_abcd);
         read_expect(COEFFICIENT_ADDRESS + 4 * 20, 32'h1234_abcd, 32'hffff_ffff, OKAY);
+
+        check_first_access;
       end
+    end
+  endtask
+
+  // A read started in each aclk cycle from 6 before to 5 after core_rst_n
+  // rises. Every read is answered, SLVERR with 0 while the AXI side still
+  // sees the core in reset and OKAY with the reset value after that, and no
+  // SLVERR follows an OKAY in a later start cycle.
+  task automatic check_first_access;
+    integer cycle;
+    integer lead;
+    integer taken;
+    reg okay_seen;
+    reg [31:0] value;
+    reg [1:0] response;
+    reg answered;
+    realtime start;
+    begin
+      $display("progress: a read in each aclk cycle around the release of core_rst_n");
+      okay_seen = 1'b0;
+      for (cycle = 0; cycle < 12; cycle = cycle + 1) begin
+        lead = cycle - 6;
+        fresh_reset;
+        write_register(MU_SHIFT_ADDRESS, 32'd7);
+        axi_acquire;
+        core_rst_n = 1'b0;
+        on_core_reset;
+        #(RESET_LENGTH);
+        @(posedge aclk);
+        #1.0;
+        start = $realtime;
+        axi_release;
+        fork
+          begin
+            repeat ((lead < 0) ? -lead : 0) @(posedge aclk);
+            #1.0;
+            core_rst_n = 1'b1;
+            core_release_time = $realtime;
+          end
+          begin
+            repeat ((lead > 0) ? lead : 0) @(posedge aclk);
+            #1.0;
+            start = $realtime;
+            axi_read(MU_SHIFT_ADDRESS, value, response, answered);
+          end
+        join
+        taken = ($realtime - start) / (2.0 * clk_a_period);
+        $display("progress: read started %0d aclk cycles after core_rst_n rose: response %0d, data %h, %0d aclk cycles",
+                 lead, response, value, taken);
+        if (!answered)
+          fail($sformatf("read %0d aclk cycles after core_rst_n: no response", lead));
+        else if (response === OKAY && value !== MU_SHIFT_RESET)
+          fail($sformatf("read %0d aclk cycles after core_rst_n: OKAY with %h", lead, value));
+        else if (response === SLVERR && (value !== 32'd0 || okay_seen))
+          fail($sformatf("read %0d aclk cycles after core_rst_n: SLVERR with %h%s", lead, value,
+                         okay_seen ? " after an earlier start was answered OKAY" : ""));
+        else if (response !== OKAY && response !== SLVERR)
+          fail($sformatf("read %0d aclk cycles after core_rst_n: response %0d", lead, response));
+        if (answered && response === OKAY)
+          okay_seen = 1'b1;
+        wait_core_ready;
+      end
+      if (!okay_seen)
+        fail("no read around the release of core_rst_n answered OKAY");
     end
   endtask
 
