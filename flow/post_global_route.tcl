@@ -14,9 +14,18 @@ proc repair_with_margin {congestion_report} {
   set_case_analysis 0 [get_ports scan_mode]
 }
 
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_mux/* [$inst getName]]} { $inst setDoNotTouch 0 }
+# Free the cells of the clock switch, which the tree stage held in place, so
+# that repair can buffer and size them and legalization can move them. The
+# cells that repair adds inside the switch come in held as well.
+proc free_switch {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_mux/* [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+  }
 }
+
+free_switch
 repair_with_margin congestion_post_margin.rpt
 
 # Repair antennas with margin, since the routed wires come out longer than
@@ -32,9 +41,12 @@ repair_with_margin congestion_post_antenna.rpt
 # Mend antennas on the nets that the second repair split
 repair_antennas -iterations 3 -ratio_margin 30
 
-# Legalize once more, because the antenna repair places its diodes without
-# the cells' padding. On one trial a diode beside a fixed reset synchronizer
-# flop failed the placement check (DPL-0033).
+# Legalize once more, with the switch free, before the placement check. On
+# the pilot run a cell that repair had added beside a reset synchronizer of
+# the switch broke the padding rule (DPL-0033), and on the closing run a
+# switch cell that repair had sized up overlapped its neighbour, since both
+# were held in place.
+free_switch
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diodes.rpt
