@@ -552,7 +552,40 @@ Floorplan
 The plan's estimate of 35,000 cells is corrected to about 98,000. The 36 real
 multipliers that the lane count and the LMS fix (16 of 10 x 16 bits in the
 filter, 16 of 16 x 10 bits in the LMS, four of 16 x 16 bits in the resampler)
-and the centroid's two squarers take about two thirds of the cells.
+and the centroid's two squarers take about two thirds of the cells. The table
+gives the cells of each unit in the synthesis of the frozen RTL (run route-g,
+from ``scripts/unit_cells.py`` on the synthesized netlist), every flop counted
+as its scan version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Filter (``canceller/filter``)
+     - 47,928
+   * - LMS (``canceller/lms``)
+     - 29,588
+   * - Resampler
+     - 11,757
+   * - Centroid (``canceller/centroid_unit``)
+     - 7,514
+   * - Fine-delay buffer (``canceller/delay_buffer``)
+     - 1,541
+   * - Core registers
+     - 1,422
+   * - AXI4-Lite slave
+     - 964
+   * - Clock-crossing handshake
+     - 753
+   * - Reference ingest
+     - 543
+   * - Composite input
+     - 282
+   * - Clock switch, reset synchronizers and top level
+     - 81
+   * - Total
+     - 102,373
 
 The 250 x 250 um keep-out at the north-east corner takes no cells, routing or
 straps. The data flow runs west to east. The four fine-delay banks form a 2 x 2
