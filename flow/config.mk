@@ -110,10 +110,11 @@ export PCC_GRT_SLEW_MARGIN ?= 30
 export PCC_GRT_CAP_MARGIN ?= 30
 
 # ECO on the routed database
-# Repair is off, so that the stage only renames: on route-e and route-f the
-# router stopped at a reset pin without an access point (DRT-1231) after the
-# repair, however many wires around it were freed.
-export PCC_ECO_REPAIR ?= 0
+# Repair slew, capacitance and setup on the extracted wires, with the new
+# cells kept a site clear of their neighbours (on route-e and route-f the
+# router stopped at reset pins that abutting repair buffers had left without
+# an access point, DRT-1231)
+export PCC_ECO_REPAIR ?= 1
 export PCC_ECO_SETUP_MARGIN ?= 0.1
 export PCC_ECO_SLEW_MARGIN ?= 20
 export PCC_ECO_CAP_MARGIN ?= 20

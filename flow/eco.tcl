@@ -112,8 +112,12 @@ if {![llength $changed]} {
   exit
 }
 
-# Legalize only those cells
+# Legalize only those cells, a site clear of their neighbours. On route-e's
+# and route-f's ECOs the router stopped at RESET_B pins of sdfrbp flops that
+# had no access point left (DRT-1231), and the one that was read had a repair
+# buffer abutting it.
 foreach inst $changed { $inst setPlacementStatus PLACED }
+set_placement_padding -instances $changed -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
