@@ -119,6 +119,8 @@ export PCC_ECO_SETUP_MARGIN ?= 0.1
 export PCC_ECO_SLEW_MARGIN ?= 20
 export PCC_ECO_CAP_MARGIN ?= 20
 export PCC_ECO_HOLD ?= 0
+# Clock leaves with a sink over this slew (ns) at the typical corner are split
+export PCC_ECO_CLOCK_SLEW ?= 0.140
 
 # Finishing
 # No metal density fill: the flow's stream-out drops the fill shapes from the

@@ -27,6 +27,7 @@ puts "eco: $renamed cells and nets renamed"
 set_propagated_clock [all_clocks]
 set ::env(ECO_DB) $::env(RESULTS_DIR)/5_4_eco_named.odb
 set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco_before.spef
+set ::env(ECO_LEAVES) $::env(RESULTS_DIR)/5_4_eco_leaves.txt
 write_db $::env(ECO_DB)
 exec openroad -no_init -exit $::env(PCC_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
 read_spef $::env(ECO_SPEF)
@@ -61,6 +62,52 @@ if {$::env(PCC_ECO_REPAIR)} {
 if {$::env(PCC_ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(PCC_ECO_SETUP_MARGIN) -verbose
 }
+
+# Split each clock leaf whose sinks came over the slew limit, and give the
+# half of its sinks farther from it a new leaf at their centre, on the same rib
+set clock_nets {}
+set leaf_file [open $::env(ECO_LEAVES) r]
+set leaf_names [split [string trim [read $leaf_file]] "\n"]
+close $leaf_file
+foreach name $leaf_names {
+  if {$name eq ""} continue
+  set leaf [$block findInst $name]
+  if {$leaf eq "NULL"} { error "eco: no clock leaf $name" }
+  set leaf_net [[$leaf findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -real -index $axis $sinks]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set far [expr {abs([lindex $low 0 $axis] - ($axis == 1 ? $leaf_x : $leaf_y)) > abs([lindex $high end $axis] - ($axis == 1 ? $leaf_x : $leaf_y)) ? $low : $high}]
+  set split [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
+  set split_net [odb::dbNet_create $block ${name}_split]
+  $split_net setSigType CLOCK
+  [$split findITerm A] connect [[$leaf findITerm A] getNet]
+  [$split findITerm X] connect $split_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $split_net
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $split setPlacementStatus PLACED
+  lappend clock_nets [$leaf_net getName] [$split_net getName] [[[$leaf findITerm A] getNet] getName]
+  puts "eco: clock leaf $name split, [llength $far] of [llength $sinks] sinks moved"
+}
+global_connect
 
 # Put a buffer between each output port and the logic that drives it, as
 # sign-off's electrical check asks of every port (the scan_out gates)
@@ -97,12 +144,19 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [connections $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+
+  # Leave the sinks of a split leaf where they are, with their own nets
+  # routed, since only their clock pins moved to another net
+  if {[dict exists $before $name] && [[$inst getMaster] isSequential]
+      && [lindex [dict get $before $name] 0] eq [lindex $now 0]} continue
   lappend changed $inst
   foreach net_name [lrange $now 1 end] { dict set nets $net_name 1 }
   if {[dict exists $before $name]} {
     foreach net_name [lrange [dict get $before $name] 1 end] { dict set nets $net_name 1 }
   }
 }
+
+foreach net_name $clock_nets { dict set nets $net_name 1 }
 
 # Keep the routed database as it is when nothing changed
 if {![llength $changed]} {
@@ -117,7 +171,10 @@ if {![llength $changed]} {
 # had no access point left (DRT-1231), and the one that was read had a repair
 # buffer abutting it.
 foreach inst $changed { $inst setPlacementStatus PLACED }
-set_placement_padding -instances $changed -left 1 -right 1
+foreach inst $changed {
+  set cell [get_cells -quiet [$inst getName]]
+  if {$cell ne ""} { set_placement_padding -instances $cell -left 1 -right 1 }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }

@@ -1,6 +1,27 @@
 # Extraction for the ECO
 
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+foreach lib $::env(ADDITIONAL_LIBS) { read_liberty $lib }
 read_db $::env(ECO_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
+
+# List the clock leaves whose sinks come over the slew limit at the typical
+# corner, where sign-off holds clock pins to 150 ps
+set ::clock_tree_built 1
+read_sdc $::env(PCC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew < $::env(PCC_ECO_CLOCK_SLEW)} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set leaf [get_full_name [get_cells -of_objects $driver]]
+  if {[string match clock_leaf_* $leaf] && $leaf ni $leaves} { lappend leaves $leaf }
+}
+set file [open $::env(ECO_LEAVES) w]
+puts $file [join $leaves "\n"]
+close $file
+puts "eco: [llength $leaves] clock leaves with sinks over $::env(PCC_ECO_CLOCK_SLEW) ns at the typical corner: $leaves"
