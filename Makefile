@@ -87,22 +87,20 @@ check-views:
 
 # Whole sign-off from an empty build: the flow to GDS with its ECO stage,
 # sign-off's run, the project's own scripts on the routed design, the layout
-# picture and the hand-off views. Every step runs even after another has
-# failed, and any failure fails the target.
-.PHONY: signoff signoff-run signoff-clock signoff-views
+# picture, then the clock report and the hand-off views on sign-off's
+# parasitics. Every step runs even after another has failed, and any failure
+# fails the target.
+.PHONY: signoff signoff-run
 signoff: final
-	@$(MAKE) --no-print-directory -k -j 4 signoff-run signoff-clock signoff-views cell-count check-floorplan \
-	  netlist-scan netlist-four-state netlist-switch picture && echo "signoff: every step passed" || \
-	  { echo "signoff: FAILED, see the steps above"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-run cell-count check-floorplan \
+	  netlist-scan netlist-four-state netlist-switch picture || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 clock-report views || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: every step passed"; \
+	else echo "signoff: FAILED, see the steps above"; exit 1; fi
 
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
-
-signoff-clock: signoff-run
-	@$(MAKE) --no-print-directory clock-report
-
-signoff-views: signoff-run
-	@$(MAKE) --no-print-directory views
 
 # Checks run on every landing
 SIGNOFF_CONFIG = signoff/pcc.toml
