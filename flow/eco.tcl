@@ -107,7 +107,6 @@ foreach name $leaf_names {
   lappend clock_nets [$leaf_net getName] [$split_net getName] [[[$leaf findITerm A] getNet] getName]
   puts "eco: clock leaf $name split, [llength $far] of [llength $sinks] sinks moved"
 }
-global_connect
 
 # Put a buffer between each output port and the logic that drives it, as
 # sign-off's electrical check asks of every port (the scan_out gates)
