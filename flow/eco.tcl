@@ -280,6 +280,15 @@ for {set attempt 1} {1} {incr attempt} {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
     incr freed [free_around $inst]
+
+    # Free the pin's own net too, however large, since its routed via on the
+    # pin is what the new access search rejects (route-g's ECO: a reset pin of
+    # a flop whose clock moved to a split leaf, with nothing freed around it)
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
   }
   puts "eco: attempt $attempt found [dict size $pins] pins without access; $freed wires around them freed"
 }
