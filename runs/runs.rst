@@ -84,8 +84,8 @@ Routed runs
 
 Sign-off's figures with extracted parasitics: setup at the slow corner and
 hold at the fast corner, worst over the three modes. Clock figures are from
-``make clock-report`` at the slow corner. Records are in ``routed.rst`` and
-``route_f.rst``.
+``make clock-report`` at the slow corner. Records are in ``routed.rst``,
+``route_f.rst``, ``route_g.rst``, ``tree_g.rst`` and ``grt_g.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +144,14 @@ hold at the fast corner, worst over the three modes. Clock figures are from
      - 0
      - clean
      - OPEN (slack and electrical open; 27 checks pass)
+   * - route-g
+     - one spine driver a column, pads to the 97th percentile, ``mux2_8`` at
+       the switch; frozen RTL with bank-side read registers and drain window
+     - 98,946
+     - +0.47
+     - +0.14
+     - 3.72 / 0.63 (skew fails)
+     - 0
+     - clean
+     - FAIL (clocks: clock-pin slew 151.6 ps; slack: a stale pending row;
+       electrical open: 2 slew pins; 25 checks pass)
