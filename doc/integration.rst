@@ -8,8 +8,8 @@ for the sampling PLL. This page gives what you need to place, power, clock and
 time it in the chip. The function of the ports is given in the interface
 description, and the behaviour behind them in the specification.
 
-Figures marked route-f come from that run's routed database and sign-off. They
-are replaced by those of the run from which the block is released.
+Figures marked route-g come from the closing run's routed database and
+sign-off.
 
 Views
 -----
@@ -72,7 +72,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - route-f
+     - route-g
    * - Outline
      - 3103.16 x 1939.36 um, origin at the south-west corner
    * - Core
@@ -92,7 +92,7 @@ beside the logic that they serve.
      - Pins
      - Layer and size
      - Pitch
-     - Window (route-f)
+     - Window (route-g)
    * - west
      - composite, reference, ``switch_pause``
      - 48
@@ -165,15 +165,15 @@ Sign-off measured the block's own drop with ideal supplies at its met5 pins.
    :header-rows: 1
 
    * - Figure
-     - route-f
+     - route-g
    * - Power in the workload, typical corner, mode A
-     - 117.1 mW
+     - 120.2 mW
    * - Current per rail at 1.80 V
-     - 65 mA
+     - 67 mA
    * - Block's own drop, ``VDD`` / ``VSS``
-     - 0.36% / 0.36% (6.6 / 6.5 mV)
+     - 0.378% / 0.372% (6.8 / 6.7 mV)
    * - Left for your grid (2.5% at 1.80 V)
-     - 45 mV, so at most about 0.69 ohm from the pads to the pins on each rail
+     - 45 mV, so at most about 0.67 ohm from the pads to the pins on each rail
 
 Clocks
 ------
@@ -197,36 +197,36 @@ paths to and from the block.
      - Fast mean
    * - ``func_a``
      - ``clk_a``, core tree
-     - 3.857 (3.695 to 4.048) ns
-     - 2.123 ns
-     - 1.414 ns
+     - 3.722 (3.505 to 4.133) ns
+     - 2.068 ns
+     - 1.377 ns
    * - ``func_b``
      - ``clk_b``, core tree
-     - 3.850 (3.688 to 4.041) ns
-     - 2.118 ns
-     - 1.411 ns
+     - 3.724 (3.508 to 4.135) ns
+     - 2.068 ns
+     - 1.377 ns
    * - ``func_a``, ``func_b``
      - ``aclk``, AXI side
-     - 3.471 (3.379 to 3.500) ns
-     - 1.907 ns
-     - 1.267 ns
+     - 3.298 (3.233 to 3.318) ns
+     - 1.813 ns
+     - 1.204 ns
    * - ``func_a``, ``func_b``
      - ``clk_a`` and ``clk_b``, switch synchronizers
-     - 0.83 ns
+     - 0.82 ns
      - 0.46 ns
      - 0.31 ns
    * - ``shift``
      - ``scan_clk``, core tree
-     - 3.889 (3.727 to 4.080) ns
-     - 2.157 ns
-     - 1.434 ns
+     - 3.830 (3.614 to 4.241) ns
+     - 2.149 ns
+     - 1.433 ns
    * - ``shift``
      - ``scan_clk``, AXI side
-     - 4.206 (4.114 to 4.234) ns
-     - 2.298 ns
-     - 1.517 ns
+     - 4.120 (4.056 to 4.140) ns
+     - 2.257 ns
+     - 1.494 ns
 
-These are route-f's figures from ``make clock-report``, with sign-off's
+These are route-g's figures from ``make clock-report``, with sign-off's
 parasitics. The specification's target is a mean of 3.5 ns +/- 0.4 ns at the
 slow corner in ``func_a`` and ``func_b``, to match the down-converter and the
 demodulator behind identical muxes. The timing models also carry
@@ -301,11 +301,11 @@ Scan
    * - Chains
      - Ports
      - Clock
-     - Flops per chain (route-f)
+     - Flops per chain (route-g)
    * - 0 to 6
      - ``scan_in[0:6]``, ``scan_out[0:6]``
      - core tree, on ``scan_clk``
-     - 907, 902, 901, 901, 901, 901, 899
+     - 932, 927, 929, 927, 927, 927, 927
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``aclk`` flops, on ``scan_clk``
@@ -342,8 +342,7 @@ What the block leaves to you
   ``pcc.v``.
 * The SRAMs have only a typical timing view, which is used at every corner
   with 10% on-chip variation. The SRAM arcs in every timing model are
-  therefore estimates, as are route-f's setup slack (-0.05 ns on one read path
-  in ``func_a``), the power and current figures and the IR drop, in which each
+  therefore estimates, as are the slack of the SRAM read paths, the power and current figures and the IR drop, in which each
   SRAM counts as 3 mW.
 
 Checking the views
