@@ -110,11 +110,12 @@ export PCC_GRT_SLEW_MARGIN ?= 30
 export PCC_GRT_CAP_MARGIN ?= 30
 
 # ECO on the routed database
-# Repair slew, capacitance and setup on the extracted wires, with the new
-# cells kept a site clear of their neighbours (on route-e and route-f the
-# router stopped at reset pins that abutting repair buffers had left without
-# an access point, DRT-1231)
-export PCC_ECO_REPAIR ?= 1
+# Repair (slew, capacitance and setup on the extracted wires, and the split of
+# clock leaves over the slew limit) is off, so that the stage only renames.
+# On route-e, route-f and route-g the rerouting stopped at reset pins without
+# an access point (DRT-1231), and freeing those reset nets left thousands of
+# shorts (route-g's ECO: 2,978).
+export PCC_ECO_REPAIR ?= 0
 export PCC_ECO_SETUP_MARGIN ?= 0.1
 export PCC_ECO_SLEW_MARGIN ?= 20
 export PCC_ECO_CAP_MARGIN ?= 20

@@ -70,7 +70,7 @@ set leaf_file [open $::env(ECO_LEAVES) r]
 set leaf_names [split [string trim [read $leaf_file]] "\n"]
 close $leaf_file
 foreach name $leaf_names {
-  if {$name eq ""} continue
+  if {$name eq "" || !$::env(PCC_ECO_REPAIR)} continue
   set leaf [$block findInst $name]
   if {$leaf eq "NULL"} { error "eco: no clock leaf $name" }
   set leaf_net [[$leaf findITerm X] getNet]

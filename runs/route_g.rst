@@ -201,10 +201,42 @@ nine tap updates as in ``func_a`` from +3.808 to +3.849 ns.
 (``clock_a_active -> other_sync_b/meta`` and the like), then ``core_rst_n`` to
 reset synchronizers. route-f +5.547 to +7.003 ns, route-g +6.151 to +6.759 ns.
 
-What followed
--------------
+What followed: route-g-eco
+--------------------------
 
 The last three misses were taken to the ECO stage, on a copy of route-g's
-build: slew repair on its own extraction with margin, and a split of each
-clock leaf whose sinks come over the clock-pin slew limit at the typical
-corner. That run is route-g-eco, recorded below.
+build with the repair switched on: slew repair on the stage's own extraction
+with a 20% margin, and a split of each clock leaf whose sinks came over 140 ps
+at the typical corner, new cells legalized a site clear of their neighbours.
+Its extraction found the same leaves and the slew misses::
+
+   eco: 3 clock leaves with sinks over 0.140 ns at the typical corner: clock_leaf_5_south_299 clock_leaf_5_south_300 clock_leaf_4_south_224
+   [INFO RSZ-0034] Found 43 slew violations.
+   [INFO RSZ-0039] Resized 27 instances.
+   [INFO RSZ-0038] Inserted 6 buffers in 16 nets.
+   [INFO RSZ-0098] No setup violations found
+   eco: 50 cells added, resized or reconnected, 1094 nets to reroute
+
+A first try of this run connected the new leaves' supplies early, which
+marked 6,701 cells as changed, and was stopped. The run above rerouted and
+stopped at a reset pin, as on route-e and route-f::
+
+   [ERROR DRT-1231] Pin canceller/filter/quad\[7\].tap\[2\].value\[26\]$_DFFE_PN0P_/RESET_B does not have access point
+   eco: attempt 1 found 1 pins without access; 22 wires around them freed
+   [ERROR DRT-1231] Pin axi_regs/s_axi_rdata\[16\]$_DFFE_PN0P_/RESET_B does not have access point
+   [ERROR DRT-1231] Pin canceller/filter/quad\[4\].tap\[2\].value\[14\]$_DFFE_PN0P_/RESET_B does not have access point
+   eco: attempt 2 found 3 pins without access; 69 wires around them freed
+   [INFO DRT-0199]   Number of violations = 2978.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The flop in the first stop is a sink of a split leaf. Its cell was not moved
+and its reset net was not rerouted, so the router's new access search on the
+cell, with the neighbours' routed wires in place, found no access point for
+the reset pin that the first detailed routing had reached. Freeing the small
+nets around it did not help, and freeing its reset net brought other reset
+pins into the same state and left 2,978 shorts after 64 rounds. The padding of
+new cells did not prevent it. The cause was read this far and not further:
+the fix belongs before detailed routing (smaller leaves at the clock-tree
+stage, and slew margin for scan-chain nets), in the next full run. The ECO
+repair is switched off again, so that ``make signoff`` rebuilds route-g, and
+route-g stands as the closing result with its three misses.

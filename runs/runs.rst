@@ -155,3 +155,13 @@ hold at the fast corner, worst over the three modes. Clock figures are from
      - clean
      - FAIL (clocks: clock-pin slew 151.6 ps; slack: a stale pending row;
        electrical open: 2 slew pins; 25 checks pass)
+   * - route-g-eco
+     - route-g's routed database; ECO repair of 43 slew misses and a split of
+       3 clock leaves
+     - 98,946 and 50 cells changed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 2,978 shorts after rerouting, stopped (DRT-1231, DPL-0036)
+     - not run

@@ -74,9 +74,13 @@ Open, in `signoff/pending`:
 - The insertion delay, 3.72 ns, is inside its target but 20 ps above the
   3.7 ns that centring aims at.
 
-The ECO stage now splits clock leaves whose sinks come over the slew limit
-and repairs slew on its own extraction. Its first run on route-g's database
-is recorded in `runs/route_g.rst` with what it reached. Sign-off's own
+The ECO stage can split clock leaves whose sinks come over the slew limit and
+repair slew on its own extraction, but its run on route-g's database stopped
+at reset pins without an access point and left 2,978 shorts, as the ECO runs
+on route-e and route-f did (`runs/route_g.rst`). Its repair is switched off,
+so the stage only renames, and the fixes belong before detailed routing in a
+next full run: smaller clock leaves at the tree stage, and slew margin on the
+scan-chain nets. Sign-off's own
 `slack` failure in route-g came from a pending row that the run made stale,
 and that row is gone. Five mutants survive. Four are equivalent, and one
 shows only as a latency the specification leaves open (`runs/mutants_g.rst`).
