@@ -276,5 +276,7 @@ Second review
      - One spine driver a column, pads aimed at the 97th percentile of the
        leaf arrivals, and ``mux2_8`` for the switch's output mux.
      - Tree trials on route-f's placement (run record tree-g), and
-       ``make clock-report`` in the closing run
+       ``make clock-report`` in the closing run: 3.72 ns, 20 ps above the
+       centring aim, and skew 0.627 ns, over its 0.6 ns limit on two slow
+       leaves (open)
 

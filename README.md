@@ -17,7 +17,10 @@ SRAMs, the standard cells coloured by unit, the keep-out at the north-east
 corner and the met4 and met5 power straps. The design is **not signed off**: the closing run's sign-off ends SIGNOFF
 FAIL, with 25 checks passed, on clock-pin slew (151.6 ps against 150 ps on two
 clock leaves), two slew pins at the slow corner, and a pending row left from
-the run before. The items stand in `signoff/pending` and below.
+the run before. The items stand in `signoff/pending` and below. Release 1.0
+is route-g's routed database and its hand-off views, released with these
+items open; `signoff run --release` was not run, since it fails on any open
+item.
 
 ## Targets and results
 
