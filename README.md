@@ -14,20 +14,20 @@ views that chip integration needs.
 
 The picture is the routed design of run route-g, the closing run: the seven
 SRAMs, the standard cells coloured by unit, the keep-out at the north-east
-corner and the met4 and met5 power straps. The design is **not signed off**: the closing run's sign-off ends SIGNOFF
-FAIL, with 25 checks passed, on clock-pin slew (151.6 ps against 150 ps on two
-clock leaves), two slew pins at the slow corner, and a pending row left from
-the run before. The items stand in `signoff/pending` and below. Release 1.0
-is route-g's routed database and its hand-off views, released with these
-items open; `signoff run --release` was not run, since it fails on any open
-item.
+corner and the met4 and met5 power straps. The design is **not signed off**:
+the closing run's sign-off ends SIGNOFF FAIL, with 25 checks passed, on
+clock-pin slew (151.6 ps against 150 ps on two clock leaves), two slew pins at
+the slow corner, and a pending row left from the run before. The items stand
+in `signoff/pending` and below. Release 1.0 is route-g's routed database and
+its hand-off views, released with these items open; `signoff run --release`
+was not run, since it fails on any open item.
 
 ## Targets and results
 
-Figures come from route-g (flow and RTL at commit 601bc40 up to the clock tree and 5cdfc62 from global routing on), recorded in
-`runs/route_g.rst`, and are sign-off's unless a make target is named. Figures
-that involve the SRAMs rest on their typical-only timing and power views and
-are estimates.
+Figures come from route-g (flow and RTL at commit 601bc40 up to the clock tree
+and 5cdfc62 from global routing on), recorded in `runs/route_g.rst`, and are
+sign-off's unless a make target is named. Figures that involve the SRAMs rest
+on their typical-only timing and power views and are estimates.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
