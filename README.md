@@ -87,7 +87,12 @@ scan-chain nets. Sign-off's own
 `slack` failure in route-g came from a pending row that the run made stale,
 and that row is gone. Five mutants survive. Four are equivalent, and one
 shows only as a latency the specification leaves open (`runs/mutants_g.rst`).
-The block has no metal fill, and its LVS treats the SRAMs as black boxes.
+Three checks of the clock-switch runs have not yet been seen failing on a
+bad input: the 32-cycle latency bound (bench and netlist run), the bench's
+time-based check for an output after the drain window (its edge check caught
+the old RTL first), and the check that a `BANK_SWAP` starts no pause (the RTL
+before the freeze already started none). The block has no metal fill, and its
+LVS treats the SRAMs as black boxes.
 
 ## Using it
 
