@@ -69,9 +69,22 @@ The second sign-off run, whose figures are in ``runs/signoff.csv``, gave::
    PASS  drc          3 of 3 items passed, 2201 s
    SIGNOFF PASS pcc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``signoff run --release`` was not run. Since the first sign-off run failed,
-``make signoff`` itself ended with ``signoff: FAILED``: the closing run was
-not one passing command.
+Since the first sign-off run failed, ``make signoff`` itself ended with
+``signoff: FAILED``: the closing run was not one passing command.
+
+Later, ``signoff run signoff/pcc.toml --release -j 6`` was run on the same
+build with its own output folder (``build/signoff-release``). It gave::
+
+   PASS  drc          3 of 3 items passed, 2176 s
+   SIGNOFF PASS pcc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The clone has no locked limits beside it, so ``lock`` had nothing to compare
+there. ``signoff lock`` passes in the project's own checkout.
+
+The mutation runs of route-g and route-h drew the same 30 mutants with the
+same changes, and gave the same verdict for each (``mutants/mutants.csv`` of
+both runs compared line by line). The RTL has not changed since route-g, so
+route-h's five survivors are those worked through in ``runs/mutants_g.rst``.
 
 Figures
 -------
