@@ -8,8 +8,9 @@ for the sampling PLL. This page gives what you need to place, power, clock and
 time it in the chip. The function of the ports is given in the interface
 description, and the behaviour behind them in the specification.
 
-Figures marked route-h come from the closing run's routed database and
-sign-off.
+Figures marked route-h come from its routed database and sign-off. The
+closing run, route-i, rebuilt the same layout from an empty build folder, so
+its figures are the same.
 
 Views
 -----

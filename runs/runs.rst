@@ -86,7 +86,7 @@ Sign-off's figures with extracted parasitics: setup at the slow corner and
 hold at the fast corner, worst over the three modes. Clock figures are from
 ``make clock-report`` at the slow corner. Records are in ``routed.rst``,
 ``route_f.rst``, ``route_g.rst``, ``tree_g.rst``, ``grt_g.rst``,
-``tree_h.rst``, ``route_h.rst`` and ``eco_access.rst``.
+``tree_h.rst``, ``route_h.rst``, ``eco_access.rst`` and ``route_i.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,13 @@ hold at the fast corner, worst over the three modes. Clock figures are from
      - clean
      - FAIL on the stale pending rows only (26 checks pass); PASS (28 checks)
        after the list was emptied, same build
+   * - route-i
+     - as route-h; one ``make signoff`` at commit 59c599f from an empty
+       ``build/``
+     - 112,867 (DEF identical to route-h's)
+     - +0.60
+     - +0.12
+     - 3.63 / 0.591
+     - 0
+     - clean
+     - PASS (28 checks), and every step of ``make signoff`` passed

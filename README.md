@@ -12,23 +12,23 @@ views that chip integration needs.
 
 ![Routed layout of route-h](runs/route_h.png)
 
-The picture is the routed design of run route-h, the closing run: the seven
-SRAMs, the standard cells coloured by unit, the keep-out at the north-east
-corner and the met4 and met5 power straps. Sign-off of its database ends
-**SIGNOFF PASS**, with 28 checks passed, in `func_a`, `func_b` and `shift`.
-The closing `make signoff` itself ended SIGNOFF FAIL only because the pending
-list still held the rows of route-g's misses, which route-h no longer has.
-The list was emptied and `signoff run signoff/pcc.toml` was run again on the
-same build, with nothing of the design changed (`runs/route_h.rst`), and
-`signoff run --release` on that build also ends SIGNOFF PASS. Release 1.1 (tag `v1.1`) is route-h's routed
-database and hand-off views, which `make signoff` rebuilds from an empty
+The picture is the routed design of run route-h: the seven SRAMs, the
+standard cells coloured by unit, the keep-out at the north-east corner and the
+met4 and met5 power straps. The closing run, route-i, is one `make signoff` at
+commit 59c599f from an empty `build/`. It ends **SIGNOFF PASS**, with 28
+checks passed, in `func_a`, `func_b` and `shift`, and every other step of the
+target passes (`runs/route_i.rst`). Its routed DEF is byte for byte route-h's,
+so route-h's figures and picture stand for it. `signoff run --release` also
+ends SIGNOFF PASS on route-h's build. Release 1.1 (tag `v1.1`) is this routed
+database with its hand-off views, which `make signoff` rebuilds from an empty
 `build/`.
 
 ## Targets and results
 
-Figures come from route-h (commit a0eea8a, one `make signoff` from an empty
-`build/`), recorded in `runs/route_h.rst`, and are sign-off's unless a make
-target is named. Figures that involve the SRAMs rest on their typical-only
+Figures come from route-i (commit 59c599f, one `make signoff` from an empty
+`build/`), whose layout equals route-h's (commit a0eea8a). They are recorded
+in `runs/route_i.rst`, and in `runs/route_h.rst` against route-g's, and are
+sign-off's unless a make target is named. Figures that involve the SRAMs rest on their typical-only
 timing and power views and are estimates.
 
 | Target | Required | Measured | Run |
@@ -38,22 +38,22 @@ timing and power views and are estimates.
 | Latency of outputs in a clock-switch drain window | 32 cycles at most | 11 to 17 cycles (4 drain windows, 1 output each) | route-h, `make netlist-switch` |
 | Outputs after the drain window while `switch_pause` is high | none | none, 753 of 753 outputs right | route-h, `make netlist-switch` |
 | Cells | about 98,000 planned, 196,000 ceiling | 102,373 at synthesis (+4.5%), 112,867 logic cells routed (buffers, inverters, gates, flops) | route-h, `make cell-count` |
-| Die area | at most 6,018,200 um2 | 6,018,144 um2 (3103.16 x 1939.36 um), core 3083.84 x 1917.60 um | route-h |
-| Utilization | 45% at the start | 49.1% routed, fill excluded | route-h |
-| Setup, slow corner | met | +0.60 (`func_a`), +3.34 (`func_b`), +6.14 (`shift`) ns | route-h |
-| Setup, typical and fast | met | +3.75 / +5.42 / +7.99 and +4.61 / +6.20 / +8.71 ns | route-h |
-| Hold, fast corner | met | +0.12, +0.12, +0.12 ns | route-h |
-| Hold, slow and typical | met | +0.44 / +0.44 / +0.57 and +0.23 / +0.23 / +0.24 ns | route-h |
+| Die area | at most 6,018,200 um2 | 6,018,144 um2 (3103.16 x 1939.36 um), core 3083.84 x 1917.60 um | route-i |
+| Utilization | 45% at the start | 49.1% routed, fill excluded | route-i |
+| Setup, slow corner | met | +0.60 (`func_a`), +3.34 (`func_b`), +6.14 (`shift`) ns | route-i |
+| Setup, typical and fast | met | +3.75 / +5.42 / +7.99 and +4.61 / +6.20 / +8.71 ns | route-i |
+| Hold, fast corner | met | +0.12, +0.12, +0.12 ns | route-i |
+| Hold, slow and typical | met | +0.44 / +0.44 / +0.57 and +0.23 / +0.23 / +0.24 ns | route-i |
 | Clock insertion delay, slow | 3.5 +/- 0.4 ns (centred within 3.3 to 3.7) | 3.63 ns (`func_a`), 3.62 ns (`func_b`), 3.78 ns (`shift`); typical 2.01, fast 1.34 ns | route-h, `make clock-report` |
 | Clock skew, every mode, SRAM clock pins included | 0.6 ns | 0.591 ns at slow, 0.309 typical, 0.182 fast | route-h, `make clock-report` |
-| Clock-pin slew, typical | 150 ps | 134.5 ps | route-h |
-| Static IR drop, fed at the edge | 3% per rail | VDD 0.43% (7.8 mV), VSS 0.42% (7.7 mV) | route-h |
-| Power, typical | none set | 128.4 mW (estimate) | route-h |
-| DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | route-h |
-| Antennas | clean | clean | route-h |
-| Slew and capacitance, slow | within limits | worst slew 0.344 ns against 0.75, worst SRAM output load 21.0 fF against 27.6 | route-h |
-| Mutants | 85% caught | 28 of 30 (93.3%), 17 of 20 in control logic | route-h |
-| Coverage | 90% of lines and branches | 98.9% and 98.4% | route-h |
+| Clock-pin slew, typical | 150 ps | 134.5 ps | route-i |
+| Static IR drop, fed at the edge | 3% per rail | VDD 0.43% (7.8 mV), VSS 0.42% (7.7 mV) | route-i |
+| Power, typical | none set | 128.4 mW (estimate) | route-i |
+| DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | route-i |
+| Antennas | clean | clean | route-i |
+| Slew and capacitance, slow | within limits | worst slew 0.344 ns against 0.75, worst SRAM output load 21.0 fF against 27.6 | route-i |
+| Mutants | 85% caught | 28 of 30 (93.3%), 17 of 20 in control logic | route-i |
+| Coverage | 90% of lines and branches | 98.9% and 98.4% | route-i |
 | Four-state run, routed netlist | no control output unknown | passes | route-h, `make netlist-four-state` |
 | Scan shift, routed netlist | every chain shifts | 8 chains (927 to 932 flops, and 344 on `aclk`), no error | route-h, `make netlist-scan` |
 | Hand-off views | read back in a fresh session | pass | route-h, `make views` |
@@ -74,15 +74,16 @@ Nothing is open in `signoff/pending`. The closest margins are clock skew,
 3.63 ns in `func_a` against the 3.7 ns edge of the centring aim. Sign-off's
 mutation run caught 28 of 30, as on route-g, whose five survivors were worked
 through as four equivalent and one that shows only as a latency the
-specification leaves open (`runs/mutants_g.rst`). Route-h drew the same
-mutants with the same verdicts, since the RTL has not changed since route-g.
+specification leaves open (`runs/mutants_g.rst`). Route-h and route-i drew
+the same mutants with the same verdicts, since the RTL has not changed since
+route-g.
 
 The ECO stage frees every net whose routed wire ends on a detailed-route
 worker edge over one of its own pins, the cause of the reset pins without an
 access point (DRT-1231) that stopped the ECO runs of route-e to route-g
 (`runs/eco_access.rst`). With its repair on, it routed clean on a copy of
-route-g's build. The repair stays off by default, route-h did not need it,
-and the fix has not yet run inside a closing run.
+route-g's build. The repair stays off by default, route-h and route-i did not
+need it, and the fix has not yet run inside a closing run.
 
 `make switch-faults` shows the clock-switch checks failing on mutated copies of
 the RTL: the 32-cycle latency bound (bench, and the netlist testbench run on
@@ -103,7 +104,7 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model checks, bench, mutants and coverage, the flow through placement, the cell count and the floorplan check with their faults, and `signoff --early` in every mode |
-| `make signoff` | from an empty `build/`: the flow to GDS with its ECO stage, the whole sign-off run, the clock report, the hand-off views, the cell count, the floorplan check, the netlist runs and the layout picture; it fails when any of them fails (about 3.5 hours at 8 threads) |
+| `make signoff` | from an empty `build/`: the flow to GDS with its ECO stage, the whole sign-off run, the clock report, the hand-off views, the cell count, the floorplan check, the netlist runs and the layout picture; it fails when any of them fails (2 hours 53 minutes at 8 threads for route-i) |
 | `make final` | the flow to the GDS in `build/flow`, each stage after the one whose inputs changed |
 | `signoff run signoff/pcc.toml` | the whole sign-off of `build/flow`, in every mode and corner |
 | `make netlist-switch`, `netlist-four-state`, `netlist-scan` | Icarus runs of the routed netlist (`netlist-faults` shows each failing on a bad input) |
