@@ -53,6 +53,12 @@ How it ran
 
 The whole command took 2 hours 53 minutes.
 
+Afterwards, ``signoff run signoff/pcc.toml --release -j 8`` on the same
+build, with its own output folder, also passed::
+
+   PASS  drc          3 of 3 items passed, 2275 s
+   SIGNOFF PASS pcc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 Same layout as route-h
 ----------------------
 
@@ -73,7 +79,6 @@ estimates.
 Not checked
 -----------
 
-``signoff run --release`` was not run on route-i's build. It passed on
-route-h's, whose DEF is the same. Metal fill is off, LVS treats the SRAMs as
+Metal fill is off, LVS treats the SRAMs as
 black boxes, and the ECO stage's repair path did not run, since route-i had
 nothing to repair.

@@ -19,7 +19,7 @@ commit 59c599f from an empty `build/`. It ends **SIGNOFF PASS**, with 28
 checks passed, in `func_a`, `func_b` and `shift`, and every other step of the
 target passes (`runs/route_i.rst`). Its routed DEF is byte for byte route-h's,
 so route-h's figures and picture stand for it. `signoff run --release` also
-ends SIGNOFF PASS on route-h's build. Release 1.1 (tag `v1.1`) is this routed
+ends SIGNOFF PASS on route-i's build. Release 1.1 (tag `v1.1`) is this routed
 database with its hand-off views, which `make signoff` rebuilds from an empty
 `build/`.
 
