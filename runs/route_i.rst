@@ -65,8 +65,9 @@ Same layout as route-h
 The metrics of every flow stage, from placement to the final report, equal
 route-h's. ``write_def`` of both ``6_final.odb`` files gave byte-identical
 DEF files (168 MB), so the routed cells and wires are route-h's. The
-database and netlist files themselves differ only where they hold the clone's
-path. Every item of the sign-off report equals route-h's second sign-off run
+database files differ byte for byte, and were not compared further. The
+synthesized netlists differ only in the source paths that they record, which
+name each clone's folder. Every item of the sign-off report equals route-h's second sign-off run
 but for those paths and the RTL simulation time. ``runs/signoff.csv`` came
 out unchanged. Every line kept in ``runs/route_h_reports.txt`` reappears in
 this log, except the two stale pending misses of route-h's first sign-off run.
