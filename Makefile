@@ -86,96 +86,20 @@ views:
 check-views:
 	VIEWS=$(VIEWS) tclsh scripts/check_views.tcl
 
-# Release 1.2: the clip flags as an ECO on release 1.1's routed database.
-# The RTL, model and testbench change is a patch applied to a copy, and the
-# ECO's databases are the flow variant eco beside the frozen base.
-ECO_SOURCE = build/eco/source
-ECO_RESULTS = $(WORK)/results/sky130hd/pcc/eco
-ECO_SETTINGS = PCC_ECO_LEAF_REACH=250 PCC_ECO_LEAF_SINKS=20 PCC_ECO_ANTENNA_ROUNDS=3 PCC_ECO_SLEW_MARGIN=10
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco $(ECO_SETTINGS)
-ECO_SINKS = core_regs/cmp_full_scale*,core_regs/out_clip*
-ECO_CONFIG = signoff/pcc_eco.toml
-ECO_SIGNOFF = build/signoff/pcc-eco
-
-.PHONY: eco-source eco-synth eco-layout eco-final
-
-eco-source:
-	@$(STAGE) $(STAMPS)/eco_source $(ECO_SOURCE)/design.json "scripts/eco_source.sh $(ECO_SOURCE) eco/clip_flags.patch" \
-	  scripts/eco_source.sh eco/clip_flags.patch design.json $(RTL) tb/pcc_tb.v model/pcc_model.py model/gen_cases.py model/test_model.py
-
-eco-synth: eco-source sram
-	@$(STAGE) $(STAMPS)/eco_synth $(ECO_RESULTS)/1_2_yosys.v \
-	  "$(ECO_ORFS) VERILOG_FILES='$(abspath $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v)))' clean_synth synth" \
-	  $(STAMPS)/eco_source $(STAMPS)/sram flow/config.mk $(SYNTH_HOOKS) $(CONSTRAINTS)
-
-# The ECO reads the routed base and runs the clock report on its placement
-# before it routes
-eco-layout: final
-	@$(STAGE) $(STAMPS)/eco_layout $(ECO_RESULTS)/6_1_fill.odb \
-	  "mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb && \
-	   cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
-	   $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clip_flags.tcl RUN_LOG_NAME_STEM=6_0_eco" \
-	  $(STAMPS)/final eco/clip_flags.tcl eco/base_parasitics.tcl scripts/clock_tree_report.tcl flow/eco.tcl \
-	  $(CONSTRAINTS)
-
-eco-final: eco-layout eco-synth
-	@$(STAGE) $(STAMPS)/eco_final $(ECO_RESULTS)/6_final.gds "$(ECO_ORFS) do-6_final.sdc do-6_report do-gds" \
-	  $(STAMPS)/eco_layout flow/config.mk
-
-# The ECO's scripts: clock report with its sign-off parasitics, cell count,
-# floorplan check, netlist runs, picture and hand-off views
-.PHONY: eco-signoff-run eco-clock-report eco-cell-count eco-check-floorplan eco-picture eco-views
-.PHONY: eco-netlist-runs eco-bench-check
-ECO_NETLIST = NETLIST_RESULTS=$(ECO_RESULTS) NETLIST_BUILD=build/netlist_eco
-
-eco-signoff-run: eco-final
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record
-
-eco-clock-report:
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
-	  CLOCK_SPEF=$(ECO_SIGNOFF)/parasitics CLOCK_SINKS='$(ECO_SINKS)'
-
-eco-cell-count: eco-synth
-	python3 scripts/cell_count.py $(WORK)/reports/sky130hd/pcc/eco/synth_stat.txt
-
-eco-check-floorplan: eco-final
-	ODB=$(ECO_RESULTS)/6_final.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
-
-# One make writes the ECO's netlist once for all three runs
-eco-netlist-runs: eco-final
-	$(MAKE) --no-print-directory -k -j 3 netlist-scan netlist-four-state netlist-switch $(ECO_NETLIST)
-
-eco-picture: eco-final
-	$(MAKE) --no-print-directory picture ODB=$(ECO_RESULTS)/6_final.odb OUT=$(BUILD)/eco_layout.png \
-	  PICTURE_ARGS='--highlight $(ECO_RESULTS)/6_0_added.txt --highlight-label "cell added by the ECO"'
-
-eco-views:
-	$(MAKE) --no-print-directory views VIEWS=$(WORK)/eco_views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
-	  VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_SPEF=$(ECO_SIGNOFF)/parasitics
-
-eco-bench-check: eco-source
-	signoff run $(ECO_CONFIG) --only design,bench -j $(NUM_CORES) --out build/signoff/eco-function
-
-# Whole sign-off from an empty build: release 1.1 to GDS with its ECO stage,
-# the clip-flag ECO on its routed database, release 1.1's sign-off run beside
-# the project's own scripts on the ECO and the layout picture, then the ECO's
-# sign-off run, and the ECO's clock report and hand-off views on its
-# sign-off parasitics. The two sign-off runs go one after the other, because
-# side by side they outgrew the machine's 48 GB and the kernel stopped one of
-# them in both attempts. Every step runs even after another has failed, and
-# any failure fails the target.
+# Whole sign-off from an empty build: the flow to GDS, the sign-off run, and
+# the project's scripts on the routed database. Every step runs even after
+# another has failed, and any failure fails the target.
 .PHONY: signoff signoff-run
-signoff: final eco-final
+signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 6 signoff-run \
-	  eco-cell-count eco-check-floorplan eco-netlist-runs eco-picture || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 eco-clock-report eco-views || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-run cell-count check-floorplan \
+	  netlist-scan netlist-four-state netlist-switch picture || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 clock-report views || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every step passed"; \
 	else echo "signoff: FAILED, see the steps above"; exit 1; fi
 
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
 
 # Checks run on every landing
 SIGNOFF_CONFIG = signoff/pcc.toml
@@ -210,7 +134,7 @@ floorplan-fault: place
 	@echo "floorplan-fault: the check refused MAX_ROUTING_LAYER met5 as it should"
 
 ci:
-	@scripts/ci_steps.sh model-check bench-check eco-bench-check switch-faults place cell-count cell-count-fault check-floorplan floorplan-fault early-check
+	@scripts/ci_steps.sh model-check bench-check switch-faults place cell-count cell-count-fault check-floorplan floorplan-fault early-check
 
 # Picture of a routed database
 .PHONY: picture

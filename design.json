@@ -74,8 +74,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=mode_b +case=mode_b +seed=2",
-      "+test=cases +cases=resampler_r2,resampler_r5",
-      "+test=cases +cases=bank_swap_r1,starved_queue",
+      "+test=cases +cases=resampler_r2,resampler_r5,bank_swap_r1,starved_queue",
       "+test=cases +cases=lms_r3,saturation,centroid_zero,centroid_small",
       "+test=cases +cases=drift_r7,recentre",
       "+test=overrun +case=resampler_r2",
@@ -83,7 +82,8 @@
       "+test=axi",
       "+test=commits",
       "+test=recentre",
-      "+test=switch +case=resampler_r5 +seed=4"
+      "+test=switch +case=resampler_r5 +seed=4",
+      "+test=flags"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,6 +39,11 @@ STATUS_REF_UNDERRUN = 1 << 0
 STATUS_OVERRUN = 1 << 1
 STATUS_STEP_CLAMP = 1 << 2
 STICKY_MASK = 0x7
+STATUS_CMP_FULL_SCALE = 1 << 3
+STATUS_OUT_CLIP = 1 << 4
+FLAG_MASK = STATUS_CMP_FULL_SCALE | STATUS_OUT_CLIP
+
+COMPOSITE_LIMITS = (-2048, 2047)
 
 EVENT_END = 0
 EVENT_WRITE = 1
@@ -179,8 +184,18 @@ def advance_phase(fraction, step, correction):
     return advance & (ONE - 1), (advance >> FRACTION_BITS) - 1, raised
 
 
+def full_scale(composite):
+    """Whether the I or Q part of a composite sample is at -2048 or 2047."""
+    return composite[0] in COMPOSITE_LIMITS or composite[1] in COMPOSITE_LIMITS
+
+
 def resample_output(history, bank, phase):
     """Output y for history [e[n], e[n-1], ...] and phase p (0 to 127)."""
+    return resample_output_flagged(history, bank, phase)[0]
+
+
+def resample_output_flagged(history, bank, phase):
+    """Output y and whether sat16 clipped its I or Q part."""
     sum_i = 0
     sum_q = 0
     for t in range(HISTORY_LENGTH):
@@ -190,9 +205,11 @@ def resample_output(history, bank, phase):
         coefficient = to_signed(word >> (16 * (t % 2)), 16)
         sum_i += coefficient * history[t][0]
         sum_q += coefficient * history[t][1]
-    output_i = saturate((sum_i + (1 << 14)) >> 15, 16)
-    output_q = saturate((sum_q + (1 << 14)) >> 15, 16)
-    return output_i, output_q
+    rounded_i = (sum_i + (1 << 14)) >> 15
+    rounded_q = (sum_q + (1 << 14)) >> 15
+    output_i = saturate(rounded_i, 16)
+    output_q = saturate(rounded_q, 16)
+    return (output_i, output_q), (output_i, output_q) != (rounded_i, rounded_q)
 
 
 class Canceller:
@@ -209,6 +226,7 @@ class Canceller:
         self.drift = 0
         self.centroid_word = 0
         self.sticky = 0
+        self.flags = 0
         self.taps = [(0, 0)] * TAP_COUNT
         self.banks = [[None] * 512, [None] * 512]
         self.active_bank = 0
@@ -242,6 +260,8 @@ class Canceller:
         self.commits = []
         self.blocks = []
         self.output_phases = []
+        self.full_scale_samples = []
+        self.clipped_outputs = []
 
     def update_step(self):
         self.step, clipped = total_step(self.ratio, self.drift)
@@ -287,6 +307,7 @@ class Canceller:
             if data & STATUS_STEP_CLAMP and self.step_is_clipped():
                 raise SettingConflict(f"STEP_CLAMP cleared at sample {n} while the step is clipped")
             self.sticky &= ~(data & STICKY_MASK)
+            self.flags &= ~(data & FLAG_MASK)
         elif address == FINE_DELAY:
             self.check_clear_of_drift_switch(n, "FINE_DELAY write")
             if data > MAX_DELAY and (data & 0x3FF) <= MAX_DELAY:
@@ -331,7 +352,7 @@ class Canceller:
         if address == STATUS:
             if self.lms_enable:
                 raise SettingConflict("STATUS.LMS_BUSY is not modelled while the LMS runs")
-            return self.sticky | (self.active_bank << 8) | (int(self.clock_select) << 9)
+            return self.sticky | self.flags | (self.active_bank << 8) | (int(self.clock_select) << 9)
         if address == FINE_DELAY:
             return self.delay
         if address == LMS_MU_SHIFT:
@@ -438,7 +459,10 @@ class Canceller:
             return None
 
         phase = self.fraction >> (FRACTION_BITS - 7)
-        output = resample_output(self.history, self.banks[self.active_bank], phase)
+        output, clipped = resample_output_flagged(self.history, self.banks[self.active_bank], phase)
+        if clipped:
+            self.flags |= STATUS_OUT_CLIP
+            self.clipped_outputs.append(self.output_count)
         self.output_phases.append((self.sample_count, self.fraction))
         self.fraction, self.wait, raised = advance_phase(self.fraction, self.step, self.correction)
         if raised:
@@ -449,6 +473,10 @@ class Canceller:
     def process_sample(self, n, composite, reference):
         self.fill_reference(n, reference)
         self.run_lms(n)
+
+        if full_scale(composite):
+            self.flags |= STATUS_CMP_FULL_SCALE
+            self.full_scale_samples.append(n)
 
         residual = echo_residual(composite, self.taps, self.ring, n, self.delay)
         if self.block_start is not None and n - self.block_start < CAPTURE_LENGTH:

@@ -103,6 +103,46 @@ def test_coefficient_word_layout():
     assert model.resample_output([(32767, -32768)] * 8, [model.pack_pair(32767, 32767)] * 512, 0) == (32767, -32768)
 
 
+def test_full_scale_levels():
+    for value in (-2048, 2047):
+        assert model.full_scale((value, 0)) and model.full_scale((0, value))
+    for value in (-2047, 2046, 0):
+        assert not model.full_scale((value, value))
+
+
+def test_clip_flag_at_the_limits():
+    # Two taps of just under 1.0, or of -1.0, on phase 0
+    high = [model.pack_pair(32767, 32767), 0, 0, 0]
+    low = [model.pack_pair(-32768, -32768), 0, 0, 0]
+    rest = [(0, 0)] * 6
+    assert model.resample_output_flagged([(16384, 0), (16384, 0)] + rest, high, 0) == ((32767, 0), False)
+    assert model.resample_output_flagged([(16400, 0), (16384, 0)] + rest, high, 0) == ((32767, 0), True)
+    assert model.resample_output_flagged([(0, 16384), (0, 16384)] + rest, low, 0) == ((0, -32768), False)
+    assert model.resample_output_flagged([(0, 16400), (0, 16384)] + rest, low, 0) == ((0, -32768), True)
+
+
+def test_status_flags_set_and_clear():
+    # Taps at zero give e = 16 d, and RATIO 1.0 gives one output a sample
+    state = model.Canceller()
+    state.banks[0] = [model.pack_pair(32767, 32767)] + [0] * 511
+    state.write_register(0, model.RATIO, model.ONE)
+    reference = [(0, 0)] * 64
+    samples = [(2046, -2047), (0, 0), (1024, 0), (1024, 0), (1025, 0), (0, 0), (0, -2048)]
+    flags = []
+    for n, sample in enumerate(samples):
+        state.process_sample(n, sample, reference)
+        flags.append(state.read_register(n, model.STATUS) & model.FLAG_MASK)
+    clip = model.STATUS_OUT_CLIP
+    assert flags == [0, 0, 0, 0, clip, clip, clip | model.STATUS_CMP_FULL_SCALE]
+    assert state.full_scale_samples == [6] and state.clipped_outputs == [4]
+    state.write_register(7, model.STATUS, model.STATUS_CMP_FULL_SCALE)
+    assert state.read_register(7, model.STATUS) & model.FLAG_MASK == clip
+    state.write_register(7, model.STATUS, model.STICKY_MASK)
+    assert state.read_register(7, model.STATUS) & model.FLAG_MASK == clip
+    state.write_register(7, model.STATUS, clip)
+    assert state.read_register(7, model.STATUS) == 0
+
+
 def test_phase_advance_at_2_25():
     state = model.Canceller()
     state.banks[0] = [0] * 512

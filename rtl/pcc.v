@@ -83,6 +83,7 @@ module pcc (
     wire [15:0] resid_q;
     wire        sample_taken;
     wire        overrun_event;
+    wire        full_scale_taken;
     wire        underrun_event;
     wire        lms_busy;
     wire        lms_enable;
@@ -112,6 +113,7 @@ module pcc (
     wire        swap_done;
     wire        active_bank;
     wire        clamp_event;
+    wire        clip_event;
 
     reg  [15:0] tc_value_in;
     reg         tc_valid_in;
@@ -250,6 +252,7 @@ module pcc (
         .drift            (drift),
         .sample_taken     (sample_taken),
         .overrun_event    (overrun_event),
+        .full_scale_taken (full_scale_taken),
         .underrun_event   (underrun_event),
         .lms_busy         (lms_busy),
         .ratio            (ratio),
@@ -264,6 +267,7 @@ module pcc (
         .swap_done        (swap_done),
         .active_bank      (active_bank),
         .clamp_event      (clamp_event),
+        .clip_event       (clip_event),
         .out_valid        (out_valid)
     );
 
@@ -285,6 +289,7 @@ module pcc (
         .resid_q          (resid_q),
         .sample_taken     (sample_taken),
         .overrun_event    (overrun_event),
+        .full_scale_taken (full_scale_taken),
         .underrun_event   (underrun_event),
         .lms_busy         (lms_busy),
         .lms_enable       (lms_enable),
@@ -341,6 +346,7 @@ module pcc (
         .swap_done       (swap_done),
         .active_bank     (active_bank),
         .clamp_event     (clamp_event),
+        .clip_event      (clip_event),
         .out_i           (out_i),
         .out_q           (out_q),
         .out_valid       (out_valid)

@@ -17,6 +17,7 @@ module pcc_canceller (
     output [15:0] resid_q,
     output        sample_taken,
     output        overrun_event,
+    output        full_scale_taken,
     output        underrun_event,
     output        lms_busy,
     input         lms_enable,
@@ -95,7 +96,8 @@ module pcc_canceller (
         .sample_taken   (sample_taken),
         .sample_count   (sample_count),
         .sample_mature  (sample_mature),
-        .overrun_event  (overrun_event)
+        .overrun_event  (overrun_event),
+        .full_scale_taken (full_scale_taken)
     );
 
     pcc_ref_ingest ref_ingest (

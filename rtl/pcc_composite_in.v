@@ -14,7 +14,8 @@ module pcc_composite_in (
     output            sample_taken,
     output reg [10:0] sample_count,
     output reg        sample_mature,
-    output reg        overrun_event
+    output reg        overrun_event,
+    output            full_scale_taken
 );
 
     reg  [11:0] input_i;
@@ -30,6 +31,8 @@ module pcc_composite_in (
     wire        arrived;
     wire        pop_older;
     wire        store_input;
+    wire        full_scale_i;
+    wire        full_scale_q;
 
     // Register the pins
     always @(posedge clk) begin
@@ -74,6 +77,11 @@ module pcc_composite_in (
             newer_q <= input_q;
         end
     end
+
+    // Flag a taken sample at either end of the input range
+    assign full_scale_i = (input_i == 12'h800) | (input_i == 12'h7ff);
+    assign full_scale_q = (input_q == 12'h800) | (input_q == 12'h7ff);
+    assign full_scale_taken = sample_taken & (full_scale_i | full_scale_q);
 
     // Count samples and flag drops
     always @(posedge clk or negedge rst_n) begin

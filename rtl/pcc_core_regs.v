@@ -56,6 +56,8 @@ module pcc_core_regs (
     input             swap_done,
     input             active_bank,
     input             clamp_event,
+    input             full_scale_taken,
+    input             clip_event,
     input             out_valid
 );
 
@@ -85,6 +87,8 @@ module pcc_core_regs (
     reg         ref_underrun;
     reg         overrun;
     reg         step_clamp;
+    reg         cmp_full_scale;
+    reg         out_clip;
     reg  [31:0] sample_count;
     reg  [31:0] output_count;
     reg         wait_swap;
@@ -160,7 +164,7 @@ module pcc_core_regs (
     always @(*) begin
         case (word)
             WORD_CTRL: read_word = {30'd0, clock_select, lms_enable};
-            WORD_STATUS: read_word = {21'd0, lms_busy, clock_b_seen, active_bank, 5'd0, step_clamp, overrun, ref_underrun};
+            WORD_STATUS: read_word = {21'd0, lms_busy, clock_b_seen, active_bank, 3'd0, out_clip, cmp_full_scale, step_clamp, overrun, ref_underrun};
             WORD_FINE_DELAY: read_word = {22'd0, fine_delay};
             WORD_MU_SHIFT: read_word = {27'd0, mu_shift};
             WORD_RATIO: read_word = ratio;
@@ -372,10 +376,14 @@ module pcc_core_regs (
             ref_underrun <= 1'b0;
             overrun <= 1'b0;
             step_clamp <= 1'b0;
+            cmp_full_scale <= 1'b0;
+            out_clip <= 1'b0;
         end else begin
             ref_underrun <= underrun_event | (ref_underrun & ~(write_status & request_data[0]));
             overrun <= overrun_event | (overrun & ~(write_status & request_data[1]));
             step_clamp <= clamp_event | (step_clamp & ~(write_status & request_data[2]));
+            cmp_full_scale <= full_scale_taken | (cmp_full_scale & ~(write_status & request_data[3]));
+            out_clip <= clip_event | (out_clip & ~(write_status & request_data[4]));
         end
     end
 

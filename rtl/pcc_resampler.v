@@ -21,6 +21,7 @@ module pcc_resampler (
     output reg        swap_done,
     output reg        active_bank,
     output            clamp_event,
+    output            clip_event,
     output reg [15:0] out_i,
     output reg [15:0] out_q,
     output reg        out_valid
@@ -338,6 +339,9 @@ module pcc_resampler (
     assign saturated_i = saturate(accumulator_i[34:15]);
     assign saturated_q = saturate(accumulator_q[34:15]);
 
+    // Flag an output that the saturation clips
+    assign clip_event = accumulator_done & (clips(accumulator_i[34:30]) | clips(accumulator_q[34:30]));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_i <= 16'd0;
@@ -362,6 +366,13 @@ module pcc_resampler (
             end else begin
                 saturate = 16'h7fff;
             end
+        end
+    endfunction
+
+    function clips;
+        input [4:0] value;
+        begin
+            clips = (value != 5'b00000) & (value != 5'b11111);
         end
     endfunction
 

@@ -28,13 +28,16 @@ builds from the commit given.
 | 1.1 | rebuilt clock tree and scan stitch | 59c599f | route-i (layout equal to route-h's) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
 | 1.2 | `STATUS` bits 3 `CMP_FULL_SCALE` and 4 `OUT_CLIP`, as an ECO on release 1.1's routed database | f9cb9b4 | eco-d | SIGNOFF PASS for the ECO, 29 checks, and for release 1.1's rebuild, 29 checks; every step of `make signoff` passed |
 
-Release 1.2 keeps release 1.1's RTL and flow scripts frozen, so `make final`
-still rebuilds release 1.1 exactly (eco-d's rebuild gave route-i's DEF byte
-for byte). The flag change is the patch `eco/clip_flags.patch`, which the
-build applies to a copy of the sources, and `eco/clip_flags.tcl` adds the
-logic to a copy of release 1.1's routed database. `signoff/pcc_eco.toml` signs
-the ECO off with the same locked limits, a frozen table against release 1.1
-and its own goals: at most 60 cells added, none moved or removed.
+Releases 1.1 and 1.2 rebuild from commit f9cb9b4 with `make signoff`: there
+release 1.1's flow runs on the frozen sources, and the clip flags are the
+patch `eco/clip_flags.patch` applied to a copy of them, added to release
+1.1's routed database by `eco/clip_flags.tcl` and signed off by
+`signoff/pcc_eco.toml`. Since that commit the patch is merged into `rtl/`,
+`model/`, `tb/` and `design.json`, so the sources hold release 1.2's
+function, and the ECO files have left the head; the flow's own ECO stage,
+`flow/eco.tcl`, stays.
+
+The figures below are release 1.2's, from its commit.
 
 ## Targets and results
 
@@ -126,11 +129,9 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model checks, bench, mutants and coverage, the flow through placement, the cell count and the floorplan check with their faults, and `signoff --early` in every mode |
-| `make signoff` | from an empty `build/`: release 1.1 to GDS and its sign-off run, the clip-flag ECO and its sign-off run, and on the ECO the clock report, the hand-off views, the cell count, the floorplan check, the netlist runs and the layout picture; it fails when any of them fails |
-| `make final` | release 1.1's flow to the GDS in `build/flow`, each stage after the one whose inputs changed |
-| `make eco-final` | the patched sources, their synthesis and the ECO on release 1.1's routed database, to the GDS of release 1.2 |
-| `signoff run signoff/pcc.toml`, `signoff/pcc_eco.toml` | the whole sign-off of release 1.1 and of the ECO, in every mode and corner |
-| `make eco-netlist-runs`, `eco-clock-report`, `eco-views`, `eco-bench-check` | the netlist runs, clock report and views of the ECO, and its patched bench |
+| `make signoff` | from an empty `build/`: the flow to GDS and its sign-off run, the clock report, the hand-off views, the cell count, the floorplan check, the netlist runs and the layout picture; it fails when any of them fails |
+| `make final` | the flow to the GDS in `build/flow`, each stage after the one whose inputs changed |
+| `signoff run signoff/pcc.toml` | the whole sign-off, in every mode and corner |
 | `make netlist-switch`, `netlist-four-state`, `netlist-scan` | Icarus runs of the routed netlist (`netlist-faults` shows each failing on a bad input) |
 | `make switch-faults` | the clock-switch checks of the bench and the netlist testbench, each failing on a mutated RTL copy |
 | `make clock-report` | insertion delay and skew per mode and corner from the routed database and sign-off's parasitics |
@@ -154,7 +155,6 @@ count. How to place the block in a chip is in `doc/integration.rst`.
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and hooks |
 | `scripts/` | the project's own checks, views and picture |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, limits and open items |
-| `eco/` | the clip-flag patch and the ECO scripts of release 1.2 |
+| `signoff/` | sign-off configurations, limits and open items |
 | `doc/` | specification, interface, integration guide and design review |
 | `runs/` | run table, run records, report excerpts and layout pictures |
