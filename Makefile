@@ -13,7 +13,7 @@ ORFS = cd $(WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE = STAGE_SETTINGS="$(FLOW_ARGS)" scripts/stage.sh
 
 RTL = $(sort $(wildcard rtl/*.v))
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) flow/pcc.sdc
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc constraints/grade_*/*.sdc)) flow/pcc.sdc
 SYNTH_HOOKS = flow/synth.tcl
 FLOORPLAN_HOOKS = flow/pins.tcl flow/floorplan.tcl flow/write_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 

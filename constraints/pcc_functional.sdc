@@ -1,9 +1,12 @@
 # Functional mode constraints
 
-# Create source clocks
-create_clock -name clk_a -period 13.333 [get_ports clk_a]
+# Create source clocks. The grade sets the clk_a and aclk periods (aclk is
+# clk_a divided by two in the chip's clock unit); without a grade's file
+# they are the 75 MHz grade's.
+source [file join [file dirname [info script]] pcc_grade.sdc]
+create_clock -name clk_a -period $::pcc_clk_a_period [get_ports clk_a]
 create_clock -name clk_b -period 16.667 [get_ports clk_b]
-create_clock -name aclk -period 26.667 [get_ports aclk]
+create_clock -name aclk -period $::pcc_aclk_period [get_ports aclk]
 
 # Hold the test muxes on the functional clocks
 set_case_analysis 0 [get_ports scan_mode]

@@ -5,7 +5,8 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 # Create the sources that still clock the switch synchronizers. The aclk
 # test mux passes scan_clk, so aclk reaches no register here.
-create_clock -name clk_a -period 13.333 [get_ports clk_a]
+source [file join [file dirname [info script]] pcc_grade.sdc]
+create_clock -name clk_a -period $::pcc_clk_a_period [get_ports clk_a]
 create_clock -name clk_b -period 16.667 [get_ports clk_b]
 
 # Select scan_clk at both test muxes

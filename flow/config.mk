@@ -33,7 +33,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -booth
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
-export ABC_CLOCK_PERIOD_IN_PS = 13333
+# Synthesis targets the 80 MHz grade, which the layout closes for both grades
+export ABC_CLOCK_PERIOD_IN_PS = 12500
 export SYNTH_SCRIPT = $(PCC_ROOT)/flow/synth.tcl
 
 # Floorplan
