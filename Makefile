@@ -22,6 +22,7 @@ FLOORPLAN_HOOKS = flow/pins.tcl flow/floorplan.tcl flow/write_constraints.tcl fl
 all: final
 
 include tb/netlist/netlist.mk
+include scripts/footprint.mk
 
 sram:
 	@$(STAGE) $(STAMPS)/sram $(WORK)/sram "tclsh scripts/sram_views.tcl $(WORK)/sram" scripts/sram_views.tcl
@@ -86,14 +87,19 @@ views:
 check-views:
 	VIEWS=$(VIEWS) tclsh scripts/check_views.tcl
 
-# Whole sign-off from an empty build: the flow to GDS, the sign-off run, and
-# the project's scripts on the routed database. Every step runs even after
-# another has failed, and any failure fails the target.
-.PHONY: signoff signoff-run
+# Whole sign-off from an empty build: the flow to GDS once, the sign-off of
+# the 80 MHz grade beside the project's scripts and the netlist runs of both
+# grades, then the sign-off of the 75 MHz grade on the same layout, and last
+# the clock report and the hand-off views of both grades. The two sign-off
+# runs go one after the other, because side by side they outgrew the
+# machine's 48 GB. Every step runs even after another has failed, and any
+# failure fails the target.
+.PHONY: signoff signoff-run signoff-run-80mhz release
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-run cell-count check-floorplan \
-	  netlist-scan netlist-four-state netlist-switch picture || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-run-80mhz cell-count check-floorplan \
+	  check-footprint netlist-runs picture || status=1; \
+	$(MAKE) --no-print-directory -k signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 clock-report views || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every step passed"; \
 	else echo "signoff: FAILED, see the steps above"; exit 1; fi
@@ -101,8 +107,19 @@ signoff: final
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
 
+signoff-run-80mhz: final
+	signoff run $(SIGNOFF_CONFIG_80MHZ) -j $(NUM_CORES) --record
+
+# The release bars of both grades, each in its own folder
+release: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_80MHZ) --release -j $(NUM_CORES) --out build/signoff/release_80mhz || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_CORES) --out build/signoff/release_75mhz || status=1; \
+	exit $$status
+
 # Checks run on every landing
 SIGNOFF_CONFIG = signoff/pcc.toml
+SIGNOFF_CONFIG_80MHZ = signoff/pcc_80mhz.toml
 PLACED = $(RESULTS)/3_place.odb
 
 .PHONY: model-check bench-check early-check floorplan-fault cell-count cell-count-fault ci
@@ -126,6 +143,17 @@ bench-check:
 early-check: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(NUM_CORES) --out build/signoff/early
 
+# The 80 MHz grade's bench runs, description and constraints before routing
+.PHONY: bench-check-80mhz grade-check early-check-80mhz
+bench-check-80mhz: grade-check
+	signoff run $(SIGNOFF_CONFIG_80MHZ) --only design,bench -j $(NUM_CORES) --out build/signoff/function_80mhz
+
+grade-check:
+	python3 scripts/grade_design.py 80mhz --check
+
+early-check-80mhz: place
+	signoff run $(SIGNOFF_CONFIG_80MHZ) --early $(PLACED) -j $(NUM_CORES) --out build/signoff/early_80mhz
+
 # The floorplan check must refuse a flow that routes above met4
 floorplan-fault: place
 	mkdir -p build/faults
@@ -134,7 +162,8 @@ floorplan-fault: place
 	@echo "floorplan-fault: the check refused MAX_ROUTING_LAYER met5 as it should"
 
 ci:
-	@scripts/ci_steps.sh model-check bench-check switch-faults place cell-count cell-count-fault check-floorplan floorplan-fault early-check
+	@scripts/ci_steps.sh model-check bench-check bench-check-80mhz switch-faults place cell-count cell-count-fault \
+	  check-floorplan floorplan-fault check-footprint footprint-fault early-check early-check-80mhz
 
 # Picture of a routed database
 .PHONY: picture
@@ -152,7 +181,12 @@ picture:
 # mutated by line.
 SWITCH_FAULTS = build/switch_faults
 SWITCH_FAULT_LIMIT = 300
-SWITCH_BENCH = +test=switch +case=resampler_r5 +seed=4 +period_ns=13.333
+
+# Run at the clk_a period of each grade. The run arguments take the period
+# from the stem of switch-faults-%.
+SWITCH_PERIODS ?= 13.333 12.5
+SWITCH_BENCH = +test=switch +case=resampler_r5 +seed=4 +period_ns=$*
+SWITCH_NETLIST_BENCH = +case=$(SWITCH_RTL_CASE) +seed=$(SWITCH_SEED) +period_ns=$*
 SWITCH_RTL_CASE = $(SWITCH_FAULTS)/case_$(SWITCH_SAMPLES)_$(SWITCH_SEED)
 SWITCH_COMPILE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -I tb/netlist -I $(SWITCH_FAULTS) \
   $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SWITCH_FAULTS)/sram.v
@@ -160,7 +194,7 @@ SWITCH_TB = tb/netlist/clock_switch_tb.v tb/netlist/axi_master.vh tb/netlist/pcc
 LATE_RTL = $(filter-out rtl/pcc_resampler.v,$(RTL)) $(SWITCH_FAULTS)/late_output/pcc_resampler.v
 PAUSE_RTL = $(filter-out rtl/pcc_core_regs.v,$(RTL)) $(SWITCH_FAULTS)/pause_on_any_control/pcc_core_regs.v
 
-.PHONY: switch-faults
+.PHONY: switch-faults $(SWITCH_PERIODS:%=switch-faults-%)
 
 # Kit SRAM model and the core clock of the RTL
 $(SWITCH_FAULTS)/sram.v: $(SRAM_KIT_MODEL) tb/netlist/sram_model.py
@@ -210,21 +244,24 @@ $(SWITCH_RTL_CASE)/meta.hex: tb/netlist/switch_case.py model/pcc_model.py model/
 # must fail the bench's time check, with the latency checks left out because
 # they would speak first. A pause on every CTRL write must fail the check of
 # the write behind each pause and, with that check left out, the BANK_SWAP check.
-switch-faults: $(SWITCH_FAULTS)/bench.vvp $(SWITCH_FAULTS)/clock_switch.vvp $(SWITCH_RTL_CASE)/meta.hex \
+switch-faults: $(SWITCH_PERIODS:%=switch-faults-%)
+	@echo "switch-faults: every fault run failed on its own check, and the frozen RTL passed, at clk_a $(SWITCH_PERIODS) ns"
+
+$(SWITCH_PERIODS:%=switch-faults-%): switch-faults-%: $(SWITCH_FAULTS)/bench.vvp $(SWITCH_FAULTS)/clock_switch.vvp $(SWITCH_RTL_CASE)/meta.hex \
   $(SWITCH_FAULTS)/bench_late_22.vvp $(SWITCH_FAULTS)/bench_late_40.vvp $(SWITCH_FAULTS)/bench_pause.vvp \
   $(SWITCH_FAULTS)/clock_switch_late_22.vvp
-	$(NETLIST_RUN) BENCH $(SWITCH_FAULTS)/bench.log $(SWITCH_FAULT_LIMIT) \
+	$(NETLIST_RUN) BENCH $(SWITCH_FAULTS)/bench_$*ns.log $(SWITCH_FAULT_LIMIT) \
 	  vvp -n $(SWITCH_FAULTS)/bench.vvp $(SWITCH_BENCH)
-	$(NETLIST_RUN) CLOCK-SWITCH $(SWITCH_FAULTS)/clock_switch.log $(SWITCH_FAULT_LIMIT) \
-	  vvp -n $(SWITCH_FAULTS)/clock_switch.vvp +case=$(SWITCH_RTL_CASE) +seed=$(SWITCH_SEED)
-	$(NETLIST_RUN) --expect-fail --message "cycles from sample" BENCH $(SWITCH_FAULTS)/bench_late_22.log $(SWITCH_FAULT_LIMIT) \
+	$(NETLIST_RUN) CLOCK-SWITCH $(SWITCH_FAULTS)/clock_switch_$*ns.log $(SWITCH_FAULT_LIMIT) \
+	  vvp -n $(SWITCH_FAULTS)/clock_switch.vvp $(SWITCH_NETLIST_BENCH)
+	$(NETLIST_RUN) --expect-fail --message "cycles from sample" BENCH $(SWITCH_FAULTS)/bench_late_22_$*ns.log $(SWITCH_FAULT_LIMIT) \
 	  vvp -n $(SWITCH_FAULTS)/bench_late_22.vvp $(SWITCH_BENCH)
-	$(NETLIST_RUN) --expect-fail --message "cycles after sample" CLOCK-SWITCH $(SWITCH_FAULTS)/clock_switch_late_22.log $(SWITCH_FAULT_LIMIT) \
-	  vvp -n $(SWITCH_FAULTS)/clock_switch_late_22.vvp +case=$(SWITCH_RTL_CASE) +seed=$(SWITCH_SEED)
-	$(NETLIST_RUN) --expect-fail --message "into switch_pause, after the drain window" BENCH $(SWITCH_FAULTS)/bench_late_40.log $(SWITCH_FAULT_LIMIT) \
+	$(NETLIST_RUN) --expect-fail --message "cycles after sample" CLOCK-SWITCH $(SWITCH_FAULTS)/clock_switch_late_22_$*ns.log $(SWITCH_FAULT_LIMIT) \
+	  vvp -n $(SWITCH_FAULTS)/clock_switch_late_22.vvp $(SWITCH_NETLIST_BENCH)
+	$(NETLIST_RUN) --expect-fail --message "into switch_pause, after the drain window" BENCH $(SWITCH_FAULTS)/bench_late_40_$*ns.log $(SWITCH_FAULT_LIMIT) \
 	  vvp -n $(SWITCH_FAULTS)/bench_late_40.vvp $(SWITCH_BENCH) +no_latency_check
-	$(NETLIST_RUN) --expect-fail --message "with no change of CTRL.CLK_SEL" BENCH $(SWITCH_FAULTS)/bench_pause.log $(SWITCH_FAULT_LIMIT) \
+	$(NETLIST_RUN) --expect-fail --message "with no change of CTRL.CLK_SEL" BENCH $(SWITCH_FAULTS)/bench_pause_$*ns.log $(SWITCH_FAULT_LIMIT) \
 	  vvp -n $(SWITCH_FAULTS)/bench_pause.vvp $(SWITCH_BENCH)
-	$(NETLIST_RUN) --expect-fail --message "BANK_SWAP write started a pause" BENCH $(SWITCH_FAULTS)/bench_pause_bank_swap.log $(SWITCH_FAULT_LIMIT) \
+	$(NETLIST_RUN) --expect-fail --message "BANK_SWAP write started a pause" BENCH $(SWITCH_FAULTS)/bench_pause_bank_swap_$*ns.log $(SWITCH_FAULT_LIMIT) \
 	  vvp -n $(SWITCH_FAULTS)/bench_pause.vvp $(SWITCH_BENCH) +no_pause_cause_check
-	@echo "switch-faults: every fault run failed on its own check, and the frozen RTL passed"
+	@echo "switch-faults-$*: every fault run failed on its own check, and the frozen RTL passed"

@@ -377,3 +377,92 @@ its event.
        ``core_rst_n``.
      - Bench case with a full-scale sample and an output clip in the last
        cycle before a core reset: ``STATUS`` reads 0 after the reset
+
+80 MHz grade of release 2.0
+---------------------------
+
+The 80 MHz grade was reviewed in the same way, by reading, against the
+requirements, the changed plan and the limits of both grades. The limits of the two
+grades differ only in the ``clk_a`` and ``aclk`` periods. The port budgets at
+80 MHz were recomputed (5.625, 6.250, 6.875, 5.000 and 10.000 ns), and the
+10 ns crossing bound lies below both new periods. Hold, skew and insertion
+delay do not depend on the period. The reset length, the drain window, the
+28-cycle worst latency, the LMS commit margin and the resampler's 4 cycles in
+8 are counted in cycles and hold at 12.5 ns. The clock-switch pause keeps
+3 cycles of margin, because 8 cycles of ``clk_b`` are 11 of ``clk_a``. The
+SRAM view's minimum period and pulse width lie far below the new figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The plan named only the half-cycle stage of the SRAM read as a risk,
+       and proposed registers at the read pins, which is how release 1.1 is
+       already built. Release 1.1's worst path in ``func_a``, +0.597 ns, is
+       an SRAM read. With +3.34 ns in ``func_b`` it can only be the
+       full-cycle stage from a bank-side read register through the rotation
+       to a lane or to the LMS, which at 12.5 ns is left at about -0.24 ns.
+       Moving the registers closer to the SRAM makes that stage longer.
+     - serious
+     - The SRAM read is one of the failing classes, beside the tap updates
+       and the status logic. Its two stages are budgeted together, each
+       register placed where both close with at least 0.5 ns kept on the
+       half-cycle stage for the typical-only view, and the rotation muxes
+       beside the lane registers with the channel nets buffered. No cycle
+       count changes.
+     - ``scripts/failing_paths.tcl`` with ``GRADE=80mhz`` on release 1.2's
+       routed database at the slow corner, its endpoints counted by class in
+       the run record. Then sign-off's ``slack`` check at both grades in
+       every run, with ``scripts/worst_paths.tcl`` listing the worst path of
+       each SRAM read stage in the record.
+   * - G2
+     - The integration guide gives the chip's grid 2.5% of the 3% IR-drop
+       limit and turns it into 0.63 ohm for 71 mA. At 80 MHz the block draws
+       about 76 mA, so that grid drops about 48 mV and the block about
+       8.3 mV, 56 mV in all or 3.1% of 1.80 V. A sign-off that judges the
+       block's own drop against the whole 3% cannot see this.
+     - serious
+     - Sign-off measures the block's drop with the 80 MHz workload, and the
+       block is held to its 0.5% share (9 mV). The integration guide gives
+       the current of each grade and a grid allowance of about 0.59 ohm, set
+       at 80 MHz and binding at both grades.
+     - Sign-off's ``power`` and ``ir`` checks in ``make signoff-run-80mhz``
+       (``signoff/pcc_80mhz.toml``), and in both sign-off configurations a
+       goal that holds ``ir_drop_pct`` to 0.5, because sign-off's own bar is
+       the whole 3%.
+       The power table of the integration guide for both grades, its
+       estimates replaced by the figures of that run and of
+       ``make signoff-run``.
+   * - G3
+     - One GDS is signed off at 75 MHz as well, and there the clock-switching
+       run with no core clock phase under 6.667 ns is an exit criterion. The
+       plan made that run at 12.5 ns only.
+     - minor
+     - The clock-switching run is made at both grades, at 13.333 ns with a
+       6.667 ns bound and at 12.5 ns with a 6.25 ns bound.
+     - ``make netlist-runs`` in ``make signoff``, whose
+       ``netlist-runs-75mhz`` and ``netlist-runs-80mhz`` make the
+       clock-switching run on the routed netlist at 13.333 ns and at
+       12.5 ns. Each run prints the ``clk_a`` period and the phase bound that
+       it used.
+   * - G4
+     - The netlist testbenches fixed ``clk_a`` at 13.333 ns and drew the
+       source phases over 13,333 ps, the Makefile passed
+       ``+period_ns=13.333``, and synthesis targeted 13,333 ps, so no run
+       could be made at 12.5 ns.
+     - minor
+     - Only the self-checking testbench, which takes its period from
+       ``+period_ns``, and its case files stay locked. The netlist
+       testbenches take the ``clk_a`` period as a parameter that ``make``
+       sets for each grade, and synthesis targets 12.5 ns.
+     - ``make netlist-runs`` in ``make signoff``, which makes the
+       clock-switching, four-state and scan shift runs at both grades, each
+       printing the period and bound that it used.
+       ``make netlist-period-fault`` expects each testbench to refuse a run
+       without a period. Synthesis at 12.5 ns is in the flow settings.

@@ -15,6 +15,115 @@ rebuilt exactly. Figures marked eco-d come from release 1.2's closing run.
 The ECO moved no pin and no cell, so the figures of release 1.1 that describe
 the outline, pins, power grid and clock ports hold for release 1.2.
 
+Release 2.0 adds an 80 MHz grade on a new layout. The next section gives what
+that changes for your chip. Release 2.0's closing run has not been made yet,
+so the rest of this page gives release 1.2's figures, and where release 2.0
+needs a new figure the section gives the plan's estimate with its arithmetic.
+The closing run's figures will replace them.
+
+Changes from release 1.2
+------------------------
+
+Release 2.0 is one new layout, closed at 80 MHz and signed off at both grades
+on one GDS, so that it replaces release 1.2 in your chip at either clock. Its
+function is release 1.2's bit for bit, with the clip flags in ``STATUS`` bits
+3 and 4, and every cycle count is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_a``
+     - ``aclk``
+     - ``clk_b``
+     - ``scan_clk``
+   * - 75 MHz
+     - 13.333 ns
+     - 26.667 ns
+     - 16.667 ns
+     - 40 ns
+   * - 80 MHz
+     - 12.5 ns
+     - 25.0 ns
+     - 16.667 ns
+     - 40 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - Footprint
+     - unchanged. The abstract is release 1.2's in outline, keep-out, signal
+       pins (edge, layer and position) and supply pins, so your floorplan and
+       top-level routing stay as they are.
+   * - Layout inside the block
+     - new placement, clock tree and routing. The clock insertion delays and
+       the scan chain lengths on this page are release 1.2's until the
+       closing run gives the new ones.
+   * - GDS, abstract, netlists and parasitics
+     - one set for both grades
+   * - Constraints
+     - one file per mode at 80 MHz, new, beside the 75 MHz set. Only the
+       ``clk_a`` and ``aclk`` periods and the port delays that follow from
+       them differ, at the same shares of the period.
+   * - Timing models
+     - one set per grade, for every mode and corner, because each model is
+       written with its grade's constraints and ``clk_a`` and ``aclk`` differ
+       in every mode (in ``shift`` only where they reach the switch's
+       synchronizers)
+   * - Current per rail
+     - 71 mA at 75 MHz (route-h) and about 76 mA at 80 MHz (estimate), as
+       below
+   * - IR-drop allowance of your grid
+     - about 0.59 ohm from the pads to the block's pins on each rail, set by
+       the 80 MHz grade and binding at both (below)
+
+Take the constraints and timing models of the grade at which your chip runs
+``clk_a``. A chip that may run at either clock is timed with both sets, on the
+same netlist and parasitics.
+
+Power at each grade
+~~~~~~~~~~~~~~~~~~~
+
+The IR-drop split stays as the Power section gives it. Of the 3% of 1.80 V on
+each rail the block takes 0.5% (9 mV) and your grid 2.5% (45 mV). The 80 MHz
+grade draws more current, so the grid allowance shrinks. The 75 MHz
+figures below are route-h's and rest on the SRAMs' typical view. The 80 MHz
+figures are estimates that scale route-h's with the clock (x 80 / 75), which
+assumes that all of the power is switching power. The closing run's power and
+IR-drop figures at both grades will replace both columns, because the new
+layout's figures at 75 MHz will also differ a little from route-h's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz (route-h)
+     - 80 MHz (estimate)
+   * - Power in the workload, typical corner, mode A
+     - 128.4 mW
+     - about 137 mW (128.4 mW x 80 / 75)
+   * - Current per rail at 1.80 V
+     - 71 mA
+     - about 76 mA (137 mW / 1.80 V)
+   * - Block's own drop, ``VDD``
+     - 7.8 mV (0.43%)
+     - about 8.3 mV (7.8 mV x 80 / 75), within the block's 9 mV
+   * - Drop in a grid of 0.63 ohm
+     - 45 mV
+     - about 48 mV (0.63 ohm x 76 mA), so 56 mV with the block's, 3.1%
+   * - Grid allowance (45 mV over the current)
+     - 0.63 ohm (45 mV / 71 mA)
+     - about 0.59 ohm (45 mV / 76 mA)
+
+A grid sized for release 1.2 at 0.63 ohm is therefore not enough at 80 MHz.
+Size your grid for at most about 0.59 ohm on each rail, whichever grade your
+chip runs, since the same block serves both. At 75 MHz that grid drops about
+42 mV (0.59 ohm x 71 mA), within its 45 mV. Sign-off at 80 MHz measures the
+block's own drop with the 80 MHz workload and holds it to the block's 0.5%
+share, so your grid keeps its 2.5% at both grades.
+
 Changes from release 1.1
 ------------------------
 

@@ -24,7 +24,7 @@ register. All data ports are two's complement.
      - 1
      - 
      - north
-     - mode A clock, 13.333 ns
+     - mode A clock, 13.333 ns at 75 MHz, 12.5 ns at 80 MHz
    * - ``clk_b``
      - in
      - 1
@@ -36,7 +36,8 @@ register. All data ports are two's complement.
      - 1
      - 
      - north
-     - AXI4-Lite clock, 26.667 ns
+     - AXI4-Lite clock, ``clk_a`` divided by 2, 26.667 ns at 75 MHz, 25.0 ns at
+       80 MHz
    * - ``scan_clk``
      - in
      - 1
@@ -160,6 +161,37 @@ register. All data ports are two's complement.
 
 ``s_axi_awprot`` and ``s_axi_arprot`` are not present, because the block makes
 no distinction by privilege.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades on one layout. They differ only in the
+periods of ``clk_a`` and ``aclk``, and the ports, registers and cycle counts
+on this page are the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 75 MHz grade
+     - 80 MHz grade
+   * - ``clk_a``
+     - 13.333 ns
+     - 12.5 ns
+   * - ``clk_b``
+     - 16.667 ns
+     - 16.667 ns
+   * - ``aclk``
+     - 26.667 ns
+     - 25.0 ns
+   * - ``scan_clk``
+     - 40 ns
+     - 40 ns
+
+The composite input takes at most one sample in 8 core cycles, which is
+9.375 Msps in mode A at 75 MHz, 10.0 Msps at 80 MHz and 7.5 Msps in mode B.
+The input and output delays that each port allows, in nanoseconds for both
+grades, are given under Port budgets in the specification.
 
 Registers
 ---------
@@ -409,7 +441,9 @@ The neighbours' part is as follows:
   after 32 cycles of the old clock from the edge at which it sees
   ``switch_pause`` high, and must be on the new clock before ``switch_pause``
   falls. Starting within 8 cycles of its old clock after the drain window
-  meets this with a switch built like this block's.
+  meets this with a switch built like this block's, at both grades. At
+  80 MHz that start leaves 3 cycles of margin rather than 4, as the
+  specification derives.
 - They resume sending from the first edge after ``switch_pause`` falls.
 
 The B response of the ``CLK_SEL`` write is given after ``switch_pause`` falls.

@@ -10,10 +10,12 @@ residuals and estimates echo drift from the tap centroid. A polyphase resampler
 then decimates the residual to two samples per narrow symbol for the
 demodulator.
 
-The block is one flat level, ``pcc``, built in sky130hd at 75 MHz (ss, 1.60 V,
-100 C). The ports and registers are given in the interface description. This
-document gives the behaviour, the arithmetic, the clocking and the physical plan,
-and the derivation of the main sizes and margins.
+The block is one flat level, ``pcc``, built in sky130hd (ss, 1.60 V, 100 C)
+in two speed grades on one layout, 75 MHz and 80 MHz, which differ only in the
+periods of ``clk_a`` and ``aclk``. The ports and registers are given in the
+interface description. This document gives the behaviour, the arithmetic, the
+clocking and the physical plan, and the derivation of the main sizes and
+margins.
 
 Operation
 ---------
@@ -29,7 +31,8 @@ edge where ``ref_valid`` and ``ref_ready`` are both high, and ``s`` counts them
 from 0 in the same way. A reference sample with a negative index reads as zero.
 
 Every composite sample is used. The sustained rate is one sample in 8 core
-cycles (9.375 Msps in mode A, 7.5 Msps in mode B). A sample that arrives while
+cycles (9.375 Msps in mode A at 75 MHz, 10.0 Msps in mode A at 80 MHz and
+7.5 Msps in mode B). A sample that arrives while
 the previous one still waits for its echo is held in a two-entry queue and
 filtered late. A sample that finds the queue full is dropped, is not counted,
 and sets the sticky ``STATUS.OVERRUN``. After an idle gap of at least 16 cycles,
@@ -345,12 +348,13 @@ uses. A transfer that either reset interrupts is cleared on both sides: a write
 in flight either takes effect whole or not at all, and its response is not
 given.
 
-Each reset must stay low for at least 300 ns, a little over 11 periods of
-``aclk``. That covers
+Each reset must stay low for at least 300 ns at both grades, a little over 11
+periods of ``aclk`` at 75 MHz and 12 at 80 MHz. At 75 MHz that covers
 the three-flop release synchronizer in the slowest clock (``aclk``, 80 ns), the
 two-flop synchronizers that carry each reset to the other side of the handshake
 (another 80 ns) and the clock switch's return to ``clk_a`` through two flops in
-each source clock (67 ns in mode B), with margin. The first access may follow one
+each source clock (67 ns in mode B), with margin. At 80 MHz each of these
+takes less time. The first access may follow one
 ``aclk`` period after ``axi_aresetn`` rises. While ``core_rst_n`` is low both
 gated clocks are stopped, which the gate latches do without a short phase, and
 the core clock restarts on ``clk_a`` after the release. The AXI side answers
@@ -367,25 +371,40 @@ Clocks and modes
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period at 75 MHz
+     - Period at 80 MHz
      - Source
      - Reaches
    * - ``clk_a``
      - 13.333 ns
+     - 12.5 ns
      - sampling PLL output A
      - core tree in mode A, switch synchronizers
    * - ``clk_b``
+     - 16.667 ns
      - 16.667 ns
      - PLL output B, asynchronous to ``clk_a``
      - core tree in mode B, switch synchronizers
    * - ``aclk``
      - 26.667 ns
+     - 25.0 ns
      - ``clk_a`` divided by 2 in the chip clock unit
      - AXI4-Lite slave and handshake senders
    * - ``scan_clk``
      - 40 ns
+     - 40 ns
      - test controller
      - core and ``aclk`` trees in scan shift
+
+Both grades have one function and one layout. Every count of cycles in this
+document holds at both of them, among them the 8 core cycles of a wide sample,
+the bound of 32 core cycles from composite input to narrow output, the
+one-cycle phase update and the 32-cycle drain window. The clock-tree targets,
+the uncertainties and the derates do not depend on the period either. What
+changes with the grade is given in nanoseconds where it matters: the port
+budgets, the margin of the clock-switch pause, and the shortest core clock
+phase that the clock-switching run allows, which is half a ``clk_a`` period
+(6.667 ns at 75 MHz, 6.25 ns at 80 MHz).
 
 The clock switch selects ``clk_a`` or ``clk_b`` from ``CTRL.CLK_SEL``. The select
 is synchronized in each source domain with cross-coupled enables, and each source
@@ -436,12 +455,38 @@ The other 16 cycles are the neighbours' window. Their switches are built like
 this one and need the same 3 + 3 source cycles, and each may start only after
 the drain window, which it sees one edge late from its own register. A
 neighbour that starts within 8 cycles of its old clock after the drain window
-reaches its new clock at most 10 cycles of the new clock after this block (8
-cycles of ``clk_b`` are 10 of ``clk_a``). With 2 more cycles for its own input
-register of ``switch_pause``, that uses 12 of the 16 cycles and leaves 4 cycles
-of margin. The AXI handshake needs nothing from N,
-because the ``CLK_SEL`` write holds it until the pause ends, and its core-side
-synchronizer stops with the core clock while the toggle it samples is stable.
+reaches its new clock at most those 8 old cycles, counted in cycles of the new
+clock, after this block. The worst case is a switch from ``clk_b`` to
+``clk_a``, because there the old clock is the slower one. With 2 more cycles
+for the neighbour's own input register of ``switch_pause``, the window is used
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the window
+     - 75 MHz
+     - 80 MHz
+   * - 8 cycles of ``clk_b`` (133.3 ns) in cycles of ``clk_a``
+     - 133.3 / 13.333 = 10
+     - 133.3 / 12.5 = 10.7, so 11
+   * - Neighbour's input register of ``switch_pause``
+     - 2
+     - 2
+   * - Cycles used of 16
+     - 12
+     - 13
+   * - Margin
+     - 4
+     - 3
+
+N is 18 at both grades, so the pause has the same length in cycles, and the
+80 MHz grade keeps 3 cycles of margin instead of 4. From ``clk_a`` to
+``clk_b`` the 8 old cycles are 107 ns at 75 MHz and 100 ns at 80 MHz, at most
+7 cycles of ``clk_b``, which leaves more margin at both grades. The AXI
+handshake needs nothing from N, because the ``CLK_SEL`` write holds it until
+the pause ends, and its core-side synchronizer stops with the core clock while
+the toggle it samples is stable.
 
 While ``switch_pause`` is high, ``tc_valid`` is ignored and the last timing
 correction stays in force. The B response of the ``CLK_SEL`` write is held until
@@ -474,36 +519,51 @@ written between the registers involved.
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets count from the mean clock arrival at the registers. The neighbours
-are modelled as ``sky130_fd_sc_hd__buf_2`` drivers and 20 fF loads.
+The budgets are shares of the period of the clock that the port is timed
+against, the same shares at both grades, and count from the mean clock
+arrival at the registers. Only mode A and the AXI4-Lite ports change with the
+grade, because ``clk_b`` keeps its period. The neighbours are modelled as
+``sky130_fd_sc_hd__buf_2`` drivers and 20 fF loads.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Share of period
-     - Mode A
-     - Mode B
+     - Mode A, 75 MHz
+     - Mode A, 80 MHz
+     - Mode B, 75 MHz
+     - Mode B, 80 MHz
    * - ``cmp_*`` in
      - 45%
      - 6.000 ns
+     - 5.625 ns
+     - 7.500 ns
      - 7.500 ns
    * - ``ref_*`` in
      - 50%
      - 6.667 ns
+     - 6.250 ns
+     - 8.333 ns
      - 8.333 ns
    * - ``tc_*`` in
      - 55%
      - 7.333 ns
+     - 6.875 ns
+     - 9.167 ns
      - 9.167 ns
    * - ``out_*``, ``ref_ready``, ``switch_pause`` out
      - 40%
      - 5.333 ns
+     - 5.000 ns
+     - 6.667 ns
      - 6.667 ns
    * - ``s_axi_*`` in and out
      - 40% of ``aclk``
      - 10.667 ns
+     - 10.000 ns
      - 10.667 ns
+     - 10.000 ns
 
 The budget of ``ref_ready`` is set equal to that of the narrow output, because
 the delay-memory reader samples it on the same core clock as the demodulator.
@@ -648,17 +708,28 @@ and halos keep standard cells clear of the SRAM pin edges. Signals route on met1
 to met4. The power grid uses met4 vertical and met5 horizontal straps without a
 ring, which would cross the keep-out. The straps stop at the keep-out and end in
 supply pins on the block edge outside it, where the chip grid joins. Static IR
-drop is at most 3% of the supply on each rail, with 3 mW for each SRAM.
+drop is at most 3% of the supply on each rail, with 3 mW for each SRAM. The
+limit counts from the chip's supply pads, so the chip's grid shares it. The
+block takes 0.5% (9 mV at 1.80 V) at both grades and is held to it with the
+80 MHz workload, which draws the most current. The Power section of the
+integration guide gives the rest of the split.
 
 Release 1.2 ECO
 ---------------
 
+The clip flags are now part of the RTL, model and testbench sources, because
+release 2.0 is a new implementation. Their function is the one given under
+Sticky status flags, and the function of the sources is release 1.2's bit
+for bit. The ECO's patch, script and sign-off configuration are no
+longer in the sources. Release 1.2 rebuilds from its own commit with
+``make signoff``, as this section describes.
+
 The clip flags of release 1.2 are made as an ECO on the signed-off routed
 database of release 1.1, because the block is closed and its layout must not
-move. The RTL and flow scripts of release 1.1 stay frozen, so ``make`` still
-rebuilds release 1.1. The RTL, model and testbench change is a patch
-under ``eco/`` that the build applies to a copy of the sources, and the ECO
-script works on a copy of the routed database. It is separate from the ECO
+move. At that commit the RTL and flow scripts of release 1.1 stay frozen, so
+``make`` still rebuilds release 1.1. The RTL, model and testbench change is a
+patch under ``eco/`` that the build applies to a copy of the sources, and the
+ECO script works on a copy of the routed database. It is separate from the ECO
 stage inside the flow, which belongs to the build of release 1.1.
 
 The ECO adds the two sticky flops, as scan flops stitched into an existing
@@ -678,3 +749,76 @@ pins, the outline, the placement and the clock tree as they are in release
 - every mode and corner of release 1.1's closure kept (setup, hold, slew, skew
   of at most 0.6 ns and mean insertion delay of 3.5 ns +/- 0.4 ns),
 - SIGNOFF PASS.
+
+Release 2.0 at 80 MHz
+---------------------
+
+Release 2.0 adds the 80 MHz grade, which a hub carrier plan with a 10.0 Msps
+wide carrier needs. It is one new layout, closed at 80 MHz and signed off twice
+on one GDS, once with the 80 MHz limits and once with the 75 MHz limits, so
+that it can replace release 1.2 in a chip at either clock. That it passes at
+75 MHz is checked and not assumed, because each grade has its own constraints
+and its own netlist runs. The function and every cycle count are release
+1.2's. The footprint is release 1.2's as well, that is the outline, the
+keep-out, the signal pins (edge, layer and position) and the supply pins, and
+the chip's floorplan and top-level routing stay as they are. Synthesis targets
+the 80 MHz period.
+
+Setup at 80 MHz
+~~~~~~~~~~~~~~~
+
+At the slow corner release 1.2's worst setup slack in ``func_a`` is +0.56 ns,
+from an LMS group register through the sample strobe to ``SAMPLE_COUNT``.
+Release 1.1's worst, +0.597 ns, is an SRAM read. It must be a full-cycle
+stage, from a bank-side read register through the rotation to the lane
+registers or to the LMS, because a half-cycle path would show about +2.26 ns
+in ``func_b`` (0.597 + 8.333 - 6.667) and the worst there is +3.34 ns. The
+filter's tap updates, from a lane's tap value to its quad tap register, lie
+within a few tens of picoseconds of these. At 12.5 ns a full-cycle path has
+0.833 ns less, so the three classes are estimated to fail by about 0.24 to
+0.3 ns as placed (0.597 - 0.833 = -0.24, 0.56 - 0.833 = -0.27).
+
+The failing endpoints are first listed by class and count, by timing release
+1.2's routed database at the slow corner with the 80 MHz constraints. Each
+class is then fixed at its cause. The tap registers, the SRAM read stages and
+the status logic are placed beside their sources, and sizing and buffering
+follow. RTL retiming is used only where a class needs more than the flow can
+give, with the reason taken from that listing, and it keeps every cycle count.
+
+The two stages of each SRAM read are budgeted together. The bank-side read
+registers already sit at their read pins, so moving them closer to the SRAM
+would only lengthen the full-cycle stage. The half-cycle stage into the
+register gets 6.25 ns at 80 MHz, 0.42 ns less than at 75 MHz. It is estimated
+to keep about +1.1 ns at the slow corner, from route-g's worst half-cycle path
+in ``func_b`` (+3.166 ns in half of 16.667 ns, less the 2.083 ns by which half
+a period falls to 6.25 ns), on the typical-only SRAM view. Each register is
+placed where both stages close with at least 0.5 ns of setup slack left on the
+half-cycle stage. That margin stands in for the SRAM's missing slow view. Its
+typical clock-to-output delay is 0.38 to 0.53 ns, and a kit flop is about
+twice as slow at the slow corner as at typical (``dfxtp_1`` at its lightest
+load takes 0.27 ns and 0.57 ns), so a slow SRAM may give its data about
+0.5 ns later than the view with its 10% derate. The rotation muxes sit beside
+the lane registers, and the nets across the channel are buffered.
+
+Clock tree and netlist runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps its structure and its targets. Its closure aim at the
+slow corner is a skew of at most 0.55 ns in every mode, because release 1.2
+meets 0.6 ns by 7 ps, and a mean insertion delay of 3.3 to 3.7 ns in
+``func_a`` and ``func_b``. If the SRAM clock pins make 0.55 ns unreachable,
+the clock report says why, and 0.6 ns stays the limit.
+
+The clock-switching, four-state and scan shift runs on the routed netlist are
+made at each grade's periods. The ``clk_a`` period is a parameter that
+``make`` sets for each grade, and each run prints the period and the phase
+bound that it used. The self-checking testbench takes the ``clk_a`` period
+from ``+period_ns`` and makes ``aclk`` by dividing ``clk_a`` by two.
+
+Power
+~~~~~
+
+Power rises with the clock. Sign-off at 80 MHz therefore measures the power
+and the block's IR drop with the 80 MHz workload, and the block is held to its
+0.5% share of the limit. The integration guide gives each grade's current and
+the allowance of the chip's grid, which the 80 MHz grade sets for both.

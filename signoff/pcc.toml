@@ -6,3 +6,21 @@ patience = 4
 synth = "build/flow/results/sky130hd/pcc/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/pcc/base/6_final.odb"
 gds = "build/flow/results/sky130hd/pcc/base/6_final.gds"
+
+# modes on one layout, 75 MHz grade
+[[mode]]
+name = "func_a"
+sdc = ["constraints/pcc_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/pcc_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_shift.sdc"]
+
+# the block's own share of the 3% static drop; the chip grid has the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5

@@ -1,17 +1,4 @@
-# Modes, macros, ports and crossings of the block, for every configuration
-
-# modes on one layout
-[[mode]]
-name = "func_a"
-sdc = ["constraints/pcc_func_a.sdc"]
-
-[[mode]]
-name = "func_b"
-sdc = ["constraints/pcc_func_b.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pcc_shift.sdc"]
+# Macros, ports and crossings of the block, for both grades
 
 # kit SRAM, with antenna gate areas added to a run-time copy of its abstract
 [[macro]]

@@ -1,0 +1,27 @@
+include = ["signoff/pcc_80mhz.limits.toml", "signoff/pcc_block.toml"]
+design = "design_80mhz.json"
+patience = 4
+
+# the one layout of both grades
+[files]
+synth = "build/flow/results/sky130hd/pcc/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/pcc/base/6_final.odb"
+gds = "build/flow/results/sky130hd/pcc/base/6_final.gds"
+
+# modes on one layout, 80 MHz grade
+[[mode]]
+name = "func_a"
+sdc = ["constraints/grade_80mhz/pcc_func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/grade_80mhz/pcc_func_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_80mhz/pcc_shift.sdc"]
+
+# the block's own share of the 3% static drop; the chip grid has the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
