@@ -11,10 +11,8 @@ module clock_switch_tb;
   localparam [31:0] CLK_SEL = 32'h2;
   localparam [1:0] OKAY = 2'b00;
 
-  localparam real CLK_A_PERIOD = 13.333;
   localparam real CLK_B_PERIOD = 16.667;
   localparam real SCAN_PERIOD = 40.0;
-  localparam real SHORTEST_PHASE = CLK_A_PERIOD / 2.0;
   localparam real RESET_LENGTH = 400.0;
   localparam real OUTPUT_DELAY = 1.0;
   localparam real STOP_LENGTH = 10.0;
@@ -134,19 +132,39 @@ module clock_switch_tb;
     end
   end
 
+  // Read the grade's clk_a period, which sets the shortest core clock phase
+  real clk_a_period = 0.0;
+  real shortest_phase = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_a_period)) begin
+      $display("ERROR: no +period_ns, the clk_a period in ns");
+      $display("CLOCK-SWITCH FAIL: clk_a period not given");
+      $fatal(1);
+    end
+    if (clk_a_period <= 0.0) begin
+      $display("ERROR: clk_a period of %0.3f ns from +period_ns is not positive", clk_a_period);
+      $display("CLOCK-SWITCH FAIL: clk_a period not positive");
+      $fatal(1);
+    end
+    shortest_phase = clk_a_period / 2.0;
+    $display("progress: clk_a period %0.3f ns, aclk period %0.3f ns, shortest core clock phase allowed %0.4f ns",
+             clk_a_period, 2.0 * clk_a_period, shortest_phase);
+  end
+
   // Sources at random phase, and aclk from clk_a divided by 2 as in the chip clock unit
   real phase_a;
   real phase_b;
 
   initial begin
     #0.001;
-    phase_a = ($unsigned($random(seed)) % 13333) / 1000.0;
+    phase_a = ($unsigned($random(seed)) % $rtoi(clk_a_period * 1000.0 + 0.5)) / 1000.0;
     phase_b = ($unsigned($random(seed)) % 16667) / 1000.0;
     $display("progress: seed %0d, clk_a phase %0.3f ns, clk_b phase %0.3f ns", seed_value, phase_a, phase_b);
     fork
       begin
         #(phase_a);
-        forever #(CLK_A_PERIOD / 2.0) clk_a = ~clk_a;
+        forever #(clk_a_period / 2.0) clk_a = ~clk_a;
       end
       begin
         #(phase_b);
@@ -203,8 +221,8 @@ module clock_switch_tb;
   // Pause state of the core, from the rise of switch_pause
   real pause_rise = 0.0;
   real pause_length = 0.0;
-  real old_period = CLK_A_PERIOD;
-  real core_period = CLK_A_PERIOD;
+  real old_period = 0.0;
+  real core_period = 0.0;
   reg core_on_b = 1'b0;
   reg core_switched = 1'b0;
   integer pauses = 0;
@@ -233,10 +251,10 @@ module clock_switch_tb;
             reports = reports + 1;
           end
         end
-        if ($realtime - last_change < SHORTEST_PHASE - 1.0e-6) begin
+        if ($realtime - last_change < shortest_phase - 1.0e-6) begin
           if (reports < MAX_REPORTS)
             $display("ERROR at %0.3f ns: core clock %0s phase of %0.4f ns, shorter than %0.4f ns",
-                     $realtime, core_clock ? "low" : "high", $realtime - last_change, SHORTEST_PHASE);
+                     $realtime, core_clock ? "low" : "high", $realtime - last_change, shortest_phase);
           errors = errors + 1;
           reports = reports + 1;
         end
@@ -437,7 +455,7 @@ module clock_switch_tb;
   always @(posedge switch_pause) begin
     if (core_rst_n) begin
       pause_rise = $realtime;
-      old_period = core_on_b ? CLK_B_PERIOD : CLK_A_PERIOD;
+      old_period = core_on_b ? CLK_B_PERIOD : clk_a_period;
       core_switched = 1'b0;
       if (pauses < SWITCHES) pauses = pauses + 1;
     end
@@ -455,7 +473,7 @@ module clock_switch_tb;
       end
       if (!core_switched) fail("switch_pause fell with no stop of the core clock");
       core_on_b = ~core_on_b;
-      core_period = core_on_b ? CLK_B_PERIOD : CLK_A_PERIOD;
+      core_period = core_on_b ? CLK_B_PERIOD : clk_a_period;
     end
   end
 
@@ -483,9 +501,9 @@ module clock_switch_tb;
   task automatic switch_in_window(input demodulator, input to_b, output real switched);
     real offset;
     begin
-      offset = ($unsigned($random(seed)) % 1000) / 1000.0 * SWITCH_SPREAD * (to_b ? CLK_B_PERIOD : CLK_A_PERIOD);
+      offset = ($unsigned($random(seed)) % 1000) / 1000.0 * SWITCH_SPREAD * (to_b ? CLK_B_PERIOD : clk_a_period);
       wait (switch_pause === 1'b1);
-      #(DRAIN_CYCLES * (to_b ? CLK_A_PERIOD : CLK_B_PERIOD) + offset);
+      #(DRAIN_CYCLES * (to_b ? clk_a_period : CLK_B_PERIOD) + offset);
       if (switch_pause !== 1'b1)
         fail(demodulator ? "demodulator switch due after switch_pause fell" : "down-converter switch due after switch_pause fell");
       switch_neighbour(demodulator, to_b);
@@ -532,6 +550,11 @@ module clock_switch_tb;
 
   initial begin
     #0.002;
+
+    // Start the core on clk_a
+    old_period = clk_a_period;
+    core_period = clk_a_period;
+
     segment = composite_count / (SWITCHES + 1);
     for (index = 0; index < SWITCHES; index = index + 1)
       switch_at[index] = (index + 1) * segment - segment / 4 + $unsigned($random(seed)) % (segment / 2 + 1);

@@ -7,7 +7,6 @@ module four_state_tb;
   localparam [11:0] RATIO_ADDRESS = 12'h010;
   localparam [31:0] RATIO_VALUE = 32'h0220_0000;
 
-  localparam real CLK_A_PERIOD = 13.333;
   localparam real CLK_B_PERIOD = 16.667;
   localparam real SCAN_PERIOD = 40.0;
   localparam integer CHECK_CYCLES = 800;
@@ -60,21 +59,35 @@ module four_state_tb;
   real reset_length = 300.0;
 
   // Sources at random phase, aclk from clk_a
+  real clk_a_period = 0.0;
   real phase_a;
   real phase_b;
 
   initial begin
+    // Read the grade's clk_a period
+    if (!$value$plusargs("period_ns=%f", clk_a_period)) begin
+      $display("ERROR: no +period_ns, the clk_a period in ns");
+      $display("FOUR-STATE FAIL: clk_a period not given");
+      $fatal(1);
+    end
+    if (clk_a_period <= 0.0) begin
+      $display("ERROR: clk_a period of %0.3f ns from +period_ns is not positive", clk_a_period);
+      $display("FOUR-STATE FAIL: clk_a period not positive");
+      $fatal(1);
+    end
+    $display("progress: clk_a period %0.3f ns, aclk period %0.3f ns", clk_a_period, 2.0 * clk_a_period);
+
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_value = seed;
     if (!$value$plusargs("reset_ns=%f", reset_length)) reset_length = 300.0;
     core_rst_n = reset_length <= 0.0;
     axi_aresetn = reset_length <= 0.0;
-    phase_a = ($unsigned($random(seed)) % 13333) / 1000.0;
+    phase_a = ($unsigned($random(seed)) % $rtoi(clk_a_period * 1000.0 + 0.5)) / 1000.0;
     phase_b = ($unsigned($random(seed)) % 16667) / 1000.0;
     fork
       begin
         #(phase_a);
-        forever #(CLK_A_PERIOD / 2.0) clk_a = ~clk_a;
+        forever #(clk_a_period / 2.0) clk_a = ~clk_a;
       end
       begin
         #(phase_b);
@@ -198,8 +211,8 @@ module four_state_tb;
     axi_read(STATUS_ADDRESS, read_data, response);
     $display("progress: STATUS %h, answered %b", read_data, response);
 
-    if ($realtime < release_time + CHECK_CYCLES * CLK_A_PERIOD)
-      #(release_time + CHECK_CYCLES * CLK_A_PERIOD - $realtime);
+    if ($realtime < release_time + CHECK_CYCLES * clk_a_period)
+      #(release_time + CHECK_CYCLES * clk_a_period - $realtime);
     checking = 1'b0;
     $display("result: %0d checks of %0d control outputs over %0.1f ns after release, %0d reference and %0d composite samples taken",
              checks, 16, $realtime - release_time, reference_taken, composite_sent);

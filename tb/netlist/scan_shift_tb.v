@@ -3,7 +3,6 @@
 
 module scan_shift_tb;
 
-  localparam real CLK_A_PERIOD = 13.333;
   localparam real CLK_B_PERIOD = 16.667;
   localparam real SCAN_PERIOD = 40.0;
   localparam integer CHAINS = 8;
@@ -78,12 +77,26 @@ module scan_shift_tb;
 
   integer seed = 1;
   integer seed_value = 1;
+  real clk_a_period = 0.0;
   reg [8*256-1:0] lengths_file;
   reg [31:0] length [0:CHAINS-1];
   integer longest = 0;
   integer cycles;
 
   initial begin
+    // Read the grade's clk_a period
+    if (!$value$plusargs("period_ns=%f", clk_a_period)) begin
+      $display("ERROR: no +period_ns, the clk_a period in ns");
+      $display("SCAN-SHIFT FAIL: clk_a period not given");
+      $fatal(1);
+    end
+    if (clk_a_period <= 0.0) begin
+      $display("ERROR: clk_a period of %0.3f ns from +period_ns is not positive", clk_a_period);
+      $display("SCAN-SHIFT FAIL: clk_a period not positive");
+      $fatal(1);
+    end
+    $display("progress: clk_a period %0.3f ns, aclk period %0.3f ns", clk_a_period, 2.0 * clk_a_period);
+
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_value = seed;
     if (!$value$plusargs("lengths=%s", lengths_file)) lengths_file = "build/netlist/chains.hex";
@@ -92,8 +105,8 @@ module scan_shift_tb;
 
   // Functional clocks keep running, as they do on the tester
   initial begin
-    #(($unsigned($random(seed)) % 13333) / 1000.0);
-    forever #(CLK_A_PERIOD / 2.0) clk_a = ~clk_a;
+    #(($unsigned($random(seed)) % $rtoi(clk_a_period * 1000.0 + 0.5)) / 1000.0);
+    forever #(clk_a_period / 2.0) clk_a = ~clk_a;
   end
 
   initial begin
