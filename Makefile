@@ -17,12 +17,13 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc constraints/grade_*/*.sdc)) fl
 SYNTH_HOOKS = flow/synth.tcl
 FLOORPLAN_HOOKS = flow/pins.tcl flow/floorplan.tcl flow/write_constraints.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 
-.PHONY: all sram synth floorplan place cts grt route eco final clock-report check-floorplan
+.PHONY: all sram synth floorplan place cts grt route eco final check-floorplan
 
 all: final
 
 include tb/netlist/netlist.mk
 include scripts/footprint.mk
+include scripts/views.mk
 
 sram:
 	@$(STAGE) $(STAMPS)/sram $(WORK)/sram "tclsh scripts/sram_views.tcl $(WORK)/sram" scripts/sram_views.tcl
@@ -60,32 +61,8 @@ final: eco
 	@$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds "$(ORFS) do-finish do-gds" \
 	  $(STAMPS)/eco flow/config.mk
 
-# Clock latency and skew from the routed database with sign-off's parasitics
-CLOCK_ODB ?= $(RESULTS)/6_final.odb
-CLOCK_SPEF ?= build/signoff/pcc/parasitics
-clock-report:
-	ODB=$(CLOCK_ODB) SPEF_DIR=$(CLOCK_SPEF) SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-	  $(if $(CLOCK_SINKS),CLOCK_SINKS=$(CLOCK_SINKS)) \
-	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/clock_tree_report.tcl
-
 check-floorplan: place
 	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
-
-# Hand-off views from the routed database with sign-off's parasitics
-VIEWS ?= $(WORK)/views
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
-VIEWS_GDS ?= $(RESULTS)/6_final.gds
-VIEWS_SPEF ?= build/signoff/pcc/parasitics
-.PHONY: views check-views
-views:
-	ODB=$(VIEWS_ODB) GDS=$(VIEWS_GDS) SPEF_DIR=$(VIEWS_SPEF) OUT=$(VIEWS) \
-	  SRAM_LIB=$(WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-	  tclsh scripts/handoff_views.tcl
-	VIEWS=$(VIEWS) tclsh scripts/check_views.tcl
-
-# Read the hand-off views back in fresh sessions
-check-views:
-	VIEWS=$(VIEWS) tclsh scripts/check_views.tcl
 
 # Whole sign-off from an empty build: the flow to GDS once, the sign-off of
 # the 80 MHz grade beside the project's scripts and the netlist runs of both
@@ -101,6 +78,7 @@ signoff: final
 	  check-footprint netlist-runs picture || status=1; \
 	$(MAKE) --no-print-directory -k signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 clock-report views || status=1; \
+	$(MAKE) --no-print-directory -k views-fault || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: every step passed"; \
 	else echo "signoff: FAILED, see the steps above"; exit 1; fi
 

@@ -158,9 +158,17 @@ Views
 
 ``make views`` writes every view from the routed database and sign-off's
 parasitics, then reads each one back in a fresh session (``make check-views``
-repeats the second part alone). Both targets stop on any error. Release 1.2's
-views come from ``make eco-views``, which does the same for the ECO's
-database into ``build/flow/eco_views``.
+repeats the second part alone). Both targets stop on any error. The read-back
+also fails when a view of either grade is missing, or when a constraints
+file's clock periods are not its grade's. Release 1.2's views were made by
+``make eco-views`` at its own commit, into ``build/flow/eco_views``.
+
+The GDS, abstract, netlists and parasitics serve both grades and lie in
+``build/flow/views`` itself. The constraints and timing models of each grade
+lie in a folder of their own, ``75mhz`` or ``80mhz``, under release 1.2's
+file names. If your chip used release 1.2, take the files in ``75mhz`` in
+place of the old ones. The models' library names end in the grade
+(``pcc_func_a_slow_80mhz``), so both grades can be loaded in one session.
 
 .. list-table::
    :header-rows: 1
@@ -171,17 +179,17 @@ database into ``build/flow/eco_views``.
      - layout, with the SRAMs' own cells included
    * - ``pcc.lef``
      - abstract: outline, pins on the edges, ``VDD`` and ``VSS`` pins, obstructions
-   * - ``pcc_<mode>_<corner>.lib``
-     - timing model for each mode (``func_a``, ``func_b``, ``shift``) and corner
-       (``slow``, ``typical``, ``fast``)
+   * - ``<grade>/pcc_<mode>_<corner>.lib``
+     - timing model for each grade (``75mhz``, ``80mhz``), mode (``func_a``,
+       ``func_b``, ``shift``) and corner (``slow``, ``typical``, ``fast``)
    * - ``pcc.v``
      - netlist for timing, without supply connections or supply-only cells
    * - ``pcc_pg.v``
      - netlist for LVS, with ``VDD`` and ``VSS`` and every cell
    * - ``pcc_<corner>.spef``
      - parasitics for each corner, as sign-off extracted them
-   * - ``pcc_<mode>.sdc``
-     - constraints for each mode, which read on their own
+   * - ``<grade>/pcc_<mode>.sdc``
+     - constraints for each grade and mode, which read on their own
 
 Each timing model comes from a session with one corner loaded, because with
 several corners loaded the fast model takes the slow clock-to-output delays and

@@ -1,7 +1,10 @@
 # Clock latency and skew
 #
-# Usage: ODB=db.odb SRAM_LIB=sram.lib [SPEF_DIR=folder of CORNER.spef]
+# Usage: ODB=db.odb SRAM_LIB=sram.lib [SPEF_DIR=folder of CORNER.spef] [GRADE=80mhz]
 #   [PATCH_SPEF=nets.spef] [CLOCK_SINKS=pattern,...] openroad -no_init -exit scripts/clock_tree_report.tcl
+# GRADE names the speed grade whose constraints are read, 75mhz by default.
+# Insertion delay and skew do not depend on the clock periods, so either
+# grade's report serves for both.
 # PATCH_SPEF replaces the parasitics of the nets it holds, such as the clock
 # nets of a placed ECO, and CLOCK_SINKS lists the arrival at every clock pin
 # of the cells that the patterns name.
@@ -15,6 +18,17 @@ set corners [dict create \
   typical $cell_libs/sky130_fd_sc_hd__tt_025C_1v80.lib \
   fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set modes {func_a func_b shift}
+
+# Constraints of each speed grade
+set grade_folders [dict create 75mhz $root/constraints 80mhz $root/constraints/grade_80mhz]
+set grade 75mhz
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { set grade $::env(GRADE) }
+if {![dict exists $grade_folders $grade]} {
+  puts "clock_tree_report: FAIL unknown grade $grade, known are [dict keys $grade_folders]"
+  exit 1
+}
+set constraints [dict get $grade_folders $grade]
+
 set target_latency 3.5
 set latency_tolerance 0.4
 # The closure aim keeps the functional modes' mean within 0.2 ns of the
@@ -29,8 +43,11 @@ if {[info exists ::env(CLOCK_MODE)]} {
   read_db $::env(ODB)
   set ::clock_tree_built 1
   set ::env(PCC_CONSTRAINTS) $root/constraints
-  read_sdc $root/constraints/pcc_$::env(CLOCK_MODE).sdc
+  read_sdc $constraints/pcc_$::env(CLOCK_MODE).sdc
   set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    puts [format "PERIOD %s %.3f" [get_name $clock] [get_property $clock period]]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set extracted [dict create slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95]
   if {[info exists ::env(SPEF_DIR)]} {
@@ -88,6 +105,9 @@ if {[info exists ::env(CLOCK_MODE)]} {
 
 # Run every mode and corner
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/sky130hd
+set ::env(GRADE) $grade
+set relative [string range $constraints [expr {[string length $root] + 1}] end]
+puts "clock_tree_report: $grade grade, constraints [join [lmap mode $modes {string cat $relative/pcc_$mode.sdc}] {, }]"
 set results {}
 set sink_lines {}
 foreach mode $modes {
@@ -95,15 +115,19 @@ foreach mode $modes {
     puts "clock_tree_report: measuring $mode at $corner"
     set ::env(CLOCK_MODE) $mode
     set ::env(CLOCK_CORNER) $corner
-    if {[catch {exec openroad -no_init -exit [info script] 2>@1} output]} {
+    if {[catch {exec openroad -threads 1 -no_init -exit [info script] 2>@1} output]} {
       puts $output
       puts "clock_tree_report: FAIL $mode at $corner did not run"
       exit 1
     }
+    set periods {}
     foreach line [split $output "\n"] {
       if {[string match "RESULT *" $line]} { lappend results [lrange $line 1 end] }
       if {[string match "SINK *" $line]} { lappend sink_lines [lrange $line 1 end] }
+      if {[string match "PERIOD *" $line]} { lappend periods "[lindex $line 1] [lindex $line 2] ns" }
     }
+    if {![llength $periods]} { puts "clock_tree_report: FAIL $mode at $corner read no clock"; exit 1 }
+    if {$corner eq "slow"} { puts "clock_tree_report: $mode clocks [join $periods {, }]" }
   }
 }
 unset ::env(CLOCK_MODE)

@@ -10,6 +10,11 @@ set corners [dict create \
 set extracted [dict create slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95]
 set modes {func_a func_b shift}
 
+# Constraints of each speed grade
+set grades [dict create \
+  75mhz [dict create title "75 MHz" constraints $root/constraints] \
+  80mhz [dict create title "80 MHz" constraints $root/constraints/grade_80mhz]]
+
 # The constraints are written in the slow corner's session. Their port delays
 # refer to the register nearest the mean clock arrival at that corner, which
 # is not the one that sign-off picks at the typical and fast corners.
@@ -72,8 +77,12 @@ if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "layout"} {
 
 # Write the timing view of one mode at one corner
 if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "timing"} {
+  set grade $::env(VIEW_GRADE)
   set mode $::env(VIEW_MODE)
   set corner $::env(VIEW_CORNER)
+  set grade_out $::env(OUT)/$grade
+  set constraints [dict get $grades $grade constraints]/pcc_$mode.sdc
+  set source_name [string range $constraints [expr {[string length $root] + 1}] end]
   read_liberty [dict get $corners $corner]
   read_liberty $::env(SRAM_LIB)
   read_db $::env(ODB)
@@ -125,11 +134,14 @@ if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "timing"} {
   set drives {}
   rename set_driving_cell ""
   proc set_driving_cell {args} { lappend ::drives $args }
-  read_sdc $root/constraints/pcc_$mode.sdc
+  read_sdc $constraints
   puts "handoff_views: held back [llength $drives] set_driving_cell commands"
+  set periods [lmap clock [all_clocks] {format "%s %.3f ns" [get_name $clock] [get_property $clock period]}]
+  puts "handoff_views: $source_name gives [join $periods {, }]"
 
-  set library $::env(OUT)/pcc_${mode}_$corner.lib
-  write_timing_model -library_name pcc_${mode}_$corner -cell_name pcc $library
+  # Name the library by its grade, so that both grades can be loaded together
+  set library $grade_out/pcc_${mode}_$corner.lib
+  write_timing_model -library_name pcc_${mode}_${corner}_$grade -cell_name pcc $library
 
   # Give the model its supplies as pg_pin groups and its footprint as area.
   # The model writer lists VDD and VSS as plain inputs, which a chip flow
@@ -162,17 +174,18 @@ if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "timing"} {
   # Write the constraints with their driving cells
   if {$corner eq $sdc_corner} {
     foreach drive $drives { sta::set_driving_cell {*}$drive }
-    set sdc $::env(OUT)/pcc_$mode.sdc
+    set sdc $grade_out/pcc_$mode.sdc
     write_sdc -no_timestamp -digits 6 $sdc
 
-    # Name the generator above the writer's own banner
+    # Name the grade and the generator above the writer's own banner
     set channel [open $sdc r]
     set text [read $channel]
     close $channel
     set channel [open $sdc w]
-    puts $channel "# Constraints of pcc in mode $mode, written by scripts/handoff_views.tcl from"
-    puts $channel "# constraints/pcc_$mode.sdc on [file tail $::env(ODB)]. Port delays refer to the"
-    puts $channel "# register nearest the mean clock arrival at the $corner corner."
+    puts $channel "# Constraints of pcc in mode $mode at the [dict get $grades $grade title] grade, written by"
+    puts $channel "# scripts/handoff_views.tcl from $source_name on [file tail $::env(ODB)]."
+    puts $channel "# Port delays refer to the register nearest the mean clock arrival at the"
+    puts $channel "# $corner corner."
     puts -nonewline $channel $text
     close $channel
   }
@@ -181,6 +194,7 @@ if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) eq "timing"} {
 
 # Run every session
 fconfigure stdout -buffering line
+set start_all [clock seconds]
 
 proc fail {message} {
   puts "handoff_views: FAIL $message"
@@ -202,28 +216,37 @@ proc require {path} {
 proc produced {path} {
   if {![file isfile $path]} { fail "no output $path" }
   if {[file size $path] == 0} { fail "empty output $path" }
-  puts [format "handoff_views: wrote %-22s %12d bytes" [file tail $path] [file size $path]]
+  set name [string range $path [expr {[string length $::out] + 1}] end]
+  puts [format "handoff_views: wrote %-28s %12d bytes" $name [file size $path]]
 }
 
-proc session {name settings outputs} {
-  global out script
-  foreach path $outputs { file delete $path }
-  set log $out/logs/$name.log
-  puts "handoff_views: $name session started (log $log)"
-  set start [clock seconds]
+# Start one session in the background
+proc start_session {name} {
+  global out script sessions
+  foreach path [dict get $sessions $name outputs] { file delete $path }
+  set log [open $out/logs/$name.log w]
+  set settings [dict get $sessions $name settings]
   dict for {key value} $settings { set ::env($key) $value }
-  set failed [catch {exec openroad -threads 1 -no_init -exit $script >& $log}]
+  set pipe [open |[list openroad -threads 1 -no_init -exit $script 2>@1] r]
   foreach key [dict keys $settings] { unset ::env($key) }
-  set lines [split [slurp $log] "\n"]
-  foreach line $lines {
-    if {[string match "handoff_views: *" $line]} { puts "  [string range $line 15 end]" }
-  }
-  if {$failed} {
-    puts [join [lrange $lines end-15 end] "\n"]
-    fail "$name session did not finish"
-  }
-  puts "handoff_views: $name session done in [expr {[clock seconds] - $start}] s"
-  foreach path $outputs { produced $path }
+  fconfigure $pipe -blocking 0
+  fileevent $pipe readable [list session_output $name $pipe $log]
+  dict set ::started $name [clock seconds]
+  incr ::running
+  puts "handoff_views: $name session started (log $out/logs/$name.log)"
+}
+
+# Copy a session's output to its log and note its end
+proc session_output {name pipe log} {
+  puts -nonewline $log [read $pipe]
+  if {![eof $pipe]} return
+  fconfigure $pipe -blocking 1
+  set failed [catch {close $pipe}]
+  close $log
+  dict set ::failed $name $failed
+  set verdict [expr {$failed ? "failed" : "done"}]
+  puts "handoff_views: $name session $verdict in [expr {[clock seconds] - [dict get $::started $name]}] s"
+  incr ::running -1
 }
 
 foreach name {ODB GDS SRAM_LIB SPEF_DIR OUT} {
@@ -231,6 +254,16 @@ foreach name {ODB GDS SRAM_LIB SPEF_DIR OUT} {
 }
 foreach name {ODB GDS SRAM_LIB SPEF_DIR OUT} { set ::env($name) [file normalize $::env($name)] }
 set out $::env(OUT)
+
+# Take the grades and the number of sessions side by side
+set grade_names [dict keys $grades]
+if {[info exists ::env(GRADES)] && [string trim $::env(GRADES)] ne ""} { set grade_names $::env(GRADES) }
+foreach grade $grade_names {
+  if {![dict exists $grades $grade]} { fail "unknown grade $grade, known are [dict keys $grades]" }
+}
+set jobs 1
+if {[info exists ::env(VIEW_JOBS)] && $::env(VIEW_JOBS) ne ""} { set jobs $::env(VIEW_JOBS) }
+if {![string is integer -strict $jobs] || $jobs < 1} { fail "VIEW_JOBS must be a positive count, not '$jobs'" }
 
 # Check every input before the first session
 require $::env(ODB)
@@ -241,9 +274,23 @@ dict for {corner library} $corners {
   require $library
   require $::env(SPEF_DIR)/[dict get $extracted $corner].spef
 }
-foreach mode $modes { require $root/constraints/pcc_$mode.sdc }
+foreach grade $grade_names {
+  foreach mode $modes { require [dict get $grades $grade constraints]/pcc_$mode.sdc }
+}
 file mkdir $out/logs
+foreach grade $grade_names { file mkdir $out/$grade }
 puts "handoff_views: views of $::env(ODB) into $out"
+puts "handoff_views: grades $grade_names, at most $jobs sessions side by side"
+
+# Remove the timing views of the single-grade layout, which kept them beside
+# the layout views. Left there, they could be taken for either grade.
+set stale 0
+foreach mode $modes {
+  foreach path [concat [list $out/pcc_$mode.sdc] [lmap corner [dict keys $corners] {string cat $out/pcc_${mode}_$corner.lib}]] {
+    if {[file exists $path]} { file delete $path; incr stale }
+  }
+}
+if {$stale} { puts "handoff_views: removed $stale timing views of a single-grade run from $out" }
 
 # Copy the stream and the parasitics
 file copy -force $::env(GDS) $out/pcc.gds
@@ -258,30 +305,77 @@ dict for {corner stem} $extracted {
   produced $out/pcc_$corner.spef
 }
 
-session layout {VIEW_SESSION layout} [list $out/pcc.lef $out/pcc.v $out/pcc_pg.v]
-
-# Write each mode and corner in a session of its own, since with several
-# corners loaded the fast view gets the slow corner's delays.
-foreach mode $modes {
-  foreach corner [dict keys $corners] {
-    set library $out/pcc_${mode}_$corner.lib
-    set outputs [list $library]
-    if {$corner eq $sdc_corner} { lappend outputs $out/pcc_$mode.sdc }
-    session ${mode}_$corner [dict create VIEW_SESSION timing VIEW_MODE $mode VIEW_CORNER $corner] $outputs
-
-    # Check the view and mark its SRAM arcs as estimates
-    set text [slurp $library]
-    set arcs [regexp -all {timing\s*\(\s*\)} $text]
-    if {$arcs == 0} { fail "$library has no timing arcs" }
-    set note [join [list \
-      "/* Timing view of pcc in mode $mode at the $corner corner ([file rootname [file tail [dict get $corners $corner]]])," \
-      "   written by scripts/handoff_views.tcl from [file tail $::env(ODB)] with sign-off's parasitics." \
-      "   Arcs through the SRAMs rest on their typical-only view at every corner and are estimates. */" ""] "\n"]
-    set channel [open $library w]
-    puts -nonewline $channel $note$text
-    close $channel
-    puts "handoff_views: pcc_${mode}_$corner.lib has $arcs arcs; SRAM arcs are typical-only estimates"
+# List the sessions. Each mode and corner of each grade gets a session of its
+# own, since with several corners loaded the fast view gets the slow
+# corner's delays.
+set sessions [dict create]
+dict set sessions layout settings {VIEW_SESSION layout}
+dict set sessions layout outputs [list $out/pcc.lef $out/pcc.v $out/pcc_pg.v]
+foreach grade $grade_names {
+  foreach mode $modes {
+    foreach corner [dict keys $corners] {
+      set name ${grade}_${mode}_$corner
+      dict set sessions $name settings [dict create VIEW_SESSION timing VIEW_GRADE $grade VIEW_MODE $mode VIEW_CORNER $corner]
+      set outputs [list $out/$grade/pcc_${mode}_$corner.lib]
+      if {$corner eq $sdc_corner} { lappend outputs $out/$grade/pcc_$mode.sdc }
+      dict set sessions $name outputs $outputs
+    }
   }
 }
 
-puts "handoff_views: PASS, views in $out"
+# Run the sessions side by side, and start no more after a failure
+set running 0
+set failed [dict create]
+set started [dict create]
+set waiting [dict keys $sessions]
+while {1} {
+  set any_failed [expr {[llength [lsearch -all -exact [dict values $failed] 1]] > 0}]
+  while {[llength $waiting] && $running < $jobs && !$any_failed} {
+    start_session [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+  }
+  if {!$running} break
+  vwait running
+}
+
+# Show what each session printed and check its outputs
+foreach name [dict keys $sessions] {
+  if {![dict exists $failed $name]} {
+    puts "handoff_views: $name session not started"
+    continue
+  }
+  set lines [split [slurp $out/logs/$name.log] "\n"]
+  puts "handoff_views: $name"
+  foreach line $lines {
+    if {[string match "handoff_views: *" $line]} { puts "  [string range $line 15 end]" }
+  }
+  if {[dict get $failed $name]} {
+    puts [join [lrange $lines end-15 end] "\n"]
+    fail "$name session did not finish"
+  }
+  foreach path [dict get $sessions $name outputs] { produced $path }
+}
+if {[llength $waiting]} { fail "[llength $waiting] sessions not started" }
+
+# Check each model and mark its SRAM arcs as estimates
+foreach grade $grade_names {
+  foreach mode $modes {
+    foreach corner [dict keys $corners] {
+      set library $out/$grade/pcc_${mode}_$corner.lib
+      set text [slurp $library]
+      set arcs [regexp -all {timing\s*\(\s*\)} $text]
+      if {$arcs == 0} { fail "$library has no timing arcs" }
+      set note [join [list \
+        "/* Timing view of pcc in mode $mode at the $corner corner ([file rootname [file tail [dict get $corners $corner]]])" \
+        "   and the [dict get $grades $grade title] grade, written by scripts/handoff_views.tcl from [file tail $::env(ODB)] with" \
+        "   sign-off's parasitics. Arcs through the SRAMs rest on their typical-only view at" \
+        "   every corner and are estimates. */" ""] "\n"]
+      set channel [open $library w]
+      puts -nonewline $channel $note$text
+      close $channel
+      puts "handoff_views: $grade/pcc_${mode}_$corner.lib has $arcs arcs; SRAM arcs are typical-only estimates"
+    }
+  }
+}
+
+puts "handoff_views: PASS, views of grades $grade_names in $out in [expr {[clock seconds] - $start_all}] s"
