@@ -383,17 +383,26 @@ foreach inst $::clock_tree_cells {
   lappend leaf_arrivals [list $inst $arrival]
 }
 # Pad up to a high quantile of the arrivals rather than to the latest leaf,
-# so that a few far leaves by the core edge do not lift the whole tree
+# so that a few far leaves by the core edge do not lift the whole tree. Each
+# early leaf takes the pad whose listed delay comes nearest to its shortfall
+# below the level less the slack.
 set ordered [lsort -real [lmap leaf $leaf_arrivals { lindex $leaf 1 }]]
 set latest [lindex $ordered end]
 set level [lindex $ordered [expr {int($::env(PCC_PAD_QUANTILE) * ([llength $ordered] - 1))}]]
-set pads [dict create]
+set target [expr {$level - $::env(PCC_PAD_SLACK)}]
+set pad_delays [dict create]
+foreach {delay cell} $::env(PCC_PAD_CELLS) { dict set pad_delays $cell $delay }
+set padded {}
 foreach leaf $leaf_arrivals {
   lassign $leaf inst arrival
-  set deficit [expr {$level - $arrival - $::env(PCC_PAD_SLACK)}]
+  set shortfall [expr {$target - $arrival}]
   set pad {}
+  set error [expr {abs($shortfall)}]
   foreach {delay cell} $::env(PCC_PAD_CELLS) {
-    if {$deficit >= $delay} { set pad $cell }
+    if {abs($shortfall - $delay) < $error} {
+      set pad $cell
+      set error [expr {abs($shortfall - $delay)}]
+    }
   }
   if {$pad eq {}} continue
   set input [$inst findITerm A]
@@ -403,9 +412,54 @@ foreach leaf $leaf_arrivals {
   set pad_net [add_clock_cell [[ord::get_db] findMaster $pad] [$inst getName]_pad $rib_net \
     [expr {[$box xMin] - 4 * $dbu}] [$box yMin]]
   $input connect $pad_net
-  dict incr pads $pad
+  lappend padded [list $inst $arrival [[ord::get_db_block] findInst [$inst getName]_pad]]
 }
 global_connect
+
+# Step down a pad that lifts its leaf above the level, since a listed delay
+# is only the typical load's
+proc smaller_pad {cell} {
+  set smaller {}
+  foreach {delay name} $::env(PCC_PAD_CELLS) {
+    if {$name eq $cell} { return $smaller }
+    set smaller $name
+  }
+  return {}
+}
+estimate_parasitics -placement
+set pads [dict create]
+set added [dict create]
+set stepped 0
+foreach entry $padded {
+  lassign $entry inst before pad
+  set after [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  set cell [[$pad getMaster] getName]
+  dict lappend added $cell [expr {$after - $before}]
+  if {$after > $level} {
+    set smaller [smaller_pad $cell]
+    incr stepped
+    if {$smaller eq {}} {
+      set pad_net [[$inst findITerm A] getNet]
+      set rib_net [[$pad findITerm A] getNet]
+      [$inst findITerm A] disconnect
+      set ::clock_tree_cells [lsearch -all -inline -not -exact $::clock_tree_cells $pad]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      [$inst findITerm A] connect $rib_net
+      continue
+    }
+    $pad swapMaster [[ord::get_db] findMaster $smaller]
+    set cell $smaller
+  }
+  dict incr pads $cell
+}
+global_connect
+foreach cell [dict keys $added] {
+  set delays [dict get $added $cell]
+  set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  puts [format "clock_tree: %s added %.3f ns on average to %d leaves" $cell $mean [llength $delays]]
+}
+puts "clock_tree: $stepped pads over the level stepped down"
 puts "clock_tree: latest leaf at [format %.3f $latest] ns, padded to [format %.3f $level] ns, pads added: $pads"
 
 # Build the aclk tree as a trunk from its test mux to the AXI registers and

@@ -109,8 +109,10 @@ export PCC_AXI_CLUSTER_DIAMETER ?= 160
 # whose listed delay (ns, slow corner) the shortfall covers
 export PCC_PAD_SLACK ?= 0.10
 # The padding level is this quantile of the leaf arrivals, so that a few
-# far leaves by the core edge do not lift the whole tree
-export PCC_PAD_QUANTILE ?= 0.97
+# far leaves by the core edge do not lift the whole tree. With each leaf
+# padded to the nearest listed delay, 0.94 kept the placed tree's mean near
+# 3.84 ns and its skew near 0.52 ns at the slow corner (runs/tree_g80.rst).
+export PCC_PAD_QUANTILE ?= 0.94
 export PCC_PAD_CELLS ?= 0.15 sky130_fd_sc_hd__clkbuf_2 0.4 sky130_fd_sc_hd__clkdlybuf4s15_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2
 
 # Global and detailed routing
