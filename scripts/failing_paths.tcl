@@ -3,8 +3,8 @@
 # Usage: ODB=db.odb SPEF=slow.spef MODE=func_a SRAM_LIB=sram.lib OUT=paths.tsv \
 #   [GRADE=80mhz] openroad -no_init -exit scripts/failing_paths.tcl
 #
-# SPEF may also be 'placement' (with ideal clocks) or 'global_route', for
-# the flow's estimate.
+# SPEF may also be 'placement' or 'global_route', for the flow's estimate,
+# and IDEAL_CLOCKS=1 keeps the clocks ideal before the tree is built.
 # Writes one line per endpoint with negative setup slack (endpoint,
 # startpoint, slack in ns, clocks) to OUT, worst first, and prints the five
 # worst paths in full. GRADE names a folder of constraints/grade_GRADE whose
@@ -34,7 +34,11 @@ set ::env(PCC_CONSTRAINTS) $root/constraints
 read_sdc $sdc
 
 # Keep the clocks ideal before the tree is built
-if {$::env(SPEF) ne "placement"} { set_propagated_clock [all_clocks] }
+if {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS)} {
+  unset_propagated_clock [all_clocks]
+} else {
+  set_propagated_clock [all_clocks]
+}
 
 # Estimate the wires before routing, or read the extracted ones
 if {$::env(SPEF) in {placement global_route}} {
