@@ -767,38 +767,42 @@ the 80 MHz period.
 Setup at 80 MHz
 ~~~~~~~~~~~~~~~
 
-At the slow corner release 1.2's worst setup slack in ``func_a`` is +0.56 ns,
-from an LMS group register through the sample strobe to ``SAMPLE_COUNT``.
-Release 1.1's worst, +0.597 ns, is an SRAM read. It must be a full-cycle
-stage, from a bank-side read register through the rotation to the lane
-registers or to the LMS, because a half-cycle path would show about +2.26 ns
-in ``func_b`` (0.597 + 8.333 - 6.667) and the worst there is +3.34 ns. The
-filter's tap updates, from a lane's tap value to its quad tap register, lie
-within a few tens of picoseconds of these. At 12.5 ns a full-cycle path has
-0.833 ns less, so the three classes are estimated to fail by about 0.24 to
-0.3 ns as placed (0.597 - 0.833 = -0.24, 0.56 - 0.833 = -0.27).
+Timed at the slow corner with the 80 MHz constraints, release 1.2's routed
+database fails setup at 6 endpoints, all in ``func_a`` and all behind the
+sample strobe that the filter and the composite input derive from the LMS
+state (``runs/grade_r12.rst``).
 
-The failing endpoints are first listed by class and count, by timing release
-1.2's routed database at the slow corner with the 80 MHz constraints. Each
-class is then fixed at its cause. The tap registers, the SRAM read stages and
-the status logic are placed beside their sources, and sizing and buffering
-follow. RTL retiming is used only where a class needs more than the flow can
-give, with the reason taken from that listing, and it keeps every cycle count.
+.. list-table::
+   :header-rows: 1
 
-The two stages of each SRAM read are budgeted together. The bank-side read
-registers already sit at their read pins, so moving them closer to the SRAM
-would only lengthen the full-cycle stage. The half-cycle stage into the
-register gets 6.25 ns at 80 MHz, 0.42 ns less than at 75 MHz. It is estimated
-to keep about +1.1 ns at the slow corner, from route-g's worst half-cycle path
-in ``func_b`` (+3.166 ns in half of 16.667 ns, less the 2.083 ns by which half
-a period falls to 6.25 ns), on the typical-only SRAM view. Each register is
-placed where both stages close with at least 0.5 ns of setup slack left on the
-half-cycle stage. That margin stands in for the SRAM's missing slow view. Its
-typical clock-to-output delay is 0.38 to 0.53 ns, and a kit flop is about
-twice as slow at the slow corner as at typical (``dfxtp_1`` at its lightest
-load takes 0.27 ns and 0.57 ns), so a slow SRAM may give its data about
-0.5 ns later than the view with its 10% derate. The rotation muxes sit beside
-the lane registers, and the nets across the channel are buffered.
+   * - Class
+     - Endpoints
+     - Worst slack (ns)
+   * - LMS to ``SAMPLE_COUNT``
+     - 4
+     - -0.272
+   * - Filter pass index
+     - 1
+     - -0.010
+   * - Filter tap update
+     - 1
+     - -0.009
+
+The SRAM read does not fail there. The full-cycle stage after the bank-side
+read registers keeps +0.494 ns and the half-cycle stage into them +3.650 ns,
+on the typical-only SRAM view. Both stages are still reported for every run,
+and the half-cycle stage must keep at least 0.5 ns of setup slack. That
+margin stands in for the SRAM's missing slow view. Its typical
+clock-to-output delay is 0.38 to 0.53 ns, and a kit flop is about twice as
+slow at the slow corner as at typical (``dfxtp_1`` at its lightest load takes
+0.27 ns and 0.57 ns), so a slow SRAM may give its data about 0.5 ns later than
+the view with its 10% derate.
+
+Synthesis at 12.5 ns gives the same netlist as at 13.333 ns, because the flow
+maps with ABC's area script, which does not read the period. The layout is
+closed by placement, sizing and buffering at 12.5 ns. RTL is changed only
+where a class needs more than the flow can give, and then keeps every cycle
+count.
 
 Clock tree and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -127,12 +127,12 @@ export PCC_GRT_SLEW_MARGIN ?= 40
 export PCC_GRT_CAP_MARGIN ?= 30
 
 # ECO on the routed database
-# Repair (slew, capacitance and setup on the extracted wires, and the split of
-# clock leaves over the slew limit) is off, so that the stage only renames.
-# On route-e, route-f and route-g the rerouting stopped at reset pins without
-# an access point (DRT-1231), and freeing those reset nets left thousands of
-# shorts (route-g's ECO: 2,978).
-export PCC_ECO_REPAIR ?= 0
+# Repair slew, capacitance and setup on the extracted wires, and split clock
+# leaves over the slew limit. The first 80 MHz layout left an SRAM read net
+# with a global-route detour (41.8 fF) and 18 slew misses after routing, which
+# this repair cleared on a copy (runs/grade_a.rst). The nets that the router
+# cut over their own pins are freed first (runs/eco_access.rst).
+export PCC_ECO_REPAIR ?= 1
 export PCC_ECO_SETUP_MARGIN ?= 0.1
 export PCC_ECO_SLEW_MARGIN ?= 20
 export PCC_ECO_CAP_MARGIN ?= 20
