@@ -245,3 +245,53 @@ hold at the fast corner, worst over the three modes. Clock figures are from
      - clean
      - ECO PASS (29 checks) and release 1.1 PASS (29 checks); every step of
        ``make signoff`` passed in its third pass
+
+80 MHz grade
+------------
+
+Sign-off's figures at 80 MHz (``signoff/pcc_80mhz.toml``): setup at the slow
+corner in ``func_a`` and hold at the fast corner, worst over the three modes.
+Clock figures are from ``make clock-report`` at the slow corner in
+``func_a``. Records are in ``grade_r12.rst``, ``grade_a.rst`` and
+``tree_g80.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Logic cells
+     - Setup (ns)
+     - Hold (ns)
+     - Clock mean / skew (ns)
+     - Overflow
+     - DRC, LVS
+     - Verdict
+   * - grade-r12
+     - release 1.2's routed database timed with the 80 MHz constraints
+     - release 1.2's
+     - -0.272 (6 endpoints, three classes)
+     - not read
+     - release 1.2's
+     - release 1.2's
+     - release 1.2's
+     - not run
+   * - grade-a
+     - synthesis and repairs at 12.5 ns, release 1.2's flow otherwise
+     - 99,102
+     - +0.110 (a detoured SRAM read net)
+     - +0.060 (``shift``)
+     - 3.610 / 0.602
+     - 0
+     - clean
+     - FAIL (electrical: 18 slew pins, one SRAM output at 41.8 fF; record:
+       no row yet; 27 checks pass)
+   * - grade-a-eco
+     - grade-a's routed database through the ECO stage with repair on
+     - 99,102 and 25 cells changed
+     - +0.210
+     - not read
+     - not read
+     - 0
+     - 0 router violations
+     - electrical, parasitics and slack pass (``--only``)

@@ -35,6 +35,7 @@ set latency_tolerance 0.4
 # target, so that later repairs have room inside the specification's band
 set centring_tolerance 0.2
 set target_skew 0.6
+set skew_aim 0.55
 
 # Measure one mode at one corner
 if {[info exists ::env(CLOCK_MODE)]} {
@@ -71,11 +72,13 @@ if {[info exists ::env(CLOCK_MODE)]} {
     dict set core_sinks [get_full_name $pin] 1
   }
   set arrivals [dict create]
+  set core_arrivals {}
   foreach pin $sinks {
     set name [get_full_name $pin]
     set group [expr {[dict exists $core_sinks $name] ? "core" : "other"}]
     set rise [get_property $pin arrival_max_rise]
     if {$rise eq "" || $rise > 1e6} continue
+    if {$group eq "core"} { lappend core_arrivals [list $name $rise] }
     foreach clock [get_property $pin clocks] {
       dict lappend arrivals "[get_full_name $clock] $group" $rise
     }
@@ -88,6 +91,14 @@ if {[info exists ::env(CLOCK_MODE)]} {
       foreach pin $pins {
         puts [format "SINK %s %s %s %.3f" $::env(CLOCK_MODE) $::env(CLOCK_CORNER) [get_full_name $pin] [get_property $pin arrival_max_rise]]
       }
+    }
+  }
+
+  # Name the sinks that set the skew
+  set core_arrivals [lsort -real -index 1 $core_arrivals]
+  foreach {edge range} {earliest {0 2} latest {end-4 end}} {
+    foreach sink [lrange $core_arrivals {*}$range] {
+      puts [format "EDGE %s %s %s %s %.3f" $::env(CLOCK_MODE) $::env(CLOCK_CORNER) $edge {*}$sink]
     }
   }
 
@@ -110,6 +121,7 @@ set relative [string range $constraints [expr {[string length $root] + 1}] end]
 puts "clock_tree_report: $grade grade, constraints [join [lmap mode $modes {string cat $relative/pcc_$mode.sdc}] {, }]"
 set results {}
 set sink_lines {}
+set edge_lines {}
 foreach mode $modes {
   foreach corner [dict keys $corners] {
     puts "clock_tree_report: measuring $mode at $corner"
@@ -124,6 +136,7 @@ foreach mode $modes {
     foreach line [split $output "\n"] {
       if {[string match "RESULT *" $line]} { lappend results [lrange $line 1 end] }
       if {[string match "SINK *" $line]} { lappend sink_lines [lrange $line 1 end] }
+      if {[string match "EDGE *" $line] && $corner eq "slow"} { lappend edge_lines [lrange $line 1 end] }
       if {[string match "PERIOD *" $line]} { lappend periods "[lindex $line 1] [lindex $line 2] ns" }
     }
     if {![llength $periods]} { puts "clock_tree_report: FAIL $mode at $corner read no clock"; exit 1 }
@@ -153,6 +166,18 @@ foreach result $results {
 }
 foreach line $sink_lines {
   puts [format "sink    %-7s %-8s %s at %s ns" {*}[lrange $line 0 2] [lindex $line 3]]
+}
+
+# Name the earliest and latest core sinks at slow, and judge the skew aim,
+# which the report prints but does not fail on
+foreach line $edge_lines {
+  puts [format "edge    %-7s %-8s %-8s %s at %s ns" {*}$line]
+}
+foreach result $results {
+  lassign $result mode corner clock group count mean low high skew
+  if {$group ne "core" || $corner ne "slow"} continue
+  set aim [expr {$skew <= $skew_aim ? "within" : "over"}]
+  puts [format "clock_tree_report: %s skew %.3f ns at slow, %s the closure aim of %.2f ns" $mode $skew $aim $skew_aim]
 }
 if {[info exists ::env(CLOCK_SINKS)] && ![llength $sink_lines]} { puts "clock_tree_report: FAIL no named sink measured"; exit 1 }
 if {![llength $results]} { puts "clock_tree_report: FAIL no arrivals measured"; exit 1 }
