@@ -133,6 +133,9 @@ export PCC_GRT_CAP_MARGIN ?= 30
 # this repair cleared on a copy (runs/grade_a.rst). The nets that the router
 # cut over their own pins are freed first (runs/eco_access.rst).
 export PCC_ECO_REPAIR ?= 1
+# Antenna repair rounds after the ECO's reroute, each decided by the checker;
+# grade-a's ECO left one net over the rule after its single round
+export PCC_ECO_ANTENNA_ROUNDS ?= 3
 export PCC_ECO_SETUP_MARGIN ?= 0.1
 export PCC_ECO_SLEW_MARGIN ?= 20
 export PCC_ECO_CAP_MARGIN ?= 20

@@ -263,14 +263,18 @@ global_connect
 # Route the changed nets and repair their antennas. Fill comes after the
 # antenna repair, because its diodes cannot be legalized among fillers
 # (DPL-0036 on route-g's ECO).
+# repair_antennas returns true even when it inserts nothing, so the checker
+# decides each round. The nets that a pass cut over their pins are freed
+# again before each reroute.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-if {[repair_antennas -ratio_margin 10]} {
-
-  # Free the nets that the first pass cut over their pins again
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_routed.log]
+for {set round 1} {$violations && $round <= $::env(PCC_ECO_ANTENNA_ROUNDS)} {incr round} {
+  repair_antennas -ratio_margin 10
   foreach net_name [cut_nets] { odb::dbWire_destroy [[$block findNet $net_name] getWire] }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_antenna_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_antenna_drc_$round.rpt -verbose 1
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_$round.log]
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+puts "eco: $violations nets over the antenna rules after [expr {$round - 1}] repair rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
 
