@@ -381,16 +381,15 @@ its event.
 80 MHz grade of release 2.0
 ---------------------------
 
-The 80 MHz grade was reviewed in the same way, by reading, against the
-requirements, the changed plan and the limits of both grades. The limits of the two
-grades differ only in the ``clk_a`` and ``aclk`` periods. The port budgets at
-80 MHz were recomputed (5.625, 6.250, 6.875, 5.000 and 10.000 ns), and the
-10 ns crossing bound lies below both new periods. Hold, skew and insertion
-delay do not depend on the period. The reset length, the drain window, the
-28-cycle worst latency, the LMS commit margin and the resampler's 4 cycles in
-8 are counted in cycles and hold at 12.5 ns. The clock-switch pause keeps
-3 cycles of margin, because 8 cycles of ``clk_b`` are 11 of ``clk_a``. The
-SRAM view's minimum period and pulse width lie far below the new figures.
+The 80 MHz grade keeps every limit of the 75 MHz grade except the ``clk_a``
+and ``aclk`` periods. The port budgets at 80 MHz are 5.625, 6.250, 6.875,
+5.000 and 10.000 ns, and the 10 ns crossing bound lies below both new
+periods. Hold, skew and insertion delay do not depend on the period. The
+reset length, the drain window, the 28-cycle worst latency, the LMS commit
+margin and the resampler's 4 cycles in 8 are counted in cycles and hold at
+12.5 ns. The clock-switch pause keeps 3 cycles of margin, because 8 cycles of
+``clk_b`` are 11 of ``clk_a``. The rows below are the findings on the grade's
+plan, with the runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -417,10 +416,12 @@ SRAM view's minimum period and pulse width lie far below the new figures.
        beside the lane registers with the channel nets buffered. No cycle
        count changes.
      - ``scripts/failing_paths.tcl`` with ``GRADE=80mhz`` on release 1.2's
-       routed database at the slow corner, its endpoints counted by class in
-       the run record. Then sign-off's ``slack`` check at both grades in
-       every run, with ``scripts/worst_paths.tcl`` listing the worst path of
-       each SRAM read stage in the record.
+       routed database at the slow corner (grade-r12): 6 failing endpoints,
+       all behind the sample strobe, and the SRAM read not among them
+       (+0.494 ns after the read registers, +3.650 ns into them). On grade-b
+       sign-off's ``slack`` passes at both grades, and the same script gives
+       +1.329 ns for the half-cycle stage and +1.183 ns for the stage after
+       it (``runs/grade_b.rst``).
    * - G2
      - The integration guide gives the chip's grid 2.5% of the 3% IR-drop
        limit and turns it into 0.63 ohm for 71 mA. At 80 MHz the block draws
@@ -435,10 +436,9 @@ SRAM view's minimum period and pulse width lie far below the new figures.
      - Sign-off's ``power`` and ``ir`` checks in ``make signoff-run-80mhz``
        (``signoff/pcc_80mhz.toml``), and in both sign-off configurations a
        goal that holds ``ir_drop_pct`` to 0.5, because sign-off's own bar is
-       the whole 3%.
-       The power table of the integration guide for both grades, its
-       estimates replaced by the figures of that run and of
-       ``make signoff-run``.
+       the whole 3%. On grade-b the drop is 0.460% at 80 MHz (136.8 mW) and
+       0.43% at 75 MHz (129.6 mW), and the goal passes at both. The power
+       table of the integration guide gives both grades from these runs.
    * - G3
      - One GDS is signed off at 75 MHz as well, and there the clock-switching
        run with no core clock phase under 6.667 ns is an exit criterion. The
@@ -450,7 +450,7 @@ SRAM view's minimum period and pulse width lie far below the new figures.
        ``netlist-runs-75mhz`` and ``netlist-runs-80mhz`` make the
        clock-switching run on the routed netlist at 13.333 ns and at
        12.5 ns. Each run prints the ``clk_a`` period and the phase bound that
-       it used.
+       it used. Both passed on grade-b.
    * - G4
      - The netlist testbenches fixed ``clk_a`` at 13.333 ns and drew the
        source phases over 13,333 ps, the Makefile passed
@@ -465,4 +465,5 @@ SRAM view's minimum period and pulse width lie far below the new figures.
        clock-switching, four-state and scan shift runs at both grades, each
        printing the period and bound that it used.
        ``make netlist-period-fault`` expects each testbench to refuse a run
-       without a period. Synthesis at 12.5 ns is in the flow settings.
+       without a period. Synthesis at 12.5 ns is in the flow settings. The
+       runs passed on grade-b at both periods.

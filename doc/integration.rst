@@ -16,10 +16,9 @@ The ECO moved no pin and no cell, so the figures of release 1.1 that describe
 the outline, pins, power grid and clock ports hold for release 1.2.
 
 Release 2.0 adds an 80 MHz grade on a new layout. The next section gives what
-that changes for your chip. Release 2.0's closing run has not been made yet,
-so the rest of this page gives release 1.2's figures, and where release 2.0
-needs a new figure the section gives the plan's estimate with its arithmetic.
-The closing run's figures will replace them.
+that changes for your chip, with the figures of run grade-b, its candidate
+layout, which sign-off passed at both grades. The rest of this page still
+gives release 1.2's figures, which release 2.0's closing run will replace.
 
 Changes from release 1.2
 ------------------------
@@ -58,9 +57,11 @@ function is release 1.2's bit for bit, with the clip flags in ``STATUS`` bits
        pins (edge, layer and position) and supply pins, so your floorplan and
        top-level routing stay as they are.
    * - Layout inside the block
-     - new placement, clock tree and routing. The clock insertion delays and
-       the scan chain lengths on this page are release 1.2's until the
-       closing run gives the new ones.
+     - new placement, clock tree and routing. On grade-b the mean insertion
+       delay at the slow corner is 3.687 ns in ``func_a`` (release 1.2:
+       3.628 ns) with 0.553 ns of skew, and the scan chains hold 933, 930,
+       928, 928, 928, 928, 923 and 344 flops. The figures elsewhere on this
+       page are release 1.2's.
    * - GDS, abstract, netlists and parasitics
      - one set for both grades
    * - Constraints
@@ -73,8 +74,7 @@ function is release 1.2's bit for bit, with the clip flags in ``STATUS`` bits
        in every mode (in ``shift`` only where they reach the switch's
        synchronizers)
    * - Current per rail
-     - 71 mA at 75 MHz (route-h) and about 76 mA at 80 MHz (estimate), as
-       below
+     - 72 mA at 75 MHz and 76 mA at 80 MHz (grade-b, estimates), as below
    * - IR-drop allowance of your grid
      - about 0.59 ohm from the pads to the block's pins on each rail, set by
        the 80 MHz grade and binding at both (below)
@@ -88,41 +88,37 @@ Power at each grade
 
 The IR-drop split stays as the Power section gives it. Of the 3% of 1.80 V on
 each rail the block takes 0.5% (9 mV) and your grid 2.5% (45 mV). The 80 MHz
-grade draws more current, so the grid allowance shrinks. The 75 MHz
-figures below are route-h's and rest on the SRAMs' typical view. The 80 MHz
-figures are estimates that scale route-h's with the clock (x 80 / 75), which
-assumes that all of the power is switching power. The closing run's power and
-IR-drop figures at both grades will replace both columns, because the new
-layout's figures at 75 MHz will also differ a little from route-h's.
+grade draws more current, so the grid allowance shrinks. The figures below
+are sign-off's on grade-b, each with its grade's workload, and rest on the
+SRAMs' typical view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 75 MHz (route-h)
-     - 80 MHz (estimate)
+     - 75 MHz
+     - 80 MHz
    * - Power in the workload, typical corner, mode A
-     - 128.4 mW
-     - about 137 mW (128.4 mW x 80 / 75)
+     - 129.6 mW
+     - 136.8 mW
    * - Current per rail at 1.80 V
-     - 71 mA
-     - about 76 mA (137 mW / 1.80 V)
-   * - Block's own drop, ``VDD``
-     - 7.8 mV (0.43%)
-     - about 8.3 mV (7.8 mV x 80 / 75), within the block's 9 mV
-   * - Drop in a grid of 0.63 ohm
-     - 45 mV
-     - about 48 mV (0.63 ohm x 76 mA), so 56 mV with the block's, 3.1%
+     - 72.0 mA
+     - 76.0 mA
+   * - Block's own drop, ``VDD`` / ``VSS``
+     - 7.80 / 7.68 mV (0.43%)
+     - 8.29 / 8.16 mV (0.46% / 0.45%), within the block's 9 mV
+   * - Drop in a grid of 0.63 ohm, release 1.2's allowance
+     - 45.4 mV
+     - 47.9 mV, so 56.2 mV with the block's, 3.1%
    * - Grid allowance (45 mV over the current)
-     - 0.63 ohm (45 mV / 71 mA)
-     - about 0.59 ohm (45 mV / 76 mA)
+     - 0.62 ohm
+     - 0.59 ohm
 
 A grid sized for release 1.2 at 0.63 ohm is therefore not enough at 80 MHz.
-Size your grid for at most about 0.59 ohm on each rail, whichever grade your
-chip runs, since the same block serves both. At 75 MHz that grid drops about
-42 mV (0.59 ohm x 71 mA), within its 45 mV. Sign-off at 80 MHz measures the
-block's own drop with the 80 MHz workload and holds it to the block's 0.5%
-share, so your grid keeps its 2.5% at both grades.
+Size your grid for at most 0.59 ohm on each rail, whichever grade your chip
+runs, since the same block serves both. At 75 MHz that grid drops 42.5 mV
+(0.59 ohm x 72.0 mA), within its 45 mV. Sign-off holds the block's own drop
+to its 0.5% share at both grades, so your grid keeps its 2.5% at both.
 
 Changes from release 1.1
 ------------------------

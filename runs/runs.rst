@@ -252,8 +252,8 @@ hold at the fast corner, worst over the three modes. Clock figures are from
 Sign-off's figures at 80 MHz (``signoff/pcc_80mhz.toml``): setup at the slow
 corner in ``func_a`` and hold at the fast corner, worst over the three modes.
 Clock figures are from ``make clock-report`` at the slow corner in
-``func_a``. Records are in ``grade_r12.rst``, ``grade_a.rst`` and
-``tree_g80.rst``.
+``func_a``. Records are in ``grade_r12.rst``, ``grade_a.rst``, ``tree_g80.rst`` and
+``grade_b.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +295,13 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - 0
      - 0 router violations
      - electrical, parasitics and slack pass (``--only``)
+   * - grade-b
+     - tree pads nearest the shortfall, level at the 0.94 quantile; ECO
+       repair and three antenna rounds on
+     - 99,102
+     - +0.343 (sample counter); +1.176 at 75 MHz
+     - +0.083 (``shift``, AXI write data)
+     - 3.687 / 0.553
+     - 0
+     - clean
+     - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks)

@@ -1,19 +1,19 @@
 name,figure,value
 pcc,bench_cycles_per_sample,8
 pcc,bench_latency_cycles,11
-pcc,cell_area_um2,850228
+pcc,cell_area_um2,853205
 pcc,core_area_um2,5.91357e+06
 pcc,die_area_um2,6.01814e+06
-pcc,excepted_endpoints,732
+pcc,excepted_endpoints,702
 pcc,exceptions,10
-pcc,hold_slack_ns,0.122584
+pcc,hold_slack_ns,0.082486
 pcc,max_delays_ns,10
 pcc,period_ns,13.333
-pcc,power_mw,128.436
-pcc,setup_slack_ns,0.597023
-pcc,synth_cells,102366
-pcc,timed_endpoints,52737
-pcc,wire_length_um,4.68235e+06
+pcc,power_mw,129.553
+pcc,setup_slack_ns,1.17575
+pcc,synth_cells,102519
+pcc,timed_endpoints,52738
+pcc,wire_length_um,4.67755e+06
 pcc-eco,bench_cycles_per_sample,8
 pcc-eco,bench_latency_cycles,11
 pcc-eco,cell_area_um2,850962
@@ -29,3 +29,18 @@ pcc-eco,setup_slack_ns,0.560636
 pcc-eco,synth_cells,102519
 pcc-eco,timed_endpoints,52753
 pcc-eco,wire_length_um,4.69518e+06
+pcc_80mhz,bench_cycles_per_sample,8
+pcc_80mhz,bench_latency_cycles,11
+pcc_80mhz,cell_area_um2,853205
+pcc_80mhz,core_area_um2,5.91357e+06
+pcc_80mhz,die_area_um2,6.01814e+06
+pcc_80mhz,excepted_endpoints,702
+pcc_80mhz,exceptions,10
+pcc_80mhz,hold_slack_ns,0.082486
+pcc_80mhz,max_delays_ns,10
+pcc_80mhz,period_ns,12.5
+pcc_80mhz,power_mw,136.78
+pcc_80mhz,setup_slack_ns,0.342745
+pcc_80mhz,synth_cells,102519
+pcc_80mhz,timed_endpoints,52738
+pcc_80mhz,wire_length_um,4.67755e+06
