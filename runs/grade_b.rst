@@ -179,7 +179,15 @@ What was not run
 
 ``make signoff`` as one command from an empty ``build/`` was not run on this
 layout: the flow, the two sign-off runs and the scripts ran as separate
-commands in one clone, and from their times the whole target would take
-about 4 hours 30 minutes. ``signoff run --release`` for both grades was
-started after the two sign-off runs had recorded their figures; its results
-are given below if the runs ended before this record was written.
+commands in one clone. From their times the whole target would take about
+3 hours 20 minutes (flow 2 h 1 min, the 80 MHz sign-off 31 min beside the
+netlist runs, the 75 MHz sign-off 34 min, then the clock report and views
+about 12 min). ``signoff run --release`` ran for both grades after
+the two sign-off runs had recorded their figures, each with its own output
+folder, on the same database::
+
+   SIGNOFF PASS pcc_80mhz: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pcc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``--release`` refuses ``--record`` in the same run ("write it in a run of
+your own"), so ``make release`` follows ``make signoff``.

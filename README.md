@@ -29,7 +29,7 @@ builds from the commit given.
 | 1.0 | first closing run, RTL frozen | 851de6f | route-g | not signed off: SIGNOFF FAIL, with clock-pin slew, two slew pins and skew open |
 | 1.1 | rebuilt clock tree and scan stitch | 59c599f | route-i (layout equal to route-h's) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
 | 1.2 | `STATUS` bits 3 `CMP_FULL_SCALE` and 4 `OUT_CLIP`, as an ECO on release 1.1's routed database | f9cb9b4 | eco-d | SIGNOFF PASS for the ECO, 29 checks, and for release 1.1's rebuild, 29 checks; every step of `make signoff` passed |
-| 2.0 (candidate) | 80 MHz grade on a new layout with release 1.2's function and footprint, signed off at 80 and 75 MHz | b418c1c (flow), run in a clone | grade-b | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `make signoff` from an empty `build/` not yet measured |
+| 2.0 (candidate) | 80 MHz grade on a new layout with release 1.2's function and footprint, signed off at 80 and 75 MHz | b418c1c (flow), run in a clone | grade-b | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; `make signoff` from an empty `build/` not yet measured |
 
 Releases 1.1 and 1.2 rebuild from commit f9cb9b4 with `make signoff`: there
 release 1.1's flow runs on the frozen sources, and the clip flags are the
@@ -95,7 +95,7 @@ Open, plainly:
   command from an empty `build/`: grade-b's flow (2 hours 1 minute), its two
   sign-off runs, the netlist runs, the clock report and the views ran as
   separate commands in one fresh clone. From their times the whole target
-  would take about 4 hours 30 minutes, which was not measured. `signoff run --release` for both grades was started on grade-b after the two recorded runs; see `runs/grade_b.rst`.
+  would take about 3 hours 20 minutes (flow 2 h 1 min, sign-off runs 31 and 34 min, clock report and views about 12 min), which was not measured. `signoff run --release` passed for both grades on grade-b (29 checks each) after the two recorded runs.
 - The clock skew is 0.553 ns at the slow corner, 3 ps over the 0.55 ns
   closure aim and inside the 0.6 ns limit, with the mean at 3.687 ns, 13 ps
   inside the 3.7 ns aim. The latest sinks are the port-0 read registers of
