@@ -419,9 +419,10 @@ plan, with the runs that cover them.
        routed database at the slow corner (grade-r12): 6 failing endpoints,
        all behind the sample strobe, and the SRAM read not among them
        (+0.494 ns after the read registers, +3.650 ns into them). On grade-b
-       sign-off's ``slack`` passes at both grades, and the same script gives
-       +1.329 ns for the half-cycle stage and +1.183 ns for the stage after
-       it (``runs/grade_b.rst``).
+       and on rel-20, release 2.0's closing run, which rebuilt the same
+       layout, sign-off's ``slack`` passes at both grades, and the same
+       script gives +1.329 ns for the half-cycle stage and +1.183 ns for the
+       stage after it (``runs/grade_b.rst``, ``runs/rel_20.rst``).
    * - G2
      - The integration guide gives the chip's grid 2.5% of the 3% IR-drop
        limit and turns it into 0.63 ohm for 71 mA. At 80 MHz the block draws
@@ -436,7 +437,7 @@ plan, with the runs that cover them.
      - Sign-off's ``power`` and ``ir`` checks in ``make signoff-run-80mhz``
        (``signoff/pcc_80mhz.toml``), and in both sign-off configurations a
        goal that holds ``ir_drop_pct`` to 0.5, because sign-off's own bar is
-       the whole 3%. On grade-b the drop is 0.460% at 80 MHz (136.8 mW) and
+       the whole 3%. On grade-b and rel-20 the drop is 0.460% at 80 MHz (136.8 mW) and
        0.43% at 75 MHz (129.6 mW), and the goal passes at both. The power
        table of the integration guide gives both grades from these runs.
    * - G3
@@ -450,7 +451,7 @@ plan, with the runs that cover them.
        ``netlist-runs-75mhz`` and ``netlist-runs-80mhz`` make the
        clock-switching run on the routed netlist at 13.333 ns and at
        12.5 ns. Each run prints the ``clk_a`` period and the phase bound that
-       it used. Both passed on grade-b.
+       it used. Both passed on grade-b, and in ``make signoff`` on rel-20.
    * - G4
      - The netlist testbenches fixed ``clk_a`` at 13.333 ns and drew the
        source phases over 13,333 ps, the Makefile passed
@@ -466,4 +467,4 @@ plan, with the runs that cover them.
        printing the period and bound that it used.
        ``make netlist-period-fault`` expects each testbench to refuse a run
        without a period. Synthesis at 12.5 ns is in the flow settings. The
-       runs passed on grade-b at both periods.
+       runs passed on grade-b and on rel-20 at both periods.

@@ -8,17 +8,11 @@ for the sampling PLL. This page gives what you need to place, power, clock and
 time it in the chip. The function of the ports is given in the interface
 description, and the behaviour behind them in the specification.
 
-This page describes release 1.2, which adds two sticky flags to ``STATUS`` as
-an ECO on the routed database of release 1.1. Figures marked route-h come from
-release 1.1's routed database and sign-off, which the closing run route-i
-rebuilt exactly. Figures marked eco-d come from release 1.2's closing run.
-The ECO moved no pin and no cell, so the figures of release 1.1 that describe
-the outline, pins, power grid and clock ports hold for release 1.2.
-
-Release 2.0 adds an 80 MHz grade on a new layout. The next section gives what
-that changes for your chip, with the figures of run grade-b, its candidate
-layout, which sign-off passed at both grades. The rest of this page still
-gives release 1.2's figures, which release 2.0's closing run will replace.
+This page describes release 2.0: one layout, closed at 80 MHz and signed
+off at 80 MHz and at 75 MHz on one GDS, with release 1.2's function and
+footprint. Figures marked rel-20 come from release 2.0's closing run, in which
+``make signoff`` built every result from an empty build folder. Where the two
+grades differ, this page gives both.
 
 Changes from release 1.2
 ------------------------
@@ -57,11 +51,11 @@ function is release 1.2's bit for bit, with the clip flags in ``STATUS`` bits
        pins (edge, layer and position) and supply pins, so your floorplan and
        top-level routing stay as they are.
    * - Layout inside the block
-     - new placement, clock tree and routing. On grade-b the mean insertion
-       delay at the slow corner is 3.687 ns in ``func_a`` (release 1.2:
-       3.628 ns) with 0.553 ns of skew, and the scan chains hold 933, 930,
-       928, 928, 928, 928, 923 and 344 flops. The figures elsewhere on this
-       page are release 1.2's.
+     - new placement, clock tree and routing. The mean insertion delay at
+       the slow corner is 3.687 ns in ``func_a`` (release 1.2: 3.628 ns)
+       with 0.553 ns of skew (release 1.2: 0.593 ns), as the Clocks section
+       gives, and the scan chains hold 933, 930, 928, 928, 928, 928, 923 and
+       344 flops (release 1.2: 932, 929, 929, 927, 927, 927, 927 and 344)
    * - GDS, abstract, netlists and parasitics
      - one set for both grades
    * - Constraints
@@ -74,7 +68,7 @@ function is release 1.2's bit for bit, with the clip flags in ``STATUS`` bits
        in every mode (in ``shift`` only where they reach the switch's
        synchronizers)
    * - Current per rail
-     - 72 mA at 75 MHz and 76 mA at 80 MHz (grade-b, estimates), as below
+     - 72 mA at 75 MHz and 76 mA at 80 MHz (rel-20, estimates), as below
    * - IR-drop allowance of your grid
      - about 0.59 ohm from the pads to the block's pins on each rail, set by
        the 80 MHz grade and binding at both (below)
@@ -89,7 +83,7 @@ Power at each grade
 The IR-drop split stays as the Power section gives it. Of the 3% of 1.80 V on
 each rail the block takes 0.5% (9 mV) and your grid 2.5% (45 mV). The 80 MHz
 grade draws more current, so the grid allowance shrinks. The figures below
-are sign-off's on grade-b, each with its grade's workload, and rest on the
+are sign-off's on rel-20, each with its grade's workload, and rest on the
 SRAMs' typical view, so they are estimates.
 
 .. list-table::
@@ -156,8 +150,7 @@ Views
 parasitics, then reads each one back in a fresh session (``make check-views``
 repeats the second part alone). Both targets stop on any error. The read-back
 also fails when a view of either grade is missing, or when a constraints
-file's clock periods are not its grade's. Release 1.2's views were made by
-``make eco-views`` at its own commit, into ``build/flow/eco_views``.
+file's clock periods are not its grade's.
 
 The GDS, abstract, netlists and parasitics serve both grades and lie in
 ``build/flow/views`` itself. The constraints and timing models of each grade
@@ -220,7 +213,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - route-h
+     - rel-20 (release 1.2's footprint)
    * - Outline
      - 3103.16 x 1939.36 um, origin at the south-west corner
    * - Core
@@ -240,7 +233,7 @@ beside the logic that they serve.
      - Pins
      - Layer and size
      - Pitch
-     - Window (route-h)
+     - Window (rel-20)
    * - west
      - composite, reference, ``switch_pause``
      - 48
@@ -266,7 +259,11 @@ beside the logic that they serve.
      - 0.92 um
      - x = 2733.6 to 2737.2 um
 
-The clock pins sit about 116 um west of the keep-out.
+The clock pins sit about 116 um west of the keep-out. The outline, keep-out
+and every pin are release 1.2's: the project's footprint check compared the
+placed design of rel-20 with release 1.2's list of 1,642 items (outline,
+keep-out, each signal pin's edge, layer and position, and the supply pins)
+and found no difference.
 
 Signals inside the block route on met1 to met4, and the power grid adds met4
 and met5 straps over the whole core. The abstract therefore obstructs li1 to
@@ -307,21 +304,10 @@ pins, because the block's grid is fed nowhere else.
 The static IR-drop limit is 3% of the supply on each rail, counted from the
 chip's supply pads to the worst cell, so the block and your grid share it. The
 block takes 0.5% and your grid up to the block's pins the remaining 2.5%.
-Sign-off measured the block's own drop with ideal supplies at its met5 pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - route-h
-   * - Power in the workload, typical corner, mode A
-     - 128.4 mW (estimate, SRAMs at their typical view)
-   * - Current per rail at 1.80 V
-     - 71 mA
-   * - Block's own drop, ``VDD`` / ``VSS``
-     - 0.43% / 0.42% (7.8 / 7.7 mV)
-   * - Left for your grid (2.5% at 1.80 V)
-     - 45 mV, so at most about 0.63 ohm from the pads to the pins on each rail
+Sign-off measured the block's own drop with ideal supplies at its met5 pins,
+with each grade's workload. The block's current and drop at each grade, and
+the grid allowance of at most 0.59 ohm on each rail that follows from them,
+are in the section Power at each grade above.
 
 Clocks
 ------
@@ -345,41 +331,49 @@ paths to and from the block.
      - Fast mean
    * - ``func_a``
      - ``clk_a``, core tree
-     - 3.628 (3.417 to 4.010) ns
-     - 2.013 ns
-     - 1.338 ns
+     - 3.687 (3.474 to 4.027) ns
+     - 2.047 ns
+     - 1.358 ns
    * - ``func_b``
      - ``clk_b``, core tree
-     - 3.618 (3.406 to 3.999) ns
-     - 2.007 ns
-     - 1.334 ns
+     - 3.686 (3.473 to 4.026) ns
+     - 2.046 ns
+     - 1.357 ns
    * - ``func_a``, ``func_b``
      - ``aclk``, AXI side
-     - 3.281 (3.263 to 3.302) ns
-     - 1.801 ns
-     - 1.196 ns
+     - 3.308 (3.295 to 3.327) ns
+     - 1.819 ns
+     - 1.208 ns
    * - ``func_a``, ``func_b``
      - ``clk_a`` and ``clk_b``, switch synchronizers
-     - 0.79 ns
-     - 0.44 ns
+     - 0.78 ns
+     - 0.43 ns
      - 0.29 ns
    * - ``shift``
      - ``scan_clk``, core tree
-     - 3.778 (3.566 to 4.159) ns
-     - 2.122 ns
-     - 1.415 ns
+     - 4.016 (3.803 to 4.356) ns
+     - 2.246 ns
+     - 1.489 ns
    * - ``shift``
      - ``scan_clk``, AXI side
-     - 4.118 (4.100 to 4.139) ns
-     - 2.254 ns
-     - 1.491 ns
+     - 4.318 (4.305 to 4.337) ns
+     - 2.359 ns
+     - 1.555 ns
 
-These are eco-d's figures from ``make eco-clock-report``, with sign-off's
-parasitics of the ECO's database. The ECO moved the latest sink by 2 ps and no
-mean by more than 1 ps from release 1.1's. The specification's target is a mean of 3.5 ns +/- 0.4 ns at the
-slow corner in ``func_a`` and ``func_b``, to match the down-converter and the
-demodulator behind identical muxes. The timing models also carry
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin.
+These are rel-20's figures from ``make clock-report``, with sign-off's
+parasitics and the 80 MHz constraints. Insertion delay does not depend on the
+clock periods, so they hold at both grades. Against release 1.2 the means at
+the slow corner are later: the core tree's by 59 ps in ``func_a`` and 68 ps
+in ``func_b``, the ``aclk`` side's by 27 ps, and in ``shift`` both by about
+0.2 ns (238 ps at the core tree, 200 ps at the AXI side). In ``shift`` the
+scan clock's path from its pin to the core's test mux has one ``buf_2`` more
+than release 1.2's (four, placed by the flow's repair in placement), and
+reaches the mux 0.172 ns later (1.233 against 1.061 ns, read with OpenSTA on
+both routed databases with sign-off's parasitics). The specification's target is a mean of
+3.5 ns +/- 0.4 ns at the slow corner in ``func_a`` and ``func_b``, to match
+the down-converter and the demodulator behind identical muxes. The timing
+models also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+each clock pin.
 
 Switching between the sources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,11 +444,11 @@ Scan
    * - Chains
      - Ports
      - Clock
-     - Flops per chain (eco-d)
+     - Flops per chain (rel-20)
    * - 0 to 6
      - ``scan_in[0:6]``, ``scan_out[0:6]``
      - core tree, on ``scan_clk``
-     - 932, 929, 929, 927, 927, 927, 927
+     - 933, 930, 928, 928, 928, 928, 923
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``aclk`` flops, on ``scan_clk``

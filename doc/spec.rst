@@ -802,7 +802,8 @@ Synthesis at 12.5 ns gives the same netlist as at 13.333 ns, because the flow
 maps with ABC's area script, which does not read the period. The layout is
 closed by placement, sizing and buffering at 12.5 ns. RTL is changed only
 where a class needs more than the flow can give, and then keeps every cycle
-count. None needed it. On the 80 MHz layout (run grade-b) the worst setup
+count. None needed it. On the 80 MHz layout (runs grade-b and rel-20, release
+2.0's closing run, which rebuilt it exactly) the worst setup
 slack at the slow corner in ``func_a`` is +0.343 ns at 80 MHz and +1.176 ns
 at 75 MHz, on the sample counter, and the half-cycle stage into the read
 registers keeps +1.329 ns.
@@ -817,10 +818,12 @@ meets 0.6 ns by 7 ps, and a mean insertion delay of 3.3 to 3.7 ns in
 the clock report says why, and 0.6 ns stays the limit. The report names the
 earliest and latest sinks at the slow corner. Each early leaf takes the delay
 pad nearest its shortfall below the 0.94 quantile of the leaf arrivals, and
-a pad that lifts its leaf above that level is stepped down. On grade-b the
-mean is 3.687 ns and the skew 0.553 ns, set by the port-0 read registers of
-the SRAM by the west core edge. Lifting the earliest sinks further lifts the
-mean over 3.7 ns.
+a pad that lifts its leaf above that level is stepped down. On release 2.0
+(run rel-20) the mean is 3.687 ns and the skew 0.553 ns, 3 ps over the aim.
+The SRAM clock pins do not set it, since they arrive by 3.999 ns: seven port-0
+read registers of the SRAM by the south-west core corner, on one leaf at the
+end of a long rib, arrive at 4.027 ns. Lifting the earliest sinks further
+lifts the mean over 3.7 ns.
 
 The clock-switching, four-state and scan shift runs on the routed netlist are
 made at each grade's periods. The ``clk_a`` period is a parameter that

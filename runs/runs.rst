@@ -252,8 +252,8 @@ hold at the fast corner, worst over the three modes. Clock figures are from
 Sign-off's figures at 80 MHz (``signoff/pcc_80mhz.toml``): setup at the slow
 corner in ``func_a`` and hold at the fast corner, worst over the three modes.
 Clock figures are from ``make clock-report`` at the slow corner in
-``func_a``. Records are in ``grade_r12.rst``, ``grade_a.rst``, ``tree_g80.rst`` and
-``grade_b.rst``.
+``func_a``. Records are in ``grade_r12.rst``, ``grade_a.rst``, ``tree_g80.rst``,
+``grade_b.rst`` and ``rel_20.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +305,14 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - 0
      - clean
      - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks)
+   * - rel-20
+     - ``make signoff`` from an empty ``build/`` at commit 90fd4bb, 8
+       threads, one command (2 h 51 min); release 2.0
+     - 99,102 (layout equal to grade-b's)
+     - +0.343; +1.176 at 75 MHz
+     - +0.083 (``shift``, AXI write data)
+     - 3.687 / 0.553
+     - 0
+     - clean
+     - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks), every step of
+       ``make signoff`` passed; ``--release`` PASS at both (29 checks)
