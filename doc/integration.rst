@@ -368,8 +368,8 @@ in ``func_b``, the ``aclk`` side's by 27 ps, and in ``shift`` both by about
 0.2 ns (238 ps at the core tree, 200 ps at the AXI side). In ``shift`` the
 scan clock's path from its pin to the core's test mux has one ``buf_2`` more
 than release 1.2's (four, placed by the flow's repair in placement), and
-reaches the mux 0.172 ns later (1.233 against 1.061 ns, read with OpenSTA on
-both routed databases with sign-off's parasitics). The specification's target is a mean of
+reaches the mux 0.172 ns later (1.233 against 1.061 ns, read in a one-off
+OpenROAD session on both routed databases with sign-off's slow parasitics). The specification's target is a mean of
 3.5 ns +/- 0.4 ns at the slow corner in ``func_a`` and ``func_b``, to match
 the down-converter and the demodulator behind identical muxes. The timing
 models also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on

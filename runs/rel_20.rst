@@ -10,6 +10,10 @@ estimates. Report excerpts are in ``rel_20_reports.txt``.
 
 .. image:: rel_20.png
 
+The picture is ``scripts/layout_picture.py --run rel-20 --width 1000`` on
+rel-20's ``6_final.odb``, run after ``make signoff``, whose own picture is
+1,600 pixels wide.
+
 The routed database is grade-b's (``grade_b.rst``): the flow gave the same
 ``6_final.def`` and ``6_final.v``, byte for byte, and a synthesized netlist
 that differs only in the source paths of its attributes. So grade-b's
@@ -189,8 +193,9 @@ constraints, sign-off's parasitics); insertion and skew do not depend on the
 period. The ``shift`` insertion is 0.238 ns above release 1.2's, because the
 scan clock's path from its pin to the core's test mux has four ``buf_2``
 placed by the flow's repair in placement, one more than release 1.2's, and
-reaches the mux 0.172 ns later (1.233 against 1.061 ns, OpenSTA on both
-routed databases with sign-off's slow parasitics). ``shift`` hold, at the AXI
+reaches the mux 0.172 ns later (1.233 against 1.061 ns, read in a one-off
+OpenROAD session on both routed databases with sign-off's slow parasitics,
+the ``shift`` constraints of the 75 MHz grade). ``shift`` hold, at the AXI
 write data inputs against ``scan_clk``, fell with it from +0.123 to
 +0.083 ns at fast, inside the limit.
 
@@ -200,8 +205,11 @@ Clock skew and the SRAM clock pins
 The clock report gives 0.553 ns at the slow corner in every mode, 3 ps over
 the 0.55 ns closure aim and 47 ps inside the 0.6 ns limit, with the mean at
 3.687 ns in ``func_a``, inside the 3.3 to 3.7 ns aim. Its latest sinks are
-registers, not SRAM clock pins. OpenSTA on rel-20's database with sign-off's
-slow parasitics and the 80 MHz ``func_a`` constraints gives:
+registers, not SRAM clock pins. A one-off OpenROAD session, not kept in the
+repository, read rel-20's database with sign-off's slow parasitics and the
+80 MHz ``func_a`` constraints, listed the arrival at every SRAM clock pin and
+register clock pin, and traced the latest registers' clock drivers back to
+the trunk. It gives:
 
 * The SRAM clock pins arrive at 3.561 to 3.999 ns; the latest is ``clk0``
   of ``bank[2]``.
