@@ -328,6 +328,8 @@ set wire_capacitance [expr {$::env(PCC_CLOCK_WIRE_CAP) / double($dbu)}]
 set leaf_input [get_property [lindex [get_lib_pins */[$leaf_master getName]/A] 0] capacitance]
 set leaves 0
 set rib_count 0
+set split_leaves 0
+set split_reach [expr {$::env(PCC_LEAF_SPLIT_REACH) * $dbu}]
 dict for {key members} [dict create {*}[lsort -stride 2 -index 0 [dict get $groups]]] {
   lassign $key column side
   set rib_x [expr {[$core xMin] + ($column + 0.5) * $column_width}]
@@ -363,13 +365,42 @@ dict for {key members} [dict create {*}[lsort -stride 2 -index 0 [dict get $grou
       incr rib_count
     }
     lassign [dict get $open_ribs $path_x] rib rib_branches rib_leaves
-    set leaf [add_clock_cell $leaf_master clock_leaf_${column}_${side}_$leaves $rib $leaf_x $leaf_y]
+    # A leaf at the end of a long rib goes part of the way back towards the
+    # spine along the rib's path, so that the rib buffer and the leaf each
+    # drive a part of the wire. On rel-21 the latest sinks hung on leaves at
+    # the end of single-leaf ribs of 1.2 to 1.6 mm by the core edge, whose
+    # rib buffers took 0.8 ns into 0.5 to 0.57 ns edges at the leaves.
+    set rib_y [expr {$centre_y + $offset * $dbu}]
+    set vertical [expr {abs($leaf_y - $rib_y)}]
+    set rib_length [expr {$vertical + $branch}]
+    set place_x $leaf_x
+    set place_y $leaf_y
+    if {$rib_length > $split_reach} {
+      # A leaf of flops stays within PCC_LEAF_TAIL of its end of the rib,
+      # since its wire to them sets their clock-pin slew, which the
+      # specification bounds at 150 ps at typical; the SRAMs' clock pins are
+      # held to the electrical limits only
+      set macros_only 1
+      foreach sink $leaf_sinks {
+        if {![[[[lindex $sink 0] getInst] getMaster] isBlock]} { set macros_only 0 }
+      }
+      set along [expr {$::env(PCC_LEAF_SPLIT) * $rib_length}]
+      if {!$macros_only} { set along [expr {max($along, $rib_length - $::env(PCC_LEAF_TAIL) * $dbu)}] }
+      if {$along <= $vertical} {
+        set place_x $path_x
+        set place_y [expr {$rib_y + ($leaf_y >= $rib_y ? $along : -$along)}]
+      } else {
+        set place_x [expr {$path_x + ($leaf_x >= $path_x ? 1 : -1) * ($along - $vertical)}]
+      }
+      incr split_leaves
+    }
+    set leaf [add_clock_cell $leaf_master clock_leaf_${column}_${side}_$leaves $rib $place_x $place_y]
     foreach sink $leaf_sinks { [lindex $sink 0] connect $leaf }
     dict set open_ribs $path_x [list $rib [expr {$rib_branches + $branch}] [expr {$rib_leaves + 1}]]
     incr leaves
   }
 }
-puts "clock_tree: spine with $rib_count rib buffers and $leaves leaf buffers"
+puts "clock_tree: spine with $rib_count rib buffers and $leaves leaf buffers, $split_leaves of them part way along ribs over $::env(PCC_LEAF_SPLIT_REACH) um"
 
 # Connect the new cells to the supplies
 global_connect
@@ -378,45 +409,21 @@ global_connect
 # leaves nearest the spine arrive first
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set leaf_insts {}
 set leaf_arrivals {}
 foreach inst $::clock_tree_cells {
   if {![string match clock_leaf_* [$inst getName]]} continue
-  set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-  lappend leaf_arrivals [list $inst $arrival]
+  lappend leaf_insts $inst
+  lappend leaf_arrivals [get_property [get_pins [$inst getName]/X] arrival_max_rise]
 }
 # Pad up to a high quantile of the arrivals rather than to the latest leaf,
 # so that a few far leaves by the core edge do not lift the whole tree. Each
 # early leaf takes the pad whose listed delay comes nearest to its shortfall
 # below the level less the slack.
-set ordered [lsort -real [lmap leaf $leaf_arrivals { lindex $leaf 1 }]]
+set ordered [lsort -real $leaf_arrivals]
 set latest [lindex $ordered end]
-set level [lindex $ordered [expr {int($::env(PCC_PAD_QUANTILE) * ([llength $ordered] - 1))}]]
-set target [expr {$level - $::env(PCC_PAD_SLACK)}]
-set pad_delays [dict create]
-foreach {delay cell} $::env(PCC_PAD_CELLS) { dict set pad_delays $cell $delay }
-set padded {}
-foreach leaf $leaf_arrivals {
-  lassign $leaf inst arrival
-  set shortfall [expr {$target - $arrival}]
-  set pad {}
-  set error [expr {abs($shortfall)}]
-  foreach {delay cell} $::env(PCC_PAD_CELLS) {
-    if {abs($shortfall - $delay) < $error} {
-      set pad $cell
-      set error [expr {abs($shortfall - $delay)}]
-    }
-  }
-  if {$pad eq {}} continue
-  set input [$inst findITerm A]
-  set rib_net [$input getNet]
-  $input disconnect
-  set box [$inst getBBox]
-  set pad_net [add_clock_cell [[ord::get_db] findMaster $pad] [$inst getName]_pad $rib_net \
-    [expr {[$box xMin] - 4 * $dbu}] [$box yMin]]
-  $input connect $pad_net
-  lappend padded [list $inst $arrival [[ord::get_db_block] findInst [$inst getName]_pad]]
-}
-global_connect
+set ::pad_level [lindex $ordered [expr {int($::env(PCC_PAD_QUANTILE) * ([llength $ordered] - 1))}]]
+set ::pad_target [expr {$::pad_level - $::env(PCC_PAD_SLACK)}]
 
 # Step down a pad that lifts its leaf above the level, since a listed delay
 # is only the typical load's
@@ -428,41 +435,88 @@ proc smaller_pad {cell} {
   }
   return {}
 }
-estimate_parasitics -placement
-set pads [dict create]
-set added [dict create]
-set stepped 0
-foreach entry $padded {
-  lassign $entry inst before pad
-  set after [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-  set cell [[$pad getMaster] getName]
-  dict lappend added $cell [expr {$after - $before}]
-  if {$after > $level} {
-    set smaller [smaller_pad $cell]
-    incr stepped
-    if {$smaller eq {}} {
-      set pad_net [[$inst findITerm A] getNet]
-      set rib_net [[$pad findITerm A] getNet]
-      [$inst findITerm A] disconnect
-      set ::clock_tree_cells [lsearch -all -inline -not -exact $::clock_tree_cells $pad]
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $pad_net
-      [$inst findITerm A] connect $rib_net
-      continue
+
+# One pass: pad each listed leaf that is early by its present arrival, then
+# step down each new pad that lifts its leaf above the level
+proc pad_pass {leaves} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set padded {}
+  # Measure every leaf before any pad changes the ribs' loads
+  set arrivals [lmap inst $leaves { get_property [get_pins [$inst getName]/X] arrival_max_rise }]
+  foreach inst $leaves arrival $arrivals {
+    set shortfall [expr {$::pad_target - $arrival}]
+    set pad {}
+    set error [expr {abs($shortfall)}]
+    foreach {delay cell} $::env(PCC_PAD_CELLS) {
+      if {abs($shortfall - $delay) < $error} {
+        set pad $cell
+        set error [expr {abs($shortfall - $delay)}]
+      }
     }
-    $pad swapMaster [[ord::get_db] findMaster $smaller]
-    set cell $smaller
+    if {$pad eq {}} continue
+    set input [$inst findITerm A]
+    set rib_net [$input getNet]
+    $input disconnect
+    set box [$inst getBBox]
+    set pad_net [add_clock_cell [[ord::get_db] findMaster $pad] [$inst getName]_pad $rib_net \
+      [expr {[$box xMin] - 4 * $dbu}] [$box yMin]]
+    $input connect $pad_net
+    lappend padded [list $inst $arrival [[ord::get_db_block] findInst [$inst getName]_pad]]
   }
-  dict incr pads $cell
+  global_connect
+  estimate_parasitics -placement
+  set stepped 0
+  set removed 0
+  foreach entry $padded {
+    lassign $entry inst before pad
+    set after [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    set cell [[$pad getMaster] getName]
+    dict lappend ::pad_added $cell [expr {$after - $before}]
+    if {$after > $::pad_level} {
+      set smaller [smaller_pad $cell]
+      incr stepped
+      if {$smaller eq {}} {
+        set pad_net [[$inst findITerm A] getNet]
+        set rib_net [[$pad findITerm A] getNet]
+        [$inst findITerm A] disconnect
+        set ::clock_tree_cells [lsearch -all -inline -not -exact $::clock_tree_cells $pad]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        [$inst findITerm A] connect $rib_net
+        incr removed
+        continue
+      }
+      $pad swapMaster [[ord::get_db] findMaster $smaller]
+    }
+  }
+  global_connect
+  puts "clock_tree: pad pass over [llength $leaves] leaves added [llength $padded] pads, $stepped over the level stepped down, $removed of them removed"
 }
-global_connect
-foreach cell [dict keys $added] {
-  set delays [dict get $added $cell]
+
+# A pad's input loads its rib less than a leaf's does, so the first pass
+# speeds up the ribs that it pads, and the leaves left on them unpadded come
+# earlier: on rel-21's placement the earliest sinks hung on such leaves,
+# about 0.15 ns under the pass's target. Later passes pad those leaves.
+set ::pad_added [dict create]
+pad_pass $leaf_insts
+for {set pass 1} {$pass < $::env(PCC_PAD_PASSES)} {incr pass} {
+  set unpadded [lmap inst $leaf_insts {
+    if {[[ord::get_db_block] findInst [$inst getName]_pad] ne "NULL"} continue
+    set inst
+  }]
+  pad_pass $unpadded
+}
+set pads [dict create]
+foreach inst $::clock_tree_cells {
+  if {[string match clock_leaf_*_pad [$inst getName]]} { dict incr pads [[$inst getMaster] getName] }
+}
+foreach cell [dict keys $::pad_added] {
+  set delays [dict get $::pad_added $cell]
   set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
   puts [format "clock_tree: %s added %.3f ns on average to %d leaves" $cell $mean [llength $delays]]
 }
-puts "clock_tree: $stepped pads over the level stepped down"
-puts "clock_tree: latest leaf at [format %.3f $latest] ns, padded to [format %.3f $level] ns, pads added: $pads"
+puts "clock_tree: latest leaf at [format %.3f $latest] ns, padded to [format %.3f $::pad_level] ns, pads added: $pads"
 
 # Build the aclk tree as a trunk from its test mux to the AXI registers and
 # leaves there, with delay cells at its head to bring it to the core tree's

@@ -110,6 +110,14 @@ export PCC_LEAF_CELL ?= sky130_fd_sc_hd__buf_16
 # sinks with long wires broke the clock-pin slew limit at typical
 export PCC_CLUSTER_SIZE ?= 20
 export PCC_CLUSTER_DIAMETER ?= 130
+# A leaf whose rib would run over PCC_LEAF_SPLIT_REACH um stands at
+# PCC_LEAF_SPLIT of the rib's path from the rib buffer, and drives the rest,
+# but a leaf of flops stands no more than PCC_LEAF_TAIL um from its end of
+# the rib, for their clock-pin slew at typical (at half way, 0.197 ns on
+# rel-21's placement against the bar of 0.15)
+export PCC_LEAF_SPLIT_REACH ?= 900
+export PCC_LEAF_SPLIT ?= 0.5
+export PCC_LEAF_TAIL ?= 300
 # The aclk leaves all hang on the last aclk trunk buffer
 export PCC_AXI_CLUSTER_SIZE ?= 26
 export PCC_AXI_CLUSTER_DIAMETER ?= 160
@@ -119,9 +127,20 @@ export PCC_PAD_SLACK ?= 0.10
 # The padding level is this quantile of the leaf arrivals, so that a few
 # far leaves by the core edge do not lift the whole tree. With each leaf
 # padded to the nearest listed delay, 0.94 kept the placed tree's mean near
-# 3.84 ns and its skew near 0.52 ns at the slow corner (runs/tree_g80.rst).
-export PCC_PAD_QUANTILE ?= 0.94
-export PCC_PAD_CELLS ?= 0.15 sky130_fd_sc_hd__clkbuf_2 0.4 sky130_fd_sc_hd__clkdlybuf4s15_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2
+# 3.84 ns and its skew near 0.52 ns at the slow corner (runs/tree_g80.rst);
+# rel-21's routed mean came out 3.717 ns with it. With the far leaves part
+# way along their ribs, two passes and the clkbuf_8 pad, 0.90 gave a mean of
+# 3.859 ns and a skew of 0.473 ns on rel-21's placement with placement
+# parasitics, about 0.18 ns above and 0.05 ns below the routed figures
+# (run tree-i).
+export PCC_PAD_QUANTILE ?= 0.90
+# Passes of padding: a later pass pads the leaves that an earlier one left
+# unpadded and that have come early since
+export PCC_PAD_PASSES ?= 2
+# The listed delays choose the pad and are in the order of the pads' delays;
+# on rel-21's placement clkbuf_8 added 0.145 ns and clkbuf_2 0.18 ns on
+# average, and clkbuf_8 served the leaves whose shortfall clkbuf_2 overshot
+export PCC_PAD_CELLS ?= 0.10 sky130_fd_sc_hd__clkbuf_8 0.15 sky130_fd_sc_hd__clkbuf_2 0.4 sky130_fd_sc_hd__clkdlybuf4s15_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2
 
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PCC_ROOT)/flow/pre_global_route.tcl
