@@ -84,8 +84,14 @@ foreach name $leaf_names {
   set sinks {}
   foreach iterm [$leaf_net getITerms] {
     if {![$iterm isInputSignal]} continue
+    # Antenna diodes stay on the leaf's own net
+    if {[string match *diode* [[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    puts "eco: clock leaf $name kept, it drives [llength $sinks] clock pin"
+    continue
   }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]

@@ -15,6 +15,12 @@ set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 set leaves {}
 foreach pin [all_registers -clock_pins] {
+  # all_registers returns the SRAMs' clock pins too, which sign-off holds to
+  # the electrical limits only; their leaves stand part way along long ribs,
+  # and splitting one (one pin and its antenna diodes) stopped rel-21b's
+  # first run
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} continue
   set slew [get_property $pin slew_max_rise]
   if {$slew eq "" || $slew < $::env(PCC_ECO_CLOCK_SLEW)} continue
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]

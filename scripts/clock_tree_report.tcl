@@ -60,10 +60,16 @@ if {[info exists ::env(CLOCK_MODE)]} {
     estimate_parasitics -placement
   }
 
-  # Collect the sinks: flop clock pins and both SRAM clock pins
-  set sinks [all_registers -clock_pins]
-  foreach inst [get_cells -hier -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] {
-    lappend sinks {*}[get_pins -of_objects $inst -filter "name == clk0 || name == clk1"]
+  # Collect the sinks: flop clock pins and both SRAM clock pins, each once,
+  # since all_registers returns the SRAMs' clock pins as well
+  set sinks {}
+  set seen [dict create]
+  set srams [get_cells -hier -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]
+  foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $srams -filter "name == clk0 || name == clk1"]] {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    lappend sinks $pin
   }
 
   # Split off the sinks that sit ahead of the core tree, such as the switch synchronizers
