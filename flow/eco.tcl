@@ -85,7 +85,7 @@ foreach name $leaf_names {
   foreach iterm [$leaf_net getITerms] {
     if {![$iterm isInputSignal]} continue
     # Antenna diodes stay on the leaf's own net
-    if {[string match *diode* [[$iterm getInst] getMaster] getName]]} continue
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }

@@ -19,8 +19,7 @@ foreach pin [all_registers -clock_pins] {
   # the electrical limits only; their leaves stand part way along long ribs,
   # and splitting one (one pin and its antenna diodes) stopped rel-21b's
   # first run
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {[[$inst getMaster] isBlock]} continue
+  if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set slew [get_property $pin slew_max_rise]
   if {$slew eq "" || $slew < $::env(PCC_ECO_CLOCK_SLEW)} continue
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
