@@ -499,7 +499,7 @@ findings on its plan, each with the test or run that covers it.
        clock-switch pauses and 88 times under traffic, always 0x5043_0201
        with OKAY; full-strobe writes OKAY with no effect, partial strobes
        SLVERR; the unmapped-offset case moved to 0x02C. The new checks fail
-       on release 2.0's RTL. Sign-off's ``bench`` passed 18 of 18 at both grades on rel-21, and on the trial with 0x5043_0202.
+       on release 2.0's RTL. Sign-off's ``bench`` passed 18 of 18 at both grades on rel-21 and rel-21b, and on rel-21b's trial with 0x5043_0202 at both grades.
    * - H2
      - Spares placed before the scan stitch are taken by it, since every flop
        with a scan pin and no clock goes onto one tie net. With about 200
@@ -511,7 +511,7 @@ findings on its plan, each with the test or run that covers it.
        and the stitch skips them. Each group has its own tie. They are held
        in place, repair leaves the gates, ties and tie nets alone, and the
        spare flops are not dont_touch.
-     - On rel-21 the groups were made after the stitch, which left the same 16 switch flops off the chains as on rel-20 (8 chains, 6,842 flops); the tree stage completed; the floorplan check found every spare input on its own group's tie net, placed and routed; ``electrical`` passed at both grades.
+     - On rel-21 and rel-21b the groups were made after the stitch, which left the same 16 switch flops off the chains as on rel-20 (8 chains, 6,842 flops); the tree stage completed; the floorplan check found every spare input on its own group's tie net, placed and routed; ``electrical`` passed at both grades.
    * - H3
      - The floorplan's tie repair runs before any hook after the floorplan,
        and replaces each revision ``conb_1`` by a new tie at its load under a
@@ -524,7 +524,7 @@ findings on its plan, each with the test or run that covers it.
        the tie repair. Every held tie, in the revision cluster and in each
        group, is legalised with a free site on each side, and the ``conb_1``
        padding is set before every legalisation.
-     - The floorplan check found the 16 revision ties by name in rel-21's routed database, each with one output used, within 29.8 um, and 255 held ties each with a free site on both sides. DRC passed on rel-21 at both grades and on the trial.
+     - The floorplan check found the 16 revision ties by name in rel-21's and rel-21b's routed databases, each with one output used, within 29.8 um, and 255 held ties each with a free site on both sides. DRC passed on rel-21 and rel-21b at both grades and on the trials.
    * - H4
      - A spare 200 um away adds up to 400 um of wire to a path. Release 1.2's
        ECO lost 0.58 ns on the sample-strobe path with a gate 380 um from
@@ -537,7 +537,7 @@ findings on its plan, each with the test or run that covers it.
        under 1 ns, and within about 200 um of every other cell and of every
        free point of the core, the strips and channels by the macros
        included. Gates of drive 2 and a buffer of drive 8.
-     - The floorplan check measures every cell's reach: on rel-21's routed database every cell under 1 ns of slack is within 90 um of a group and every other within 181 um. ``make spare-fault`` took out one group and the check failed on 194 cells beyond reach. The trial took a flop and gate 59.8 um from the cells they replaced, and setup at 80 MHz: not measured, since the trial's 80 MHz sign-off run did not end (at 75 MHz the worst setup path is the release's, +1.151 ns).
+     - The floorplan check measures every cell's reach: on rel-21b's routed database every cell under 1 ns of slack is within 90 um of a group and every other within 181 um. ``make spare-fault`` took out one group and the check failed on 194 cells beyond reach. The trial on rel-21b took a flop and gate 59.8 um from the cells they replaced, and sign-off at 80 MHz found setup at the slow corner met with +0.469 ns, the release's own worst path.
    * - H5
      - Release 1.2's 34-cell ECO needed about 20 repair buffers and 37 to 47
        antenna diodes. In a metal-only change each of those would be a new
@@ -552,4 +552,4 @@ findings on its plan, each with the test or run that covers it.
        of it onto a group's flop and gate. A project script that compares
        instance lists is not written, because sign-off's ``[frozen]``
        base-layer check makes that comparison.
-     - ``make trial`` on rel-21: the stage's own comparison found 0 cells added, removed, resized or moved (1 renamed), 13 nets rerouted, antennas clean without a diode, the clock report listing the new sink, the scan-shift runs passing at both grades. Sign-off at 75 MHz: 28 checks passed, ``frozen`` with 0 changes to the base layers, goals open on the rename (``tool:`` rows) and ``record`` without a row; at 80 MHz the run did not end (``runs/rel_21.rst``).
+     - The trial's steps on rel-21b: the stage's own comparison found 0 cells added, removed, resized or moved (1 renamed), 14 nets rerouted, antennas clean without a diode; sign-off at 80 MHz passed 28 checks (``frozen`` 0 changes to the base layers, pins and outline; 15 nets rerouted; ``cells_resized`` and ``cells_moved`` 0), with goals open on the rename's 1 added and 1 removed (``tool:`` rows), so SIGNOFF OPEN; the 75 MHz run was still running when this was written; the GDS changed only on met1 to met3 and in via cells (``runs/rel_21b.rst``).

@@ -8,42 +8,85 @@ for the sampling PLL. This page gives what you need to place, power, clock and
 time it in the chip. The function of the ports is given in the interface
 description, and the behaviour behind them in the specification.
 
-This page describes release 2.0: one layout, closed at 80 MHz and signed
-off at 80 MHz and at 75 MHz on one GDS, with release 1.2's function and
-footprint. Figures marked rel-20 come from release 2.0's closing run, in which
-``make signoff`` built every result from an empty build folder. Where the two
-grades differ, this page gives both.
+This page describes release 2.1: one layout, closed at 80 MHz and signed off
+at 80 MHz and at 75 MHz on one GDS, with release 1.2's footprint and
+function, the identity register ``ID`` and spare cell groups for metal-only
+changes. Figures marked rel-21b come from release 2.1's closing run, in
+which ``make signoff`` built every result in a fresh build folder (its ECO
+stage ran three times; the project's run record gives why). Figures marked
+rel-20 are release 2.0's and hold for release 2.1 where this page says so.
+Where the two grades differ, this page gives both.
 
-Release 2.1, not yet released
------------------------------
+Changes from release 2.0
+------------------------
 
-Release 2.1 adds the identity register ``ID`` and spare cell groups for
-metal-only changes, on a new layout with release 2.0's footprint, function
-(``ID`` aside), grades and port budgets. Its first layout (run rel-21) passes
-sign-off at both grades, but its clock tree misses the closure aims for the
-mean insertion delay and the skew, so it is not released yet, and the rest
-of this page gives release 2.0's figures.
+Release 2.1 is a new layout with release 2.0's footprint, function (``ID``
+aside), grades and port budgets, so it replaces release 2.0 in your chip
+without a change to the floorplan, the top-level routing or the
+constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.1 (rel-21)
+     - Release 2.1 (rel-21b)
    * - Footprint
      - unchanged: 1,642 of 1,642 items equal to release 1.2's
    * - Registers
      - ``ID`` at 0x028, read-only, 0x5043_0201, answered in every core state
+       (section Identity register and revision ties)
    * - Spare cells
      - 239 groups of 16 cells, and 16 revision tie cells, listed in
-       ``doc/spares.csv``
-   * - Clocks, slow corner, ``func_a``
-     - mean 3.717 ns (3.488 to 4.050), skew 0.563 ns; the aclk side at
-       3.730 ns, 0.42 ns later than release 2.0's
+       ``doc/spares.csv`` (section Spare cells)
+   * - Layout inside the block
+     - new clock tree and routing. The mean insertion delay at the slow
+       corner is 3.688 ns in ``func_a`` (release 2.0: 3.687 ns) with 0.510 ns
+       of skew (release 2.0: 0.553 ns); the ``aclk`` side arrives at
+       3.672 ns (release 2.0: 3.308 ns), as the Clocks section gives
    * - Scan chains
-     - 931, 928, 928, 930, 930, 928, 923 and 344 flops; no spare flop is on
-       a chain
+     - 931, 928, 928, 930, 930, 928, 923 and 344 flops (release 2.0: 933,
+       930, 928, 928, 928, 928, 923 and 344); no spare flop is on a chain
    * - Current per rail
-     - 72.6 mA at 75 MHz and 76.6 mA at 80 MHz (estimates)
+     - 73.1 mA at 75 MHz and 77.2 mA at 80 MHz (rel-21b, estimates; release
+       2.0: 72.0 and 76.0 mA)
+   * - IR-drop allowance of your grid
+     - at most 0.58 ohm from the pads to the block's pins on each rail
+       (release 2.0: 0.59 ohm), set by the 80 MHz grade (below)
+
+Power of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The IR-drop split stays as the Power section gives it: of the 3% of 1.80 V on
+each rail the block takes 0.5% (9 mV) and your grid 2.5% (45 mV). The figures
+below are sign-off's on rel-21b, each with its grade's workload, and rest on
+the SRAMs' typical view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 80 MHz
+   * - Power in the workload, typical corner, mode A
+     - 131.6 mW
+     - 138.9 mW
+   * - Current per rail at 1.80 V
+     - 73.1 mA
+     - 77.2 mA
+   * - Block's own drop, ``VDD`` / ``VSS``
+     - 7.66 / 7.54 mV (0.43% / 0.42%)
+     - 8.13 / 8.01 mV (0.45% / 0.45%), within the block's 9 mV
+   * - Drop in a grid of 0.59 ohm, release 2.0's allowance
+     - 43.1 mV
+     - 45.5 mV, 0.5 mV over the grid's 45 mV
+   * - Grid allowance (45 mV over the current)
+     - 0.62 ohm
+     - 0.58 ohm
+
+Size your grid for at most 0.58 ohm on each rail, whichever grade your chip
+runs. A grid sized for release 2.0 at 0.59 ohm drops 0.5 mV more than its
+share at 80 MHz, which the block's own drop (8.13 mV against its 9 mV) still
+covers within the 3% limit, but not within the split.
 
 Changes from release 1.2
 ------------------------
@@ -337,8 +380,9 @@ chip's supply pads to the worst cell, so the block and your grid share it. The
 block takes 0.5% and your grid up to the block's pins the remaining 2.5%.
 Sign-off measured the block's own drop with ideal supplies at its met5 pins,
 with each grade's workload. The block's current and drop at each grade, and
-the grid allowance of at most 0.59 ohm on each rail that follows from them,
-are in the section Power at each grade above.
+the grid allowance of at most 0.58 ohm on each rail that follows from them,
+are in the section Power of release 2.1 above (release 2.0's, 0.59 ohm, in
+Power at each grade).
 
 Clocks
 ------
@@ -362,45 +406,44 @@ paths to and from the block.
      - Fast mean
    * - ``func_a``
      - ``clk_a``, core tree
-     - 3.687 (3.474 to 4.027) ns
-     - 2.047 ns
-     - 1.358 ns
+     - 3.688 (3.509 to 4.019) ns
+     - 2.046 ns
+     - 1.361 ns
    * - ``func_b``
      - ``clk_b``, core tree
-     - 3.686 (3.473 to 4.026) ns
-     - 2.046 ns
-     - 1.357 ns
+     - 3.684 (3.505 to 4.015) ns
+     - 2.043 ns
+     - 1.359 ns
    * - ``func_a``, ``func_b``
      - ``aclk``, AXI side
-     - 3.308 (3.295 to 3.327) ns
-     - 1.819 ns
-     - 1.208 ns
+     - 3.672 (3.564 to 3.699) ns
+     - 2.026 ns
+     - 1.349 ns
    * - ``func_a``, ``func_b``
      - ``clk_a`` and ``clk_b``, switch synchronizers
-     - 0.78 ns
-     - 0.43 ns
-     - 0.29 ns
+     - 0.79 to 0.80 ns
+     - 0.44 ns
+     - 0.29 to 0.30 ns
    * - ``shift``
      - ``scan_clk``, core tree
-     - 4.016 (3.803 to 4.356) ns
-     - 2.246 ns
-     - 1.489 ns
+     - 3.766 (3.588 to 4.098) ns
+     - 2.111 ns
+     - 1.407 ns
    * - ``shift``
      - ``scan_clk``, AXI side
-     - 4.318 (4.305 to 4.337) ns
-     - 2.359 ns
-     - 1.555 ns
+     - 4.434 (4.326 to 4.460) ns
+     - 2.433 ns
+     - 1.612 ns
 
-These are rel-20's figures from ``make clock-report``, with sign-off's
+These are rel-21b's figures from ``make clock-report``, with sign-off's
 parasitics and the 80 MHz constraints. Insertion delay does not depend on the
-clock periods, so they hold at both grades. Against release 1.2 the means at
-the slow corner are later: the core tree's by 59 ps in ``func_a`` and 68 ps
-in ``func_b``, the ``aclk`` side's by 27 ps, and in ``shift`` both by about
-0.2 ns (238 ps at the core tree, 200 ps at the AXI side). In ``shift`` the
-scan clock's path from its pin to the core's test mux has one ``buf_2`` more
-than release 1.2's (four, placed by the flow's repair in placement), and
-reaches the mux 0.172 ns later (1.233 against 1.061 ns, read in a one-off
-OpenROAD session on both routed databases with sign-off's slow parasitics). The specification's target is a mean of
+clock periods, so they hold at both grades. Against release 2.0 the core
+tree's mean at the slow corner is 1 ps later in ``func_a`` and 2 ps earlier
+in ``func_b``, with the skew down from 0.553 to 0.510 ns. The ``aclk`` side
+is 0.364 ns later (3.672 against 3.308 ns), because the flow's last stage now
+drives the ``aclk`` leaves from a repeater at their centre, for their slew,
+which puts it 16 ps before the core tree's mean. In ``shift`` the core tree
+is 0.25 ns earlier and the AXI side 0.12 ns later than release 2.0's. The specification's target is a mean of
 3.5 ns +/- 0.4 ns at the slow corner in ``func_a`` and ``func_b``, to match
 the down-converter and the demodulator behind identical muxes. The timing
 models also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
@@ -475,11 +518,11 @@ Scan
    * - Chains
      - Ports
      - Clock
-     - Flops per chain (rel-20)
+     - Flops per chain (rel-21b)
    * - 0 to 6
      - ``scan_in[0:6]``, ``scan_out[0:6]``
      - core tree, on ``scan_clk``
-     - 933, 930, 928, 928, 928, 928, 923
+     - 931, 928, 928, 930, 930, 928, 923
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``aclk`` flops, on ``scan_clk``
@@ -521,7 +564,7 @@ base layers.
 
    * - Instances
      - Cell
-     - Place (rel-21)
+     - Place (rel-21b)
    * - ``axi_regs/revision/bits[0..15].level.tie``
      - ``sky130_fd_sc_hd__conb_1``
      - x 1808.7 to 1830.3 um, y 84.3 to 92.5 um, by the AXI read registers near the south edge
@@ -530,7 +573,7 @@ Spare cells
 -----------
 
 The base layers hold 239 spare groups of 16 cells each, 40,968 um2
-or 4.8% of the other standard cells' area (rel-21, routed). A fix found after
+or 4.8% of the other standard cells' area (rel-21b, routed). A fix found after
 the base layers are made can then be done in metal. Every group holds:
 
 .. list-table::
@@ -606,10 +649,24 @@ RTL change, and gives a database that differs only in metal and vias.
    ``[frozen]`` table against the release's database that keeps
    ``base_layers``, ``pins`` and ``outline``.
 
+5. List the layers that the change touched with
+   ``scripts/gds_layer_diff.py`` on the release's GDS and the changed one:
+   it compares the top cell's shapes layer by layer, its instances (the
+   standard cells and the vias) and the cells below it.
+
+A register that the change takes out of use and replaces by a spare flop is
+renamed by the change script (``rename_cell``), since sign-off's equivalence
+pairs a register with the instance of its name first. Sign-off's ``frozen``
+then counts the rename as one cell added and one removed, while its
+``base_layers`` item still finds the same cells in the same places; the
+stage's own comparison, under the cells' start names, is the one that finds
+no cell added, removed, moved or resized.
+
 ``make trial`` runs these steps for the project's trial change after
 ``make signoff``, with ``signoff/pcc_trial.toml`` and
-``signoff/pcc_trial_80mhz.toml``. The trial is a test of the stage, not a
-release.
+``signoff/pcc_trial_80mhz.toml``. On rel-21b the trial changed met1, met2 and
+met3 and the mcon, via and via2 cells in the top cell, and no standard cell.
+The trial is a test of the stage, not a release.
 
 What the block leaves to you
 ----------------------------

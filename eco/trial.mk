@@ -23,7 +23,7 @@ TRIAL_SIGNOFF_80MHZ = build/signoff/pcc_trial_80mhz
 TRIAL_NETLIST = NETLIST_RESULTS=$(TRIAL_RESULTS) NETLIST_BUILD=build/netlist_trial
 
 .PHONY: trial trial-source trial-synth trial-layout trial-final
-.PHONY: trial-signoff-run trial-signoff-run-80mhz trial-clock-report trial-scan
+.PHONY: trial-signoff-run trial-signoff-run-80mhz trial-clock-report trial-scan trial-layers
 
 trial-source:
 	@$(STAGE) $(STAMPS)/trial_source $(TRIAL_SOURCE)/design_80mhz.json "eco/trial_source.sh $(TRIAL_SOURCE) $(TRIAL_PATCH)" \
@@ -70,14 +70,20 @@ trial-scan: trial-final
 	$(MAKE) --no-print-directory netlist-scan $(TRIAL_NETLIST) NETLIST_PERIOD=$(PERIOD_80MHZ)
 	$(MAKE) --no-print-directory netlist-scan $(TRIAL_NETLIST) NETLIST_PERIOD=$(PERIOD_75MHZ)
 
+# GDS layers and via cells of the top cell that the trial changed, against the
+# release's GDS
+trial-layers: trial-final
+	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(RESULTS)/6_final.gds $(TRIAL_RESULTS)/6_final.gds
+
 # The whole trial: the sign-off runs one after the other, then the clock
-# report and the scan shift. Every step runs even after another has failed,
-# and any failure fails the target.
+# report, the scan shift and the changed GDS layers. Every step runs even
+# after another has failed, and any failure fails the target.
 trial: trial-final trial-synth
 	@status=0; \
 	$(MAKE) --no-print-directory -k trial-signoff-run-80mhz || status=1; \
 	$(MAKE) --no-print-directory -k trial-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k trial-clock-report || status=1; \
 	$(MAKE) --no-print-directory -k trial-scan || status=1; \
+	$(MAKE) --no-print-directory -k trial-layers || status=1; \
 	if [ $$status = 0 ]; then echo "trial: every step passed"; \
 	else echo "trial: FAILED, see the steps above"; exit 1; fi

@@ -340,3 +340,15 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks) on pass 3;
        ``make signoff`` FAILED on the clock report's mean aim
        (``rel_21.rst``)
+   * - rel-21b
+     - ``make signoff`` from an empty ``build/`` at c657f4d, 8 threads (the
+       tree of tree-i), then twice again from the ECO stage (7615605);
+       release 2.1
+     - 99,041 and 3,824 spares
+     - +0.469 (sample strobe); +1.302 at 75 MHz
+     - +0.111 (removal), +0.131 hold
+     - 3.688 / 0.510
+     - 0
+     - clean
+     - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks) on pass 3; every
+       step of ``make signoff`` passed (``rel_21b.rst``)
