@@ -552,4 +552,4 @@ findings on its plan, each with the test or run that covers it.
        of it onto a group's flop and gate. A project script that compares
        instance lists is not written, because sign-off's ``[frozen]``
        base-layer check makes that comparison.
-     - The trial's steps on rel-21b: the stage's own comparison found 0 cells added, removed, resized or moved (1 renamed), 14 nets rerouted, antennas clean without a diode; sign-off at 80 MHz passed 28 checks (``frozen`` 0 changes to the base layers, pins and outline; 15 nets rerouted; ``cells_resized`` and ``cells_moved`` 0), with goals open on the rename's 1 added and 1 removed (``tool:`` rows), so SIGNOFF OPEN; the 75 MHz run was still running when this was written; the GDS changed only on met1 to met3 and in via cells (``runs/rel_21b.rst``).
+     - The trial's steps on rel-21b: the stage's own comparison found 0 cells added, removed, resized or moved (1 renamed), 14 nets rerouted, antennas clean without a diode; sign-off at 80 MHz passed 28 checks (``frozen`` 0 changes to the base layers, pins and outline; 15 nets rerouted; ``cells_resized`` and ``cells_moved`` 0), with goals open on the rename's 1 added and 1 removed (``tool:`` rows), so SIGNOFF OPEN, and the same at 75 MHz (28 passed, setup +1.302 ns); the new sink at 3.724 ns in the clock report; scan shift passing at both periods; the GDS changed only on met1 to met3 and in via cells (``runs/rel_21b.rst``).

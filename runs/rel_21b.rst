@@ -9,7 +9,7 @@ quantile. The first pass stopped in the ECO stage, and so did the second;
 each fix went into the ECO stage, and ``make signoff`` ran again in the same
 build, where only the ECO stage, the GDS and every sign-off step were
 rebuilt. The third pass ran at commit 7615605 and every step of
-``make signoff`` passed. Figures that involve the SRAMs rest on their
+``make signoff`` passed, and ``make release`` then passed at both grades. Figures that involve the SRAMs rest on their
 typical-only views and are estimates. Report excerpts are in
 ``rel_21b_reports.txt``.
 
@@ -82,7 +82,10 @@ Pass 3, in the clone:
   equal to release 1.2's), the netlist runs at both periods, the spare list,
   the picture, the clock report, the views of both grades and
   ``views-fault`` passed.
-- ``make release``: running when this record was written.
+- ``make release``: ``signoff run signoff/pcc_80mhz.toml --release``,
+  SIGNOFF PASS pcc_80mhz, 29 passed (``record`` against the rows that pass 3
+  wrote), then ``signoff run signoff/pcc.toml --release``, SIGNOFF PASS
+  pcc, 29 passed; both ended at 17:53.
 
 Nothing stands in ``signoff/pending`` for either grade. The pending list
 holds only the trial's rows (below).
@@ -332,8 +335,11 @@ Sign-off of the trial:
   ``frozen`` 0 changes to ``base_layers``, ``pins`` and ``outline``, 15 nets
   rerouted; ``equiv`` 6 of 6 against the patched RTL's synthesis; the bench
   passed with 0x5043_0202.
-- 75 MHz (``signoff/pcc_trial.toml``): running when this record was
-  written.
+- 75 MHz (``signoff/pcc_trial.toml``, ``-j 4``, ``--record``, beside the
+  80 MHz release run): SIGNOFF OPEN pcc_trial, 28 passed; open: goals; not
+  applicable: lock, rebuilt, levels, faults, record. Setup +1.302 ns at the
+  slow corner in ``func_a``, hold +0.111 ns, ``frozen`` as at 80 MHz,
+  ``equiv``, the bench, antennas and DRC passed.
 - ``goals`` is open at both on ``cells_added`` and ``cells_removed``, 1 each,
   the rename of the retired flop; the stage's own comparison under the start
   names gives 0 added, removed, resized and moved, and sign-off's
@@ -342,8 +348,13 @@ Sign-off of the trial:
   database with the old flop's name put back, ``frozen`` passed but
   ``equiv`` failed on 227 of 6,860 registers, as before, so the rename stays.
 
-The clock report on the trial's database and the scan-shift runs on its
-netlist were still to run when this record was written.
+``make trial-clock-report`` on the trial's database with its 80 MHz
+sign-off's parasitics lists the new sink, ``spare_g058_flop_0/CLK``, at
+3.724 ns in ``func_a`` at the slow corner (3.720 in ``func_b``, 3.803 in
+``shift``; 2.075 and 1.386 ns at typical and fast in ``func_a``), inside the
+window of 3.509 to 4.019 ns; the core tree's figures equal the release's
+(mean 3.688 ns, skew 0.510 ns) and the report passed. ``make trial-scan``
+passed the scan-shift runs on the trial's netlist at 12.5 and 13.333 ns.
 
 What changed, against the release:
 
@@ -378,8 +389,6 @@ Open
 
 - ``make signoff`` did not run as one command from an empty ``build/`` to
   its end: passes 1 and 2 stopped in the ECO stage.
-- ``make release`` and the trial's 75 MHz sign-off, clock report and
-  scan-shift runs were running when this record was written.
 - The trial's ``frozen`` figures read 1 cell added and 1 removed, the rename
   of the retired flop; the pending rows say why.
 - The spares take 4.8% of the other cells' area, over the plan's 2 to 4%,

@@ -44,6 +44,21 @@ pcc_80mhz,setup_slack_ns,0.469061
 pcc_80mhz,synth_cells,102455
 pcc_80mhz,timed_endpoints,52780
 pcc_80mhz,wire_length_um,4.83312e+06
+pcc_trial,bench_cycles_per_sample,8
+pcc_trial,bench_latency_cycles,11
+pcc_trial,cell_area_um2,901946
+pcc_trial,core_area_um2,5.91357e+06
+pcc_trial,die_area_um2,6.01814e+06
+pcc_trial,excepted_endpoints,786
+pcc_trial,exceptions,10
+pcc_trial,hold_slack_ns,0.111197
+pcc_trial,max_delays_ns,10
+pcc_trial,period_ns,13.333
+pcc_trial,power_mw,131.553
+pcc_trial,setup_slack_ns,1.30201
+pcc_trial,synth_cells,102455
+pcc_trial,timed_endpoints,52780
+pcc_trial,wire_length_um,4.83343e+06
 pcc_trial_80mhz,bench_cycles_per_sample,8
 pcc_trial_80mhz,bench_latency_cycles,11
 pcc_trial_80mhz,cell_area_um2,901946

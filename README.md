@@ -33,7 +33,7 @@ builds from the commit given.
 | 1.1 | rebuilt clock tree and scan stitch | 59c599f | route-i (layout equal to route-h's) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
 | 1.2 | `STATUS` bits 3 `CMP_FULL_SCALE` and 4 `OUT_CLIP`, as an ECO on release 1.1's routed database | f9cb9b4 | eco-d | SIGNOFF PASS for the ECO, 29 checks, and for release 1.1's rebuild, 29 checks; every step of `make signoff` passed |
 | 2.0 | 80 MHz grade on a new layout with release 1.2's function and footprint, signed off at 80 and 75 MHz | 90fd4bb | rel-20 (layout equal to grade-b's) | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, in 2 h 51 min from an empty `build/` |
-| 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release`: running when this row was written; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage) |
+| 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage) |
 
 Releases 1.1 and 1.2 rebuild from commit f9cb9b4 with `make signoff`: there
 release 1.1's flow runs on the frozen sources, and the clip flags are the
@@ -81,7 +81,7 @@ are in `runs/rel_20.rst`, and the record of rel-21b compares the two.
 | Coverage | 90% of lines and branches | 98.9% and 98.6% | rel-21b |
 | Four-state and scan shift, routed netlist | no control output unknown, every chain shifts | pass at both periods; 8 chains (923 to 931 flops, and 344 on `aclk`) | rel-21b, `make netlist-runs` |
 | Hand-off views | read back in a fresh session, each SDC with its grade's periods | pass for both grades, and `make views-fault` refused a missing model and a wrong period | rel-21b, `make views` |
-| Metal-only trial | SIGNOFF PASS at both grades, `frozen` 0 cells added, removed, resized, moved; setup met at 80 MHz | 80 MHz: 28 checks pass, setup +0.469 ns at the slow corner, `frozen` finds no change to the base layers, pins and outline, goals open on the rename (1 added, 1 removed by name; 0 by the stage's own comparison), so SIGNOFF OPEN; 75 MHz, the clock report with the new sink and the scan-shift runs: running when this row was written; GDS changed on met1 to met3 and via cells only (`make trial-layers`) | rel-21b, `make trial` steps |
+| Metal-only trial | SIGNOFF PASS at both grades, `frozen` 0 cells added, removed, resized, moved; setup met at 80 MHz | 28 checks pass at both grades, setup +0.469 ns at 80 MHz and +1.302 ns at 75 MHz at the slow corner, `frozen` finds no change to the base layers, pins and outline (0 resized, 0 moved), goals open on the rename (1 added, 1 removed by name; 0 by the stage's own comparison), so SIGNOFF OPEN at both; new sink at 3.724 ns in the clock report; scan shift passes at both periods; GDS changed on met1 to met3 and via cells only (`make trial-layers`) | rel-21b, `make trial` steps |
 
 ## What is closed and what is open
 
@@ -99,7 +99,9 @@ both grades, with setup and hold closed in every mode and corner, both
 clock-tree closure aims met (skew 0.510 ns, mean 3.688 ns at the slow
 corner), DRC, LVS, antennas, IR drop within the block's 0.5% share,
 equivalence, crossings and the netlist runs at both periods, and no SRAM
-read net detours. `make release` (`signoff run --release` at both grades) was still running when this was written.
+read net detours. `make release` passed at both grades (29 checks each),
+so release 2.1 is released; release 2.0 (commit 90fd4bb, run rel-20) stays
+as it was.
 
 Open, plainly:
 
