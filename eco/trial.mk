@@ -76,8 +76,10 @@ trial-layers: trial-final
 	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(RESULTS)/6_final.gds $(TRIAL_RESULTS)/6_final.gds
 
 # The whole trial: the sign-off runs one after the other, then the clock
-# report, the scan shift and the changed GDS layers. Every step runs even
-# after another has failed, and any failure fails the target.
+# report, the scan shift and the changed GDS layers, then both sign-off
+# verdicts. Every step runs even after another has failed, and any failure
+# fails the target; sign-off exits 0 on an OPEN verdict, which is why the
+# verdicts are printed at the end.
 trial: trial-final trial-synth
 	@status=0; \
 	$(MAKE) --no-print-directory -k trial-signoff-run-80mhz || status=1; \
@@ -85,5 +87,9 @@ trial: trial-final trial-synth
 	$(MAKE) --no-print-directory -k trial-clock-report || status=1; \
 	$(MAKE) --no-print-directory -k trial-scan || status=1; \
 	$(MAKE) --no-print-directory -k trial-layers || status=1; \
-	if [ $$status = 0 ]; then echo "trial: every step passed"; \
+	for run in $(TRIAL_SIGNOFF_80MHZ) $(TRIAL_SIGNOFF); do \
+	  $(or $(PYTHON_EXE),python3) -c 'import json, sys; r = json.load(open(sys.argv[1])); print("trial: " + r["name"] + " SIGNOFF " + r["verdict"])' \
+	    $$run/report.json || { echo "trial: no verdict in $$run/report.json"; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "trial: every step ended without a failure (an OPEN verdict means that all that failed is on signoff/pending)"; \
 	else echo "trial: FAILED, see the steps above"; exit 1; fi

@@ -306,7 +306,8 @@ The trial's steps ran in the same clone with 4 threads, beside pass 3's
 sign-off steps: ``make trial-final`` (the patched sources' synthesis had run
 beside pass 1), then ``make trial-signoff-run-80mhz``, ``trial-signoff-run``,
 ``trial-clock-report`` and ``trial-scan``, one after another. Those are the
-steps of ``make trial``; the target itself was not run as one command. The
+steps of ``make trial``; the target itself was not run as one command here
+(it ran so later on this build, ``rel_21c.rst``). The
 stage took 808 s with the 80 MHz sign-off's extraction for the leaves'
 arrivals::
 
@@ -388,7 +389,8 @@ Open
 ----
 
 - ``make signoff`` did not run as one command from an empty ``build/`` to
-  its end: passes 1 and 2 stopped in the ECO stage.
+  its end: passes 1 and 2 stopped in the ECO stage. Run rel-21c later did
+  so from 8debf08 in 3 h 11 min and rebuilt this layout (``rel_21c.rst``).
 - The trial's ``frozen`` figures read 1 cell added and 1 removed, the rename
   of the retired flop; the pending rows say why.
 - The spares take 4.8% of the other cells' area, over the plan's 2 to 4%,

@@ -352,3 +352,14 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - clean
      - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks) on pass 3; every
        step of ``make signoff`` passed (``rel_21b.rst``)
+   * - rel-21c
+     - ``make signoff`` from an empty ``build/`` at 8debf08 (release 2.1's
+       flow inputs), 8 threads, one command (3 h 11 min)
+     - 99,041 and 3,824 spares (layout equal to rel-21b's)
+     - +0.469 (sample strobe); +1.302 at 75 MHz
+     - +0.111 (removal), +0.131 hold
+     - 3.688 / 0.510
+     - 0
+     - clean
+     - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks), every step of
+       ``make signoff`` passed (``rel_21c.rst``)

@@ -33,8 +33,12 @@ builds from the commit given.
 | 1.1 | rebuilt clock tree and scan stitch | 59c599f | route-i (layout equal to route-h's) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
 | 1.2 | `STATUS` bits 3 `CMP_FULL_SCALE` and 4 `OUT_CLIP`, as an ECO on release 1.1's routed database | f9cb9b4 | eco-d | SIGNOFF PASS for the ECO, 29 checks, and for release 1.1's rebuild, 29 checks; every step of `make signoff` passed |
 | 2.0 | 80 MHz grade on a new layout with release 1.2's function and footprint, signed off at 80 and 75 MHz | 90fd4bb | rel-20 (layout equal to grade-b's) | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, in 2 h 51 min from an empty `build/` |
-| 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage) |
+| 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage); rebuilt by one `make signoff` from an empty `build/` in 3 h 11 min at 8debf08 (rel-21c, the same DEF and GDS content) |
 
+Release 2.1 rebuilds from commit 7615605, and release 2.0 from 90fd4bb,
+with `make signoff` from an empty `build/`; rel-21c rebuilt release 2.1
+from 8debf08, whose flow inputs are 7615605's (the commits between changed
+records, documents and the trial's targets only).
 Releases 1.1 and 1.2 rebuild from commit f9cb9b4 with `make signoff`: there
 release 1.1's flow runs on the frozen sources, and the clip flags are the
 patch `eco/clip_flags.patch` applied to a copy of them, added to release
@@ -81,7 +85,7 @@ are in `runs/rel_20.rst`, and the record of rel-21b compares the two.
 | Coverage | 90% of lines and branches | 98.9% and 98.6% | rel-21b |
 | Four-state and scan shift, routed netlist | no control output unknown, every chain shifts | pass at both periods; 8 chains (923 to 931 flops, and 344 on `aclk`) | rel-21b, `make netlist-runs` |
 | Hand-off views | read back in a fresh session, each SDC with its grade's periods | pass for both grades, and `make views-fault` refused a missing model and a wrong period | rel-21b, `make views` |
-| Metal-only trial | SIGNOFF PASS at both grades, `frozen` 0 cells added, removed, resized, moved; setup met at 80 MHz | 28 checks pass at both grades, setup +0.469 ns at 80 MHz and +1.302 ns at 75 MHz at the slow corner, `frozen` finds no change to the base layers, pins and outline (0 resized, 0 moved), goals open on the rename (1 added, 1 removed by name; 0 by the stage's own comparison), so SIGNOFF OPEN at both; new sink at 3.724 ns in the clock report; scan shift passes at both periods; GDS changed on met1 to met3 and via cells only (`make trial-layers`) | rel-21b, `make trial` steps |
+| Metal-only trial | SIGNOFF PASS at both grades, `frozen` 0 cells added, removed, resized, moved; setup met at 80 MHz | 28 checks pass at both grades, setup +0.469 ns at 80 MHz and +1.302 ns at 75 MHz at the slow corner, `frozen` finds no change to the base layers, pins and outline (0 resized, 0 moved), goals open on the rename (1 added, 1 removed by name; 0 by the stage's own comparison), so SIGNOFF OPEN at both; new sink at 3.724 ns in the clock report; scan shift passes at both periods; GDS changed on met1 to met3 and via cells only (`make trial-layers`) | rel-21b; `make trial` as one command (rel-21c record) |
 
 ## What is closed and what is open
 
@@ -101,16 +105,14 @@ corner), DRC, LVS, antennas, IR drop within the block's 0.5% share,
 equivalence, crossings and the netlist runs at both periods, and no SRAM
 read net detours. `make release` passed at both grades (29 checks each),
 so release 2.1 is released; release 2.0 (commit 90fd4bb, run rel-20) stays
-as it was.
+as it was. One `make signoff` from an empty `build/` in a fresh clone
+rebuilt release 2.1's layout in 3 h 11 min with 8 threads, with a DEF equal
+byte for byte and a GDS equal layer by layer to rel-21b's and both sign-off
+runs passing (run rel-21c, `runs/rel_21c.rst`), and `make trial` ran as one
+command in 1 h 47 min.
 
 Open, plainly:
 
-- `make signoff` has not run from an empty `build/` to its end as one
-  command for release 2.1: rel-21b's first two passes stopped in the ECO
-  stage, on a clock-leaf split of one SRAM clock pin and then on its fix,
-  and the third pass ran from the ECO stage. The passes took 1 h 52 min to
-  the ECO stage and 1 h 46 min from it to the end, about 3 h 38 min in all
-  (`runs/rel_21b.rst`).
 - The trial's `frozen` figures read 1 cell added and 1 removed, the rename of
   the flop taken out of use, which equivalence needs (tried again with
   signoff 1.6d: without the rename, `equiv` fails on 227 registers).
@@ -118,7 +120,6 @@ Open, plainly:
   starting with `tool:`, so the trial's verdicts are SIGNOFF OPEN, and the
   stage's own comparison under the cells' start names stands in: 0 added,
   removed, resized or moved.
-- `make trial` was run as its steps, one by one, not as one command.
 - The spares take 4.8% of the other cells' area, over the plan's 2 to 4%,
   and 13 groups stand in the channels' soft blockages, which the plan
   excludes, since the SRAMs' read registers stand there.
@@ -149,9 +150,9 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model checks, the bench at both grades, mutants and coverage, the flow through placement, the cell count, the floorplan and footprint checks with their faults, and `signoff --early` at both grades |
-| `make signoff` | from an empty `build/`: the flow to GDS, the 80 MHz sign-off run beside the cell count, the floorplan checks on the placed and routed design with the spare fault, the footprint check, the netlist runs at both grades, the spare list and the layout picture, then the 75 MHz sign-off run, then the clock report, the hand-off views of both grades and their fault; it fails when any of them fails. It took 2 h 51 min with 8 threads for release 2.0 (rel-20); for release 2.1 about 3 h 38 min in two parts, 1 h 52 min to the ECO stage and 1 h 46 min from it (rel-21b) |
+| `make signoff` | from an empty `build/`: the flow to GDS, the 80 MHz sign-off run beside the cell count, the floorplan checks on the placed and routed design with the spare fault, the footprint check, the netlist runs at both grades, the spare list and the layout picture, then the 75 MHz sign-off run, then the clock report, the hand-off views of both grades and their fault; it fails when any of them fails. It took 2 h 51 min with 8 threads for release 2.0 (rel-20), and 3 h 11 min for release 2.1 (rel-21c, one command from an empty `build/`) |
 | `make release` | `signoff run --release` for both grades, each in its own folder, after `make signoff` has recorded their figures |
-| `make trial` | after `make signoff`: the metal-only trial (revision 0x0202 and one register and gate moved onto spares) on a copy of the routed database, its GDS, its sign-off at both grades, its clock report, its scan-shift runs and the GDS layers it changed (`make trial-layers`); a test of `eco/metal_only.tcl`, not a release |
+| `make trial` | after `make signoff`: the metal-only trial (revision 0x0202 and one register and gate moved onto spares) on a copy of the routed database, its GDS, its sign-off at both grades, its clock report, its scan-shift runs and the GDS layers it changed (`make trial-layers`), then both sign-off verdicts; a test of `eco/metal_only.tcl`, not a release. It took 1 h 47 min with 4 threads on rel-21b's build (rel-21c record) |
 | `make spare-list` | the spare cells and revision ties of the routed database, with cell and place (`doc/spares.csv` is rel-21b's) |
 | `make final` | the flow to the GDS in `build/flow`, each stage after the one whose inputs changed |
 | `signoff run signoff/pcc_80mhz.toml`, `signoff/pcc.toml` | the whole sign-off at 80 MHz and at 75 MHz, in every mode and corner, on the one layout |
