@@ -105,6 +105,12 @@ Verdicts
   footprint check, the netlist runs at both grades, the spare list, the
   picture, the clock report, the views and their read-back, and the views'
   fault (the read-back refused the broken views, as it should).
+- ``make release`` in the same clone after ``make signoff`` (22:34:18 to
+  23:44:31, 1 h 10 min 12 s, exit status 0): ``signoff run
+  signoff/pcc_80mhz.toml --release``: SIGNOFF PASS pcc_80mhz: 29 passed;
+  not applicable: lock, frozen, rebuilt, levels, faults. ``signoff run
+  signoff/pcc.toml --release``: SIGNOFF PASS pcc: 29 passed; the same not
+  applicable.
 
 ``make trial`` as one command
 -----------------------------

@@ -362,4 +362,5 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - 0
      - clean
      - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks), every step of
-       ``make signoff`` passed (``rel_21c.rst``)
+       ``make signoff`` passed; ``--release`` PASS at both (29 checks)
+       (``rel_21c.rst``)

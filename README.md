@@ -33,7 +33,7 @@ builds from the commit given.
 | 1.1 | rebuilt clock tree and scan stitch | 59c599f | route-i (layout equal to route-h's) | SIGNOFF PASS, 28 checks; `signoff run --release` PASS, 29 checks |
 | 1.2 | `STATUS` bits 3 `CMP_FULL_SCALE` and 4 `OUT_CLIP`, as an ECO on release 1.1's routed database | f9cb9b4 | eco-d | SIGNOFF PASS for the ECO, 29 checks, and for release 1.1's rebuild, 29 checks; every step of `make signoff` passed |
 | 2.0 | 80 MHz grade on a new layout with release 1.2's function and footprint, signed off at 80 and 75 MHz | 90fd4bb | rel-20 (layout equal to grade-b's) | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, in 2 h 51 min from an empty `build/` |
-| 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage); rebuilt by one `make signoff` from an empty `build/` in 3 h 11 min at 8debf08 (rel-21c, the same DEF and GDS content) |
+| 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage); rebuilt by one `make signoff` from an empty `build/` in 3 h 11 min at 8debf08 (rel-21c, the same DEF and GDS content; `--release` PASS at both) |
 
 Release 2.1 rebuilds from commit 7615605, and release 2.0 from 90fd4bb,
 with `make signoff` from an empty `build/`; rel-21c rebuilt release 2.1
@@ -108,8 +108,8 @@ so release 2.1 is released; release 2.0 (commit 90fd4bb, run rel-20) stays
 as it was. One `make signoff` from an empty `build/` in a fresh clone
 rebuilt release 2.1's layout in 3 h 11 min with 8 threads, with a DEF equal
 byte for byte and a GDS equal layer by layer to rel-21b's and both sign-off
-runs passing (run rel-21c, `runs/rel_21c.rst`), and `make trial` ran as one
-command in 1 h 47 min.
+runs passing, and `make release` passed there too (run rel-21c,
+`runs/rel_21c.rst`); `make trial` ran as one command in 1 h 47 min.
 
 Open, plainly:
 
