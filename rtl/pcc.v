@@ -54,6 +54,7 @@ module pcc (
     wire        rst_n;
     wire        axi_rst_n;
     wire        core_ready;
+    wire        axi_up;
     wire        clock_select;
     wire        clock_a_active;
     wire        clock_b_active;
@@ -149,12 +150,21 @@ module pcc (
         .reset_out_n (axi_rst_n)
     );
 
-    // Let the AXI side answer SLVERR while the core is in reset
-    pcc_reset_sync core_reset_aclk (
-        .clk         (axi_clk),
-        .reset_in_n  (core_rst_n),
-        .scan_mode   (scan_mode),
-        .reset_out_n (core_ready)
+    // Take each reset into the other domain.
+    // Assertion and release both come at this domain's own edges, so a reset
+    // of one side never clears the other side's registers between edges.
+    pcc_sync core_reset_aclk (
+        .clk   (axi_clk),
+        .rst_n (axi_rst_n),
+        .d     (core_rst_n),
+        .q     (core_ready)
+    );
+
+    pcc_sync axi_reset_core (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (axi_aresetn),
+        .q     (axi_up)
     );
 
     // AXI4-Lite slave
@@ -194,8 +204,10 @@ module pcc (
     pcc_cdc_handshake handshake (
         .aclk            (axi_clk),
         .clk             (clk),
-        .axi_reset_n     (axi_aresetn),
-        .core_reset_n    (core_rst_n),
+        .axi_reset_n     (axi_rst_n),
+        .core_reset_n    (rst_n),
+        .core_ready      (core_ready),
+        .axi_up          (axi_up),
         .scan_mode       (scan_mode),
         .start           (link_start),
         .start_write     (link_write),

@@ -72,7 +72,6 @@ module pcc_canceller (
     wire [2:0]  commit_quad;
     wire [67:0] commit_delta_i;
     wire [67:0] commit_delta_q;
-    wire        commit_revoke;
     wire        commit_final;
     wire        block_done;
     wire [9:0]  block_delay;
@@ -173,7 +172,6 @@ module pcc_canceller (
         .commit_quad        (commit_quad),
         .commit_delta_i     (commit_delta_i),
         .commit_delta_q     (commit_delta_q),
-        .commit_revoke      (commit_revoke),
         .commit_final       (commit_final)
     );
 
@@ -184,6 +182,7 @@ module pcc_canceller (
         .mu_shift           (mu_shift),
         .fine_delay         (fine_delay),
         .delay_apply        (delay_apply),
+        .delay_busy         (setting_valid & setting_is_delay),
         .sample_taken       (sample_taken),
         .sample_count       (sample_count),
         .sample_mature      (sample_mature),
@@ -202,7 +201,6 @@ module pcc_canceller (
         .commit_quad        (commit_quad),
         .commit_delta_i     (commit_delta_i),
         .commit_delta_q     (commit_delta_q),
-        .commit_revoke      (commit_revoke),
         .commit_final       (commit_final),
         .block_done         (block_done),
         .block_delay        (block_delay),

@@ -5,6 +5,8 @@ module pcc_cdc_handshake (
     input             clk,
     input             axi_reset_n,
     input             core_reset_n,
+    input             core_ready,
+    input             axi_up,
     input             scan_mode,
 
     // aclk side
@@ -30,7 +32,6 @@ module pcc_cdc_handshake (
     input             complete_error
 );
 
-    wire link_reset_n;
     wire sender_rst_n;
     wire receiver_rst_n;
     wire acknowledge_seen;
@@ -49,22 +50,13 @@ module pcc_cdc_handshake (
     reg [31:0] response_data;
     reg        response_error;
 
-    // Clear both sides when either reset is asserted
-    assign link_reset_n = axi_reset_n & core_reset_n;
-
-    pcc_reset_sync sender_reset (
-        .clk         (aclk),
-        .reset_in_n  (link_reset_n),
-        .scan_mode   (scan_mode),
-        .reset_out_n (sender_rst_n)
-    );
-
-    pcc_reset_sync receiver_reset (
-        .clk         (clk),
-        .reset_in_n  (link_reset_n),
-        .scan_mode   (scan_mode),
-        .reset_out_n (receiver_rst_n)
-    );
+    // Clear each side on either reset.
+    // The other domain's reset arrives through a synchronizer in this domain,
+    // so it asserts just after an edge and clears the whole side before the
+    // next one. A request or done taken at that edge never reaches the
+    // registers behind it.
+    assign sender_rst_n = axi_reset_n & (core_ready | scan_mode);
+    assign receiver_rst_n = core_reset_n & (axi_up | scan_mode);
 
     // Send a request and wait for its acknowledgment
     pcc_sync acknowledge_sync (
@@ -82,20 +74,12 @@ module pcc_cdc_handshake (
             done <= 1'b0;
             done_data <= 32'd0;
             done_error <= 1'b0;
-            held_write <= 1'b0;
-            held_address <= 10'd0;
-            held_data <= 32'd0;
-            held_strobe <= 4'd0;
         end else begin
             sender_up <= 1'b1;
             done <= 1'b0;
             if (start & sender_ready) begin
                 request_toggle <= ~request_toggle;
                 pending <= 1'b1;
-                held_write <= start_write;
-                held_address <= start_address;
-                held_data <= start_data;
-                held_strobe <= start_strobe;
             end else if (pending & (acknowledge_seen == request_toggle)) begin
                 pending <= 1'b0;
                 done <= 1'b1;
@@ -106,6 +90,18 @@ module pcc_cdc_handshake (
     end
 
     assign sender_ready = sender_up & ~pending;
+
+    // Hold the request words without a reset.
+    // The core side may be taking them when the AXI reset is asserted, and
+    // they are read only after the request toggle has changed.
+    always @(posedge aclk) begin
+        if (start & sender_ready) begin
+            held_write <= start_write;
+            held_address <= start_address;
+            held_data <= start_data;
+            held_strobe <= start_strobe;
+        end
+    end
 
     // Take a request once the register file is free
     pcc_sync request_sync (
@@ -125,8 +121,6 @@ module pcc_cdc_handshake (
             request_address <= 10'd0;
             request_data <= 32'd0;
             request_strobe <= 4'd0;
-            response_data <= 32'd0;
-            response_error <= 1'b0;
         end else begin
             request <= 1'b0;
             if (!active & (request_seen != taken_toggle) & receiver_ready) begin
@@ -139,10 +133,18 @@ module pcc_cdc_handshake (
                 request_strobe <= held_strobe;
             end else if (active & complete) begin
                 active <= 1'b0;
-                response_data <= complete_data;
-                response_error <= complete_error;
                 acknowledge_toggle <= taken_toggle;
             end
+        end
+    end
+
+    // Hold the response words without a reset.
+    // The AXI side may be taking them when the core reset is asserted, and
+    // they are read only after the acknowledge toggle has changed.
+    always @(posedge clk) begin
+        if (active & complete) begin
+            response_data <= complete_data;
+            response_error <= complete_error;
         end
     end
 

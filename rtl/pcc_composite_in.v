@@ -24,6 +24,9 @@ module pcc_composite_in (
     reg  [11:0] older_i;
     reg  [11:0] older_q;
     reg         older_valid;
+    reg  [11:0] middle_i;
+    reg  [11:0] middle_q;
+    reg         middle_valid;
     reg  [11:0] newer_i;
     reg  [11:0] newer_q;
     reg         newer_valid;
@@ -56,23 +59,31 @@ module pcc_composite_in (
     assign sample_i = older_valid ? older_i : input_i;
     assign sample_q = older_valid ? older_q : input_q;
 
-    // Hold up to two samples waiting for their echo. While the reference is
-    // starved each pass starts only when its sample arrives, and its echo
-    // comes after the next sample, so one register would drop every other
-    // sample and slip the sample index.
+    // Hold up to three samples waiting for their echo. While the reference
+    // is starved each pass starts only when its sample arrives and its echo
+    // comes 16 cycles later, so a burst of 4 at a spacing of 6 has three
+    // samples waiting when its last one arrives.
     assign sample_taken = arrived & (~newer_valid | sample_consume);
     assign pop_older = sample_consume & older_valid;
     assign store_input = sample_taken & (older_valid | ~sample_consume);
 
+    // Shift towards the older end on a pop and fill the first free entry
     always @(posedge clk) begin
-        if (pop_older & newer_valid) begin
-            older_i <= newer_i;
-            older_q <= newer_q;
+        if (pop_older & middle_valid) begin
+            older_i <= middle_i;
+            older_q <= middle_q;
         end else if (store_input & (pop_older | ~older_valid)) begin
             older_i <= input_i;
             older_q <= input_q;
         end
-        if (store_input & older_valid & (newer_valid | ~pop_older)) begin
+        if (pop_older & newer_valid) begin
+            middle_i <= newer_i;
+            middle_q <= newer_q;
+        end else if (store_input & older_valid & ~newer_valid & (middle_valid == pop_older)) begin
+            middle_i <= input_i;
+            middle_q <= input_q;
+        end
+        if (store_input & middle_valid & (newer_valid == pop_older)) begin
             newer_i <= input_i;
             newer_q <= input_q;
         end
@@ -87,13 +98,15 @@ module pcc_composite_in (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             older_valid <= 1'b0;
+            middle_valid <= 1'b0;
             newer_valid <= 1'b0;
             sample_count <= 11'd0;
             sample_mature <= 1'b0;
             overrun_event <= 1'b0;
         end else begin
-            older_valid <= (older_valid & ~pop_older) | newer_valid | store_input;
-            newer_valid <= (newer_valid & ~pop_older) | (store_input & older_valid & (newer_valid | ~pop_older));
+            older_valid <= (older_valid & ~pop_older) | middle_valid | store_input;
+            middle_valid <= (middle_valid & ~pop_older) | newer_valid | (store_input & older_valid & (middle_valid | ~pop_older));
+            newer_valid <= (newer_valid & ~pop_older) | (store_input & middle_valid & (newer_valid | ~pop_older));
             overrun_event <= arrived & ~sample_taken;
             if (sample_taken) begin
                 sample_count <= sample_count + 11'd1;

@@ -40,7 +40,6 @@ module pcc_filter (
     input      [2:0]  commit_quad,
     input      [67:0] commit_delta_i,
     input      [67:0] commit_delta_q,
-    input             commit_revoke,
     output            commit_final
 );
 
@@ -87,6 +86,18 @@ module pcc_filter (
     wire [3:0]    merged_ok;
     wire [127:0]  shifted;
 
+    // Setting hand-over
+    reg           setting_applied;
+    reg  [2:0]    apply_late;
+    reg  [10:0]   apply_index;
+    reg  [4:0]    idle_count;
+    wire          setting_allowed;
+    wire          boundary_point;
+    wire          boundary_apply;
+    wire          caught_up;
+    wire [10:0]   taken_margin;
+    wire          settled;
+
     // Pass sequencer
     reg  [31:0]   pass_index;
     reg  [31:0]   subtract_count;
@@ -95,10 +106,10 @@ module pcc_filter (
     reg  [1:0]    start_hold;
     reg           commit_applied;
     reg           boundary_taken;
-    reg           revoke_pending;
     reg           commit_writing;
+    reg           commit_owed;
+    reg  [2:0]    subtract_wait;
 
-    wire          setting_request;
     wire          flush_request;
     wire          flush;
     wire          drained;
@@ -106,6 +117,7 @@ module pcc_filter (
     wire          may_issue;
     wire          room;
     wire          arrived;
+    wire          commit_live;
     wire          boundary_now;
     wire          boundary_after;
     wire          start_pass;
@@ -114,14 +126,18 @@ module pcc_filter (
     wire [11:0]   pass_top;
     wire [11:0]   pass_far;
     wire [2:0]    first_step;
+    wire [2:0]    issue_first;
     wire          issue_last;
+    wire          issue_penult;
     wire [31:0]   written_margin;
+    wire [31:0]   written_margin_next;
     wire          top_negative;
     wire          top_small;
 
     // Pass pipeline, one stage per cycle
     reg           issue_pass;
     reg           issue_commit;
+    reg           issue_down;
     reg  [2:0]    issue_step;
     reg           issue_armed;
     reg  [11:0]   issue_top;
@@ -162,6 +178,8 @@ module pcc_filter (
     reg  [1:0]    queue_valid;
     reg           queue_head;
     reg           queue_tail;
+    wire          echo_ready;
+    wire          bypass;
 
     // Subtractor
     wire [22:0]   echo_i;
@@ -239,10 +257,10 @@ module pcc_filter (
     endgenerate
 
     // Keep the taps that a commit replaces until its boundary sample is
-    // taken in. A setting written before then restores them, and the
-    // commit is made again on top of the setting. While the taps are
-    // re-centred no commit is pending, and the shadow holds the group read
-    // one cycle before.
+    // taken in. A flush that drops the pass carrying the commit puts them
+    // back, and the recomputed pass makes the commit again. While the taps
+    // are re-centred no commit is pending, and the shadow holds the group
+    // read one cycle before.
     always @(posedge clk) begin
         if (multiply_commit) begin
             shadow <= lane_tap;
@@ -282,10 +300,12 @@ module pcc_filter (
     assign delay_clears = (delay_change[10:5] != 6'b000000) & (delay_change[10:5] != 6'b111111);
     assign recentre_start = delay_apply & delay_moves;
 
-    // Read the first group ahead of the start. A restore writes the bank
-    // in the flush cycle, so the reads then start one cycle later.
-    assign group_select = recentre_active ? recentre_read[2:0] : delay_change[4:2];
-    assign group_fetch = (recentre_start & ~restore) | (recentre_active & (recentre_left != 4'd0));
+    // Start the reads in the cycle after the delay is applied. New group k
+    // is then written in the cycle in which a pass started just before the
+    // apply reads old group k at the latest, and one cycle before a pass
+    // started just after it reads the group.
+    assign group_select = recentre_read[2:0];
+    assign group_fetch = recentre_active & (recentre_left != 4'd0);
 
     always @(posedge clk) begin
         group_read <= tap_bank[128*group_select +: 128];
@@ -313,13 +333,8 @@ module pcc_filter (
                 recentre_clear <= delay_clears;
                 recentre_offset <= delay_change[1:0];
                 recentre_target <= delay_change[10] ? 3'd7 : 3'd0;
-                if (restore) begin
-                    recentre_read <= {2'b00, delay_change[4:2]};
-                    recentre_left <= 4'd9;
-                end else begin
-                    recentre_read <= delay_change[10] ? {2'b00, delay_change[4:2]} - 5'd1 : {2'b00, delay_change[4:2]} + 5'd1;
-                    recentre_left <= 4'd8;
-                end
+                recentre_read <= {2'b00, delay_change[4:2]};
+                recentre_left <= 4'd9;
             end else begin
                 if (recentre_active & (recentre_left != 4'd0)) begin
                     recentre_read <= recentre_down ? recentre_read - 5'd1 : recentre_read + 5'd1;
@@ -335,8 +350,8 @@ module pcc_filter (
 
             // Groups outside 0 to 7 read as zero
             group_on <= group_fetch;
-            group_first <= recentre_start | (recentre_left == 4'd9);
-            group_ok <= recentre_active ? (~recentre_clear & (recentre_read[4:3] == 2'b00)) : ~delay_clears;
+            group_first <= (recentre_left == 4'd9);
+            group_ok <= ~recentre_clear & (recentre_read[4:3] == 2'b00);
             if (group_on) begin
                 shadow_ok <= group_ok;
             end
@@ -385,29 +400,79 @@ module pcc_filter (
         end
     endgenerate
 
-    // Settings and restores wait for a safe point between passes. A delay
-    // write also waits one cycle for its change, and one that moves the
-    // taps is answered when the last group is written.
-    assign setting_request = setting_valid & ~centroid_busy & ~recentre_active & (change_ready | ~setting_is_delay);
-    assign flush_request = setting_request | revoke_pending;
-    assign drained = ~issue_pass & ~issue_commit & ~fetch_pass & ~fetch_commit & ~rotate_pass & ~rotate_commit & ~multiply_pass & ~multiply_commit;
-    assign flush = flush_request & drained & ~recentre_active;
-    assign setting_apply = flush & setting_request;
-    assign setting_ready = (setting_apply & ~(setting_is_delay & delay_moves)) | recentre_done;
+    // Apply a setting between two passes, so that every pass started
+    // before the apply point keeps the old value and every later pass uses
+    // the new one. A delay write waits one cycle for its change. No setting
+    // is applied while a commit may still be put back, since the restore
+    // would undo the setting with it.
+    assign setting_allowed = setting_valid & ~setting_applied & ~centroid_busy & ~recentre_active & (change_ready | ~setting_is_delay);
+    assign boundary_point = ~start_pass & ~start_commit & ~issue_commit & (~issue_pass | issue_penult | issue_last);
+    assign boundary_apply = setting_allowed & ~commit_applied & ~commit_writing & boundary_point;
+    assign setting_apply = boundary_apply | (flush & setting_allowed);
     assign delay_apply = setting_apply & setting_is_delay;
-    assign tap_write = setting_apply & ~setting_is_delay;
+
+    // Write a tap three cycles after the apply point, between the last
+    // read of the pass before it and the first read of the pass after it
+    assign tap_write = apply_late[2] & ~setting_is_delay;
+
+    // Answer once the write lands and every sample whose pass was started
+    // before the apply point has been taken in
+    assign taken_margin = sample_count - apply_index;
+    assign caught_up = ~taken_margin[10];
+    assign settled = (apply_late[1:0] == 2'd0) & ~recentre_active;
+    assign setting_ready = setting_applied & settled & caught_up;
+
+    // Recompute the passes computed ahead when the input has been idle for
+    // 16 cycles and a setting still waits for them. Nothing is then waiting
+    // or arriving, so only passes of samples not yet taken are dropped.
+    assign flush_request = setting_valid & ~(setting_applied & caught_up) & idle_count[4] & ~sample_valid & ~centroid_busy & ~recentre_active & (change_ready | ~setting_is_delay);
+    assign drained = ~issue_pass & ~issue_commit & ~fetch_pass & ~fetch_commit & ~rotate_pass & ~rotate_commit & ~multiply_pass & ~multiply_commit;
+    assign flush = flush_request & drained;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            setting_applied <= 1'b0;
+            apply_late <= 3'd0;
+            apply_index <= 11'd0;
+            idle_count <= 5'd0;
+        end else begin
+            if (setting_ready) begin
+                setting_applied <= 1'b0;
+            end else if (setting_apply) begin
+                setting_applied <= 1'b1;
+            end
+
+            apply_late <= {apply_late[1:0], setting_apply};
+
+            if (flush) begin
+                apply_index <= subtract_count[10:0];
+            end else if (setting_apply) begin
+                apply_index <= pass_index[10:0];
+            end
+
+            if (sample_taken) begin
+                idle_count <= 5'd0;
+            end else if (~idle_count[4]) begin
+                idle_count <= idle_count + 5'd1;
+            end
+        end
+    end
 
     // The commit is final once its boundary sample has been taken in
     // and its taps are written. A commit made again after a restore can meet
     // its boundary sample while its write is still in the pipeline, and the
-    // LMS must not move to the next group before that write.
-    assign commit_final = commit_applied & boundary_taken & ~revoke_pending & ~commit_writing;
+    // LMS must not move to the next group before that write. A flush puts
+    // back a commit that is not final, because the pass that carried it is
+    // dropped with every later one.
+    assign commit_final = commit_applied & boundary_taken & ~commit_writing;
     assign restore = flush & commit_applied & ~commit_final;
 
     // Run the steps from group 7 down after a negative change, so that each
     // pass reads a group only after the re-centring has written it
     assign first_step = {3{recentre_down}};
-    assign issue_last = (issue_step == ~first_step);
+    assign issue_first = {3{issue_down}};
+    assign issue_last = (issue_step == ~issue_first);
+    assign issue_penult = (issue_step == {~issue_first[2:1], issue_first[0]});
 
     // Decide the next pass
     assign issue_free = ~(issue_pass | issue_commit) | (issue_pass & issue_last);
@@ -415,17 +480,24 @@ module pcc_filter (
     assign room = (occupancy != 2'd2) | sample_consume;
     assign arrival_gap = sample_count - pass_index[10:0];
     // Count a sample as arrived in the cycle it is taken in. A starved pass
-    // then starts one cycle sooner, which keeps the two-entry queue from
+    // then starts one cycle sooner, which keeps the composite queue from
     // overflowing at full rate now that the bank read takes one more cycle.
     assign arrived = ((arrival_gap != 11'd0) & ~arrival_gap[10]) | (sample_taken & (arrival_gap == 11'd0));
-    assign boundary_now = commit_pending & ~commit_applied & (pass_index[10:0] == commit_boundary);
-    assign boundary_after = commit_pending & commit_ready & ~commit_applied & ((pass_index[10:0] + 11'd1) == commit_boundary);
+    // A commit put back after the LMS has abandoned its block is still
+    // owed, and is made again from the deltas that the LMS keeps
+    assign commit_live = (commit_pending & commit_ready) | commit_owed;
+    assign boundary_now = (commit_pending | commit_owed) & ~commit_applied & (pass_index[10:0] == commit_boundary);
+    assign boundary_after = commit_live & ~commit_applied & ((pass_index[10:0] + 11'd1) == commit_boundary);
     assign start_pass = may_issue & room & (written_ok | arrived) & ~boundary_now;
-    assign start_commit = may_issue & boundary_now & commit_ready;
+    assign start_commit = may_issue & boundary_now & commit_live;
 
     assign pass_top = {1'b0, pass_index[10:0]} - {2'b00, fine_delay};
     assign pass_far = {1'b0, pass_index[10:0]} - {1'b0, delay_far};
+
+    // Check the written count against the delay in force for the next
+    // pass, which is the written one from the cycle of a delay apply
     assign written_margin = written_count + {22'd0, fine_delay} - pass_index;
+    assign written_margin_next = written_count + {22'd0, setting_data[9:0]} - pass_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -435,8 +507,13 @@ module pcc_filter (
             written_ok <= 1'b0;
             start_hold <= 2'd0;
             underrun_event <= 1'b0;
+            subtract_wait <= 3'd0;
         end else begin
-            written_ok <= ~written_margin[31] & (written_margin != 32'd0);
+            if (delay_apply) begin
+                written_ok <= ~written_margin_next[31] & (written_margin_next != 32'd0);
+            end else begin
+                written_ok <= ~written_margin[31] & (written_margin != 32'd0);
+            end
             underrun_event <= start_pass & ~written_ok;
 
             if (sample_consume) begin
@@ -456,27 +533,44 @@ module pcc_filter (
             end
 
             // Wait one cycle after a flush for the written check, and two
-            // after a commit-only read for its tap write. Wait two after a
-            // restore that re-centring follows, which then reads one cycle late.
+            // after a commit-only read for its tap write
             if (flush) begin
-                start_hold <= (recentre_start & restore) ? 2'd2 : 2'd1;
+                start_hold <= 2'd1;
             end else if (start_commit) begin
                 start_hold <= 2'd2;
             end else if (start_hold != 2'd0) begin
                 start_hold <= start_hold - 2'd1;
             end
+
+            // Space the subtractions at least 5 cycles apart, because the
+            // resampler reads its residual history for 4 cycles after an
+            // output falls due
+            if (sample_consume) begin
+                subtract_wait <= 3'd4;
+            end else if (subtract_wait != 3'd0) begin
+                subtract_wait <= subtract_wait - 3'd1;
+            end
         end
     end
 
-    // Track the commit in force
+    // Track the commit in force. A written commit stays when the LMS
+    // abandons its block, so its boundary is followed until it is final. A
+    // delay write drops a commit that is owed, since the re-centring would
+    // move the taps under it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             commit_applied <= 1'b0;
             boundary_taken <= 1'b0;
-            revoke_pending <= 1'b0;
             commit_writing <= 1'b0;
+            commit_owed <= 1'b0;
             fine_delay <= 10'd0;
         end else begin
+            if (delay_apply | (start_pass & boundary_after) | start_commit) begin
+                commit_owed <= 1'b0;
+            end else if (restore) begin
+                commit_owed <= 1'b1;
+            end
+
             if (restore | commit_final) begin
                 commit_applied <= 1'b0;
             end else if ((start_pass & boundary_after) | start_commit) begin
@@ -489,16 +583,10 @@ module pcc_filter (
                 commit_writing <= 1'b0;
             end
 
-            if (commit_final | ~commit_pending) begin
+            if (commit_final | (~commit_pending & ~commit_applied & ~commit_owed)) begin
                 boundary_taken <= 1'b0;
             end else if (sample_taken & (sample_count == commit_boundary)) begin
                 boundary_taken <= 1'b1;
-            end
-
-            if (flush) begin
-                revoke_pending <= 1'b0;
-            end else if (commit_revoke & commit_applied) begin
-                revoke_pending <= 1'b1;
             end
 
             if (delay_apply) begin
@@ -512,12 +600,14 @@ module pcc_filter (
         if (!rst_n) begin
             issue_pass <= 1'b0;
             issue_commit <= 1'b0;
+            issue_down <= 1'b0;
             issue_step <= 3'd0;
             issue_armed <= 1'b0;
             issue_top <= 12'd0;
         end else if (start_pass) begin
             issue_pass <= 1'b1;
             issue_commit <= 1'b0;
+            issue_down <= recentre_down;
             issue_step <= first_step;
             issue_armed <= boundary_after;
             issue_top <= recentre_down ? pass_far : pass_top;
@@ -527,8 +617,8 @@ module pcc_filter (
             issue_step <= commit_quad;
             issue_armed <= 1'b0;
         end else if (issue_pass & ~issue_last) begin
-            issue_step <= recentre_down ? issue_step - 3'd1 : issue_step + 3'd1;
-            issue_top <= recentre_down ? issue_top + 12'd4 : issue_top - 12'd4;
+            issue_step <= issue_down ? issue_step - 3'd1 : issue_step + 3'd1;
+            issue_top <= issue_down ? issue_top + 12'd4 : issue_top - 12'd4;
         end else begin
             issue_pass <= 1'b0;
             issue_commit <= 1'b0;
@@ -575,7 +665,7 @@ module pcc_filter (
         end else begin
             fetch_pass <= issue_pass;
             fetch_commit <= issue_commit | (issue_pass & issue_armed & (issue_step == commit_quad));
-            fetch_first <= issue_pass & (issue_step == first_step);
+            fetch_first <= issue_pass & (issue_step == issue_first);
             fetch_last <= issue_pass & issue_last;
             fetch_step <= issue_step;
             rotate_pass <= fetch_pass;
@@ -625,6 +715,12 @@ module pcc_filter (
     assign {total_i, fraction_unused_i} = {tree_low_i[30], tree_low_i} + {tree_high_i[30], tree_high_i};
     assign {total_q, fraction_unused_q} = {tree_low_q[30], tree_low_q} + {tree_high_q[30], tree_high_q};
 
+    // Hand an echo that meets an empty queue straight to the subtractor.
+    // A starved pass then costs one cycle less, which keeps the last sample
+    // of a starved burst within 32 cycles.
+    assign bypass = total_valid & ~queue_valid[queue_head];
+    assign echo_ready = queue_valid[queue_head] | total_valid;
+
     always @(posedge clk) begin
         if (total_valid & ~queue_tail) begin
             queue_i0 <= total_i;
@@ -646,23 +742,24 @@ module pcc_filter (
             queue_head <= 1'b0;
             queue_tail <= 1'b0;
         end else begin
-            if (total_valid) begin
+            if (total_valid & ~(bypass & sample_consume)) begin
                 queue_valid[queue_tail] <= 1'b1;
                 queue_tail <= ~queue_tail;
             end
-            if (sample_consume) begin
+            if (sample_consume & ~bypass) begin
                 queue_valid[queue_head] <= 1'b0;
                 queue_head <= ~queue_head;
             end
         end
     end
 
-    // Subtract the echo of the oldest waiting sample
-    assign sample_consume = sample_valid & queue_valid[queue_head] & ~flush;
+    // Subtract the echo of the oldest waiting sample. A flush needs an idle
+    // input, so it never meets a subtraction.
+    assign sample_consume = sample_valid & echo_ready & (subtract_wait == 3'd0);
     assign subtract_index = subtract_count[10:0];
 
-    assign echo_i = queue_head ? queue_i1 : queue_i0;
-    assign echo_q = queue_head ? queue_q1 : queue_q0;
+    assign echo_i = bypass ? total_i : (queue_head ? queue_i1 : queue_i0);
+    assign echo_q = bypass ? total_q : (queue_head ? queue_q1 : queue_q0);
     assign difference_i = {{8{sample_i[11]}}, sample_i, 4'd0} - {echo_i[22], echo_i};
     assign difference_q = {{8{sample_q[11]}}, sample_q, 4'd0} - {echo_q[22], echo_q};
     assign clipped_i = (difference_i[23:15] == 9'h000 || difference_i[23:15] == 9'h1FF) ? difference_i[15:0] : {difference_i[23], {15{~difference_i[23]}}};

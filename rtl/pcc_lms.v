@@ -7,6 +7,7 @@ module pcc_lms (
     input      [4:0]  mu_shift,
     input      [9:0]  fine_delay,
     input             delay_apply,
+    input             delay_busy,
     input             sample_taken,
     input      [10:0] sample_count,
     input             sample_mature,
@@ -25,7 +26,6 @@ module pcc_lms (
     output     [2:0]  commit_quad,
     output     [67:0] commit_delta_i,
     output     [67:0] commit_delta_q,
-    output reg        commit_revoke,
     input             commit_final,
     output            block_done,
     output reg [9:0]  block_delay,
@@ -247,20 +247,17 @@ module pcc_lms (
             mu_used <= 5'd0;
             commit_ready <= 1'b0;
             commit_boundary <= 11'd0;
-            commit_revoke <= 1'b0;
         end else if (!lms_enable) begin
-            // Abandon the block and undo a commit made ahead of its sample
+            // Abandon the block. A group whose pass has started is written
+            // and stays.
             state <= IDLE;
             capture_on <= 1'b0;
             commit_ready <= 1'b0;
-            commit_revoke <= commit_pending & ~commit_final;
         end else if (delay_apply) begin
             state <= ARMED;
             capture_on <= 1'b0;
             commit_ready <= 1'b0;
-            commit_revoke <= 1'b0;
         end else begin
-            commit_revoke <= 1'b0;
             if (capture_write) begin
                 capture_started <= 1'b1;
                 capture_count <= capture_count + 9'd1;
@@ -271,8 +268,10 @@ module pcc_lms (
                     state <= ARMED;
                 end
 
+                // Start the block only after a delay write is answered, so
+                // that every residual of the block uses the new delay
                 ARMED: begin
-                    if (sample_taken) begin
+                    if (sample_taken & ~delay_busy) begin
                         block_start <= sample_count;
                         block_delay <= fine_delay;
                         block_mature <= sample_mature;

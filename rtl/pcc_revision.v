@@ -1,8 +1,8 @@
 // Metal-programmable revision
 
 module pcc_revision #(
-    parameter [7:0] MAJOR = 8'h02,
-    parameter [7:0] MINOR = 8'h01
+    parameter [7:0] MAJOR = 8'h03,
+    parameter [7:0] MINOR = 8'h00
 ) (
     output [15:0] revision
 );

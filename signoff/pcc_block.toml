@@ -56,16 +56,16 @@ reason = "two-flop synchronizers: the clock select into each source domain of th
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["clock_mux.reset_a.stages", "clock_mux.reset_b.stages", "core_reset.stages", "core_reset_aclk.stages", "handshake.receiver_reset.stages", "handshake.sender_reset.stages"]
-reason = "the core reset is asserted asynchronously and released through a synchronizer in every domain it reaches"
+to = ["clock_mux.reset_a.stages", "clock_mux.reset_b.stages", "core_reset.stages", "core_reset_aclk.meta"]
+reason = "the core reset is asserted asynchronously through core_reset into the core registers and the handshake's receiver, and through clock_mux.reset_a and clock_mux.reset_b into the switch; it reaches the aclk side only as the data input of core_reset_aclk, whose output core_ready asserts and releases at aclk edges, turns the slave's answers to SLVERR and clears the handshake's sender"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_aresetn"]
-to = ["axi_reset.stages", "handshake.receiver_reset.stages", "handshake.sender_reset.stages"]
-reason = "the AXI reset is asserted asynchronously and released through a synchronizer in every domain it reaches"
+to = ["axi_reset.stages", "axi_reset_core.meta"]
+reason = "the AXI reset is asserted asynchronously through axi_reset into the slave and the handshake's sender; it reaches the core side only as the data input of axi_reset_core, whose output axi_up asserts and releases at core clock edges and clears the handshake's receiver, so the core registers see a whole request or none"
 
 [[crossing]]
 scheme = "qualified"
 from = ["handshake.held_write", "handshake.held_strobe", "handshake.held_data", "handshake.held_address", "handshake.response_error", "handshake.response_data"]
-reason = "held in the sending domain from before its toggle changes until the acknowledge returns, and taken in the receiving domain only when the synchronized toggle shows the change"
+reason = "held in the sending domain from before its toggle changes until the acknowledge returns, and taken in the receiving domain only when the synchronized toggle shows the change; these words have no reset, so neither reset changes them while the other domain may be taking them"
