@@ -114,6 +114,15 @@ set core_mux [$block findInst clock_mux/core_test_mux/mux_cell]
 if {$core_mux eq "NULL"} { error "clock_tree: no core test mux found" }
 $core_mux swapMaster [[ord::get_db] findMaster $::env(PCC_CORE_MUX_CELL)]
 
+# Size the switch's clock gates down, since each drives one OR input and
+# dlclkp_1 takes about 30 ps less than dlclkp_4 there at the slow corner
+if {![info exists ::env(PCC_CLOCK_GATE_CELL)]} { set ::env(PCC_CLOCK_GATE_CELL) sky130_fd_sc_hd__dlclkp_1 }
+foreach name {clock_mux/gate_a/gate_cell clock_mux/gate_b/gate_cell} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "clock_tree: no clock gate $name" }
+  $gate swapMaster [[ord::get_db] findMaster $::env(PCC_CLOCK_GATE_CELL)]
+}
+
 # Hold the clock switch where it was placed, since timing repair otherwise
 # moves the AXI test mux to its loads by the south edge. Global routing
 # frees the cells again, because repair must buffer the nets into them.
@@ -249,20 +258,32 @@ set column_width [expr {([$core xMax] - [$core xMin]) / double($ribs)}]
 set half [expr {$ribs / 2}]
 set spine_drivers [dict create]
 set group_index 0
+# Column offsets from PCC_SPINE_SPLIT on have a spine driver for each side
+if {![info exists ::env(PCC_SPINE_SPLIT)]} { set ::env(PCC_SPINE_SPLIT) 4 }
+set spine_split $::env(PCC_SPINE_SPLIT)
 foreach group $::env(PCC_SPINE_GROUPS) {
   foreach side {west east} {
     set name clock_spine_${side}_$group_index
     set x [expr {$centre_x + ($side eq "west" ? -15 : 15) * $dbu}]
     set y [expr {$centre_y + (10 * $group_index - 10) * $dbu}]
     set driver [add_clock_cell $spine_master $name $net $x $y]
+    set drivers [dict create north $driver south $driver]
+    # Give the far groups' north and south ribs drivers of their own, since
+    # a far driver carries over a millimetre of spine wire and up to 19 ribs,
+    # which gave it a 0.64 ns edge
+    if {[tcl::mathfunc::min {*}$group] >= $spine_split} {
+      dict set drivers south [add_clock_cell $spine_master ${name}_south $net $x [expr {$y - 5 * $dbu}]]
+    }
     foreach offset $group {
       set column [expr {$side eq "west" ? $half - 1 - $offset : $half + $offset}]
-      dict set spine_drivers $column $driver
+      foreach rib_side {north south} {
+        dict set spine_drivers "$column $rib_side" [dict get $drivers $rib_side]
+      }
     }
   }
   incr group_index
 }
-if {[dict size $spine_drivers] != $ribs} { error "clock_tree: PCC_SPINE_GROUPS must name every column offset from 0 to [expr {$half - 1}] once" }
+if {[dict size $spine_drivers] != 2 * $ribs} { error "clock_tree: PCC_SPINE_GROUPS must name every column offset from 0 to [expr {$half - 1}] once" }
 set groups [dict create]
 foreach sink $sinks {
   lassign $sink iterm x y
@@ -333,7 +354,7 @@ set split_reach [expr {$::env(PCC_LEAF_SPLIT_REACH) * $dbu}]
 dict for {key members} [dict create {*}[lsort -stride 2 -index 0 [dict get $groups]]] {
   lassign $key column side
   set rib_x [expr {[$core xMin] + ($column + 0.5) * $column_width}]
-  set spine [dict get $spine_drivers $column]
+  set spine [dict get $spine_drivers "$column $side"]
   set offset [expr {$side eq "north" ? 10 : -10}]
   set clusters {}
   foreach leaf_sinks [split_sinks $members $::env(PCC_CLUSTER_SIZE) $::env(PCC_CLUSTER_DIAMETER)] {
@@ -393,6 +414,14 @@ dict for {key members} [dict create {*}[lsort -stride 2 -index 0 [dict get $grou
         set place_x [expr {$path_x + ($leaf_x >= $path_x ? 1 : -1) * ($along - $vertical)}]
       }
       incr split_leaves
+    }
+    # A rib that reaches a far leaf takes buf_16, about 70 ps faster than
+    # clkbuf_16 on such a rib at the slow corner
+    if {![info exists ::env(PCC_LONG_RIB_CELL)]} { set ::env(PCC_LONG_RIB_CELL) sky130_fd_sc_hd__buf_16 }
+    if {$rib_length > $split_reach} {
+      foreach iterm [$rib getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster $::env(PCC_LONG_RIB_CELL)] }
+      }
     }
     set leaf [add_clock_cell $leaf_master clock_leaf_${column}_${side}_$leaves $rib $place_x $place_y]
     foreach sink $leaf_sinks { [lindex $sink 0] connect $leaf }

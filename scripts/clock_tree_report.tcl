@@ -79,12 +79,21 @@ if {[info exists ::env(CLOCK_MODE)]} {
   }
   set arrivals [dict create]
   set core_arrivals {}
+  set flop_arrivals {}
+  set macro_arrivals {}
   foreach pin $sinks {
     set name [get_full_name $pin]
     set group [expr {[dict exists $core_sinks $name] ? "core" : "other"}]
     set rise [get_property $pin arrival_max_rise]
     if {$rise eq "" || $rise > 1e6} continue
-    if {$group eq "core"} { lappend core_arrivals [list $name $rise] }
+    if {$group eq "core"} {
+      lappend core_arrivals [list $name $rise]
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        lappend macro_arrivals [list $name $rise]
+      } else {
+        lappend flop_arrivals [list $name $rise]
+      }
+    }
     foreach clock [get_property $pin clocks] {
       dict lappend arrivals "[get_full_name $clock] $group" $rise
     }
@@ -108,6 +117,21 @@ if {[info exists ::env(CLOCK_MODE)]} {
     }
   }
 
+  # Give the flops' range and every flop outside the band, and the SRAM
+  # clock pins' range
+  foreach {kind list} [list flops $flop_arrivals sram $macro_arrivals] {
+    if {![llength $list]} continue
+    set ordered [lsort -real -index 1 $list]
+    puts [format "SPAN %s %s %s %d %.3f %.3f" $::env(CLOCK_MODE) $::env(CLOCK_CORNER) $kind [llength $ordered] \
+      [lindex $ordered 0 1] [lindex $ordered end 1]]
+  }
+  foreach sink $flop_arrivals {
+    lassign $sink name rise
+    if {$rise < $::target_latency - $::latency_tolerance || $rise > $::target_latency + $::latency_tolerance} {
+      puts [format "OUTSIDE %s %s %s %.3f" $::env(CLOCK_MODE) $::env(CLOCK_CORNER) $name $rise]
+    }
+  }
+
   dict for {key values} $arrivals {
     set total 0.0
     foreach value $values { set total [expr {$total + $value}] }
@@ -128,6 +152,8 @@ puts "clock_tree_report: $grade grade, constraints [join [lmap mode $modes {stri
 set results {}
 set sink_lines {}
 set edge_lines {}
+set span_lines {}
+set outside_lines {}
 foreach mode $modes {
   foreach corner [dict keys $corners] {
     puts "clock_tree_report: measuring $mode at $corner"
@@ -144,6 +170,8 @@ foreach mode $modes {
       if {[string match "SINK *" $line]} { lappend sink_lines [lrange $line 1 end] }
       if {[string match "EDGE *" $line] && $corner eq "slow"} { lappend edge_lines [lrange $line 1 end] }
       if {[string match "PERIOD *" $line]} { lappend periods "[lindex $line 1] [lindex $line 2] ns" }
+      if {[string match "SPAN *" $line]} { lappend span_lines [lrange $line 1 end] }
+      if {[string match "OUTSIDE *" $line] && $corner eq "slow"} { lappend outside_lines [lrange $line 1 end] }
     }
     if {![llength $periods]} { puts "clock_tree_report: FAIL $mode at $corner read no clock"; exit 1 }
     if {$corner eq "slow"} { puts "clock_tree_report: $mode clocks [join $periods {, }]" }
@@ -160,15 +188,25 @@ foreach result $results {
   if {$group eq "core" && $corner eq "slow"} {
     set misses {}
     if {$skew > $target_skew} { lappend misses skew }
-    if {$mode in {func_a func_b} && abs($mean - $target_latency) > $latency_tolerance} {
-      lappend misses mean
-    } elseif {$mode in {func_a func_b} && abs($mean - $target_latency) > $centring_tolerance} {
+    set outside [llength [lsearch -all -index 0 $outside_lines $mode]]
+    if {$mode in {func_a func_b} && $outside} { lappend misses "$outside flops outside the band" }
+    if {$mode in {func_a func_b} && abs($mean - $target_latency) > $centring_tolerance} {
       lappend misses centring
     }
     set verdict [expr {[llength $misses] ? "FAIL ([join $misses {, }])" : "PASS"}]
     if {[string match FAIL* $verdict]} { incr failures }
   }
   puts [format "%-7s %-8s %-9s %-7s %6d %7.3f %7.3f %7.3f %7.3f  %s" $mode $corner $clock $group $count $mean $low $high $skew $verdict]
+}
+foreach line $span_lines {
+  puts [format "span    %-7s %-8s %-6s %6d sinks from %s to %s ns" {*}$line]
+}
+foreach mode {func_a func_b} {
+  set lines [lsearch -all -inline -index 0 $outside_lines $mode]
+  foreach line [lrange [lsort -real -decreasing -index 3 $lines] 0 19] {
+    puts [format "outside %-7s %-8s %s at %s ns" {*}$line]
+  }
+  if {[llength $lines] > 20} { puts "outside $mode: [expr {[llength $lines] - 20}] more" }
 }
 foreach line $sink_lines {
   puts [format "sink    %-7s %-8s %s at %s ns" {*}[lrange $line 0 2] [lindex $line 3]]
@@ -187,6 +225,7 @@ foreach result $results {
 }
 if {[info exists ::env(CLOCK_SINKS)] && ![llength $sink_lines]} { puts "clock_tree_report: FAIL no named sink measured"; exit 1 }
 if {![llength $results]} { puts "clock_tree_report: FAIL no arrivals measured"; exit 1 }
-puts "clock_tree_report: targets at slow, core tree: mean $target_latency +/- $latency_tolerance ns in func_a and func_b (closure aim +/- $centring_tolerance ns), skew at most $target_skew ns in every mode"
+if {![llength $span_lines]} { puts "clock_tree_report: FAIL no flop arrivals measured"; exit 1 }
+puts "clock_tree_report: targets at slow, core tree: every flop at $target_latency +/- $latency_tolerance ns in func_a and func_b, their mean within $centring_tolerance ns of $target_latency (closure aim), skew at most $target_skew ns in every mode; the SRAM clock pins' span is listed, not judged
 if {$failures} { puts "clock_tree_report: FAIL ($failures)"; exit 1 }
 puts "clock_tree_report: PASS"
