@@ -24,7 +24,6 @@ all: final
 include tb/netlist/netlist.mk
 include scripts/footprint.mk
 include scripts/views.mk
-include eco/trial.mk
 
 sram:
 	@$(STAGE) $(STAMPS)/sram $(WORK)/sram "tclsh scripts/sram_views.tcl $(WORK)/sram" scripts/sram_views.tcl
@@ -164,7 +163,7 @@ spare-fault: place
 	@echo "spare-fault: the check refused the placement with a group taken out, on the reach, as it should"
 
 ci:
-	@scripts/ci_steps.sh model-check bench-check bench-check-80mhz switch-faults place cell-count cell-count-fault \
+	@scripts/ci_steps.sh model-check bench-check bench-check-80mhz switch-faults reset-probe place cell-count cell-count-fault \
 	  check-floorplan floorplan-fault spare-fault check-footprint footprint-fault early-check early-check-80mhz
 
 # Spare cells and revision ties of the routed database, for the hand-off
@@ -274,3 +273,20 @@ $(SWITCH_PERIODS:%=switch-faults-%): switch-faults-%: $(SWITCH_FAULTS)/bench.vvp
 	$(NETLIST_RUN) --expect-fail --message "BANK_SWAP write started a pause" BENCH $(SWITCH_FAULTS)/bench_pause_bank_swap_$*ns.log $(SWITCH_FAULT_LIMIT) \
 	  vvp -n $(SWITCH_FAULTS)/bench_pause.vvp $(SWITCH_BENCH) +no_pause_cause_check
 	@echo "switch-faults-$*: every fault run failed on its own check, and the frozen RTL passed"
+
+# Reset-crossing probe
+# The bench's reset-crossing tests run on the RTL under Icarus beside a probe
+# of the registers that each reset may reach only through their own clock.
+RESET_PROBE = build/reset_probe
+RESET_PROBE_LIMIT = 300
+RESET_PROBE_BENCH = +test=axi_reset_crossing,core_reset_crossing
+
+.PHONY: reset-probe
+
+$(RESET_PROBE)/bench.vvp: tb/pcc_tb.v tb/pcc_reset_probe.v $(RTL) $(SWITCH_FAULTS)/sram.v
+	@mkdir -p $(@D)
+	$(SWITCH_COMPILE) -o $@ $(RTL) tb/pcc_tb.v tb/pcc_reset_probe.v
+
+reset-probe: $(RESET_PROBE)/bench.vvp
+	$(NETLIST_RUN) BENCH $(RESET_PROBE)/resets_13.333ns.log $(RESET_PROBE_LIMIT) vvp -n $< $(RESET_PROBE_BENCH) +period_ns=13.333
+	$(NETLIST_RUN) BENCH $(RESET_PROBE)/resets_12.5ns.log $(RESET_PROBE_LIMIT) vvp -n $< $(RESET_PROBE_BENCH) +period_ns=12.5

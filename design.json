@@ -75,16 +75,16 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=mode_b +case=mode_b +seed=2",
-      "+test=cases +cases=resampler_r2,resampler_r5,bank_swap_r1,starved_queue",
-      "+test=cases +cases=lms_r3,saturation,centroid_zero,centroid_small",
-      "+test=cases +cases=drift_r7,recentre",
+      "+test=cases +cases=resampler_r2,resampler_r5,bank_swap_r1,starved_queue,lms_r3,saturation,centroid_zero,centroid_small,drift_r7,recentre",
       "+test=overrun +case=resampler_r2",
       "+test=resets +case=resampler_r2 +seed=3",
       "+test=axi",
       "+test=commits",
       "+test=recentre",
       "+test=switch +case=resampler_r5 +seed=4",
-      "+test=flags"
+      "+test=flags",
+      "+test=settings_latency,revoke_order,close_samples,starved_burst",
+      "+test=axi_reset_crossing,core_reset_crossing"
     ]
   },
   "spec": "doc/spec.rst",

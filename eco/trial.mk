@@ -16,8 +16,8 @@ TRIAL_REPORTS = $(WORK)/reports/sky130hd/pcc/trial
 TRIAL_BASE_SPEF = build/signoff/pcc_80mhz/parasitics/ss_100C_1v60.spef
 TRIAL_THREADS = 4
 TRIAL_ORFS = $(ORFS) FLOW_VARIANT=trial
-TRIAL_CONFIG = signoff/pcc_trial.toml
-TRIAL_CONFIG_80MHZ = signoff/pcc_trial_80mhz.toml
+TRIAL_CONFIG = eco/pcc_trial.toml
+TRIAL_CONFIG_80MHZ = eco/pcc_trial_80mhz.toml
 TRIAL_SIGNOFF = build/signoff/pcc_trial
 TRIAL_SIGNOFF_80MHZ = build/signoff/pcc_trial_80mhz
 TRIAL_NETLIST = NETLIST_RESULTS=$(TRIAL_RESULTS) NETLIST_BUILD=build/netlist_trial

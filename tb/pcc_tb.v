@@ -20,7 +20,7 @@ module pcc_tb;
 
   localparam [31:0] RATIO_RESET = 32'h0400_0000;
   localparam [31:0] MU_SHIFT_RESET = 32'd16;
-  localparam [31:0] ID_VALUE = 32'h5043_0201;
+  localparam [31:0] ID_VALUE = 32'h5043_0300;
 
   localparam [1:0] OKAY = 2'b00;
   localparam [1:0] SLVERR = 2'b10;
@@ -316,6 +316,24 @@ module pcc_tb;
   // random traffic source
   reg random_traffic = 1'b0;
 
+  // settings in force for the exact-output runs, one set per write
+  localparam integer MAX_SETTINGS = 16;
+  localparam integer LATENCY_BUDGET = 28;
+  localparam integer REPORT_LIMIT = 3;
+  integer setting_tap_i [0:32*MAX_SETTINGS-1];
+  integer setting_tap_q [0:32*MAX_SETTINGS-1];
+  integer setting_delay [0:MAX_SETTINGS-1];
+  integer setting_count = 0;
+  integer setting_generation = 0;
+  reg setting_in_flight = 1'b0;
+  integer sample_setting [0:MAX_COMPOSITE-1];
+  reg sample_in_flight [0:MAX_COMPOSITE-1];
+  realtime output_rise_memory [0:MAX_OUTPUT-1];
+
+  // Reference starvation: with a delay D set, x[n - D] is offered only
+  // after composite sample n has been taken
+  integer starve_delay = -1;
+
   // clip flags
   reg switch_status_check = 1'b0;
   reg pause_sample_enable = 1'b0;
@@ -521,8 +539,10 @@ module pcc_tb;
                          in_drain ? ", in the drain window" : ""));
       end
 
-      if (record_enable && outputs_seen <= MAX_OUTPUT)
+      if (record_enable && outputs_seen <= MAX_OUTPUT) begin
         output_memory[outputs_seen - 1] = word;
+        output_rise_memory[outputs_seen - 1] = rise;
+      end
 
       if (compare_enable) begin
         if (output_index >= output_total) begin
@@ -1098,6 +1118,8 @@ module pcc_tb;
     reg ready;
     realtime stamp;
     reg in_reset;
+    integer setting;
+    reg in_flight;
     begin
       ready = 1'b0;
       while (!ready) begin
@@ -1111,6 +1133,10 @@ module pcc_tb;
       @(posedge neighbour_clock);
       stamp = $realtime;
       in_reset = !core_rst_n || $realtime - core_release_time < 8.0 * 2.0 * clk_a_period;
+      setting = setting_generation;
+      in_flight = setting_in_flight;
+      if (starve_delay >= 0 && !in_reset)
+        reference_stop = (samples_sent + 1 > starve_delay) ? samples_sent + 1 - starve_delay : 0;
       @(negedge neighbour_clock);
       cmp_valid = 1'b0;
       last_sample_cycle = neighbour_cycle;
@@ -1120,6 +1146,8 @@ module pcc_tb;
           sample_time[samples_sent] = stamp;
           sample_mode[samples_sent] = core_mode;
           sample_pause[samples_sent] = pause_count;
+          sample_setting[samples_sent] = setting;
+          sample_in_flight[samples_sent] = in_flight;
           if (track_enable)
             track_sample(samples_sent);
         end
@@ -2694,12 +2722,15 @@ module pcc_tb;
     end
   endfunction
 
-  // residual and pass-through output of composite sample n
-  function automatic [31:0] recentre_output(input integer n);
+  // residual and pass-through output of composite sample n, under the
+  // recentre taps for set -1 and under setting set otherwise
+  function automatic [31:0] residual_output(input integer n, input integer delay, input integer set);
     integer k;
     integer index;
     integer x_i;
     integer x_q;
+    integer tap_i;
+    integer tap_q;
     reg signed [47:0] acc_i;
     reg signed [47:0] acc_q;
     reg signed [47:0] residual_i;
@@ -2712,12 +2743,14 @@ module pcc_tb;
       acc_i = 0;
       acc_q = 0;
       for (k = 0; k < 32; k = k + 1) begin
-        index = n - recentre_delay - k;
+        index = n - delay - k;
         if (index >= 0) begin
           x_i = reference_part(reference_memory[index][9:0]);
           x_q = reference_part(reference_memory[index][19:10]);
-          acc_i = acc_i + recentre_tap_i[k] * x_i - recentre_tap_q[k] * x_q;
-          acc_q = acc_q + recentre_tap_i[k] * x_q + recentre_tap_q[k] * x_i;
+          tap_i = (set < 0) ? recentre_tap_i[k] : setting_tap_i[32 * set + k];
+          tap_q = (set < 0) ? recentre_tap_q[k] : setting_tap_q[32 * set + k];
+          acc_i = acc_i + tap_i * x_i - tap_q * x_q;
+          acc_q = acc_q + tap_i * x_q + tap_q * x_i;
         end
       end
       residual_i = 16 * $signed(composite_memory[n][11:0]) - ((acc_i + 256) >>> 9);
@@ -2726,7 +2759,13 @@ module pcc_tb;
       e_q = saturate16(residual_q);
       y_i = ($signed(e_i) * 32767 + 16384) >>> 15;
       y_q = ($signed(e_q) * 32767 + 16384) >>> 15;
-      recentre_output = {saturate16(y_q), saturate16(y_i)};
+      residual_output = {saturate16(y_q), saturate16(y_i)};
+    end
+  endfunction
+
+  function automatic [31:0] recentre_output(input integer n);
+    begin
+      recentre_output = residual_output(n, recentre_delay, -1);
     end
   endfunction
 
@@ -3663,6 +3702,10 @@ module pcc_tb;
     reg [31:0] value;
     reg [31:0] count_before;
     reg [31:0] count_after;
+    integer place;
+    integer dropped;
+    integer first_dropped;
+    integer clear_places;
     begin
       $display("progress: flags: reset state");
       read_expect(STATUS_ADDRESS, 32'd0, 32'hffff_ffff, OKAY);
@@ -3785,34 +3828,49 @@ module pcc_tb;
           flag_coincidence(1'b1, offset, landing, latency);
       end
 
-      // A burst at one-cycle spacing fills the queue, and no pass ends
-      // within it, so the samples dropped are the last ones. The outputs are
-      // not compared here, and the checker picks up again after it.
+      // A burst at one-cycle spacing overfills the queue. The full-scale word
+      // takes each place of the burst in turn, and CMP_FULL_SCALE must stay
+      // clear at as many places as samples are dropped, since which places
+      // drop depends on the queue depth. The outputs are not compared here,
+      // and the checker picks up again after it. The last burst has the word
+      // first, so that the residual history ends on zero words as the
+      // checker assumes.
       $display("progress: flags: full-scale sample dropped on an overrun");
       flag_clear(2'b11);
       write_register(STATUS_ADDRESS, 32'h0000_0002);
       flag_send(24'd0);
       wait_quiet;
-      read_register(SAMPLE_COUNT_ADDRESS, count_before);
       compare_enable = 1'b0;
       flag_tracking = 1'b0;
-      @(negedge neighbour_clock);
-      for (trial = 0; trial < 6; trial = trial + 1) begin
-        schedule_edge[trial] = neighbour_cycle + 4 + trial;
-        schedule_word[trial] = (trial == 5) ? {12'h7ff, 12'h800} : 24'd0;
+      first_dropped = 0;
+      clear_places = 0;
+      for (place = 5; place >= 0; place = place - 1) begin
+        read_register(SAMPLE_COUNT_ADDRESS, count_before);
+        @(negedge neighbour_clock);
+        for (trial = 0; trial < 6; trial = trial + 1) begin
+          schedule_edge[trial] = neighbour_cycle + 4 + trial;
+          schedule_word[trial] = (trial == place) ? {12'h7ff, 12'h800} : 24'd0;
+        end
+        send_scheduled(6);
+        wait_quiet;
+        read_register(SAMPLE_COUNT_ADDRESS, count_after);
+        read_register(STATUS_ADDRESS, value);
+        dropped = 6 - (count_after - count_before);
+        if (place == 5)
+          first_dropped = dropped;
+        if (dropped <= 0 || !value[1])
+          fail($sformatf("flags: a burst of 6 at one-cycle spacing dropped nothing (SAMPLE_COUNT up by %0d, STATUS %h)",
+                         count_after - count_before, value));
+        else if (dropped != first_dropped)
+          fail($sformatf("flags: a burst of 6 dropped %0d samples, the first one %0d", dropped, first_dropped));
+        if (!value[3])
+          clear_places = clear_places + 1;
+        $display("progress: flags: full-scale word at place %0d of the burst, %0d of 6 taken, STATUS %h", place, 6 - dropped, value);
+        write_register(STATUS_ADDRESS, 32'h0000_001a);
       end
-      send_scheduled(6);
-      wait_quiet;
-      read_register(SAMPLE_COUNT_ADDRESS, count_after);
-      read_register(STATUS_ADDRESS, value);
-      if (count_after - count_before >= 6 || !value[1])
-        fail($sformatf("flags: a burst of 6 at one-cycle spacing dropped nothing (SAMPLE_COUNT up by %0d, STATUS %h)",
-                       count_after - count_before, value));
-      else if (value[3])
-        fail($sformatf("flags: STATUS %h, CMP_FULL_SCALE set by a sample dropped on an overrun", value));
-      else
-        $display("progress: flags: %0d of 6 samples taken, STATUS %h", count_after - count_before, value);
-      write_register(STATUS_ADDRESS, 32'h0000_0002);
+      if (clear_places != first_dropped)
+        fail($sformatf("flags: CMP_FULL_SCALE clear at %0d places of the burst, with %0d samples dropped from each",
+                       clear_places, first_dropped));
       samples_sent = outputs_seen;
       output_index = outputs_seen;
       flag_last = 24'd0;
@@ -3899,8 +3957,765 @@ module pcc_tb;
     end
   endtask
 
+  // output of sample n under setting set, at RATIO 1.0 with the pass-through bank
+  function automatic [31:0] setting_output(input integer n, input integer set);
+    begin
+      setting_output = residual_output(n, setting_delay[set], set);
+    end
+  endfunction
+
+  // random composite and reference words for the exact-output runs
+  task automatic exact_streams(input integer salt, input integer total);
+    integer index;
+    reg [31:0] value;
+    begin
+      for (index = 0; index < total; index = index + 1) begin
+        value = recentre_hash(index, salt);
+        composite_memory[index] = {value[27:16] % 12'd1024 - 12'd512, value[11:0] % 12'd1024 - 12'd512};
+      end
+      for (index = 0; index < total + 64; index = index + 1)
+        reference_memory[index] = recentre_hash(index, salt + 1);
+      composite_total = total;
+      reference_total = total + 64;
+      gap_total = 0;
+    end
+  endtask
+
+  // Loads the pass-through bank at RATIO 1.0, the delay and random taps as
+  // setting 0. Tap 0 stays zero when the reference is to be starved, so that
+  // a pass that reads x[n - D] before it is written still gives the exact echo.
+  task automatic exact_setup(input integer salt, input integer delay, input reg zero_first);
+    integer k;
+    reg [31:0] word;
+    reg [15:0] tap_i;
+    reg [15:0] tap_q;
+    begin
+      write_register(COEFFICIENT_ADDRESS, 32'h0000_7fff);
+      for (k = 1; k < 4; k = k + 1)
+        write_register(COEFFICIENT_ADDRESS + 4 * k, 32'd0);
+      write_register(CTRL_ADDRESS, {27'd0, 1'b1, 2'd0, clock_select, 1'b0});
+      write_register(RATIO_ADDRESS, 32'h0100_0000);
+      track_ratio = 32'h0100_0000;
+      write_register(FINE_DELAY_ADDRESS, delay);
+      setting_count = 1;
+      setting_generation = 0;
+      setting_in_flight = 1'b0;
+      setting_delay[0] = delay;
+      for (k = 0; k < 32; k = k + 1) begin
+        word = recentre_hash(k, salt + 2);
+        tap_i = {{5{word[10]}}, word[10:0]};
+        tap_q = {{5{word[26]}}, word[26:16]};
+        if (zero_first && k == 0) begin
+          tap_i = 16'd0;
+          tap_q = 16'd0;
+        end
+        setting_tap_i[k] = $signed(tap_i);
+        setting_tap_q[k] = $signed(tap_q);
+        write_register(TAP_ADDRESS + 4 * k, {tap_q, tap_i});
+      end
+    end
+  endtask
+
+  // new setting, a copy of the last one
+  task automatic setting_copy;
+    integer k;
+    begin
+      if (setting_count >= MAX_SETTINGS) begin
+        fail("more settings than the bench holds");
+        setting_count = MAX_SETTINGS - 1;
+      end
+      for (k = 0; k < 32; k = k + 1) begin
+        setting_tap_i[32 * setting_count + k] = setting_tap_i[32 * (setting_count - 1) + k];
+        setting_tap_q[32 * setting_count + k] = setting_tap_q[32 * (setting_count - 1) + k];
+      end
+      setting_delay[setting_count] = setting_delay[setting_count - 1];
+      setting_count = setting_count + 1;
+    end
+  endtask
+
+  // Writes the last setting. A sample taken before the B response may use
+  // the old or the new value.
+  task automatic setting_write(input [11:0] address, input [31:0] data);
+    begin
+      setting_in_flight = 1'b1;
+      write_register(address, data);
+      setting_generation = setting_count - 1;
+      setting_in_flight = 1'b0;
+    end
+  endtask
+
+  task automatic write_tap_setting(input integer tap, input [31:0] value);
+    integer set;
+    begin
+      setting_copy;
+      set = setting_count - 1;
+      setting_tap_i[32 * set + tap] = $signed(value[15:0]);
+      setting_tap_q[32 * set + tap] = $signed(value[31:16]);
+      $display("progress: TAP[%0d] written at sample %0d", tap, samples_sent);
+      setting_write(TAP_ADDRESS + 4 * tap, value);
+    end
+  endtask
+
+  // Writes FINE_DELAY and moves the setting's taps with it, w'[k] = w[k + s]
+  task automatic write_delay_setting(input integer delay);
+    integer set;
+    integer shift;
+    integer k;
+    begin
+      setting_copy;
+      set = setting_count - 1;
+      shift = delay - setting_delay[set - 1];
+      for (k = 0; k < 32; k = k + 1) begin
+        if (k + shift >= 0 && k + shift <= 31) begin
+          setting_tap_i[32 * set + k] = setting_tap_i[32 * (set - 1) + k + shift];
+          setting_tap_q[32 * set + k] = setting_tap_q[32 * (set - 1) + k + shift];
+        end else begin
+          setting_tap_i[32 * set + k] = 0;
+          setting_tap_q[32 * set + k] = 0;
+        end
+      end
+      setting_delay[set] = delay;
+      $display("progress: FINE_DELAY %0d to %0d at sample %0d", setting_delay[set - 1], delay, samples_sent);
+      setting_write(FINE_DELAY_ADDRESS, delay);
+    end
+  endtask
+
+  // Checks the output of every sample from first to last - 1, with output k
+  // given for sample k: its value under the setting in force when it was
+  // taken, or the next one while a write was in flight, and its latency.
+  task automatic check_exact_outputs(input string label, input integer first, input integer last);
+    integer n;
+    integer set;
+    integer wrong;
+    integer late;
+    integer latency;
+    integer worst;
+    reg [31:0] expected;
+    reg next_fits;
+    string either;
+    begin
+      wrong = 0;
+      late = 0;
+      worst = 0;
+      for (n = first; n < last && n < outputs_seen; n = n + 1) begin
+        set = sample_setting[n];
+        expected = setting_output(n, set);
+        next_fits = sample_in_flight[n] && set + 1 < setting_count && output_memory[n] === setting_output(n, set + 1);
+        if (output_memory[n] !== expected && !next_fits) begin
+          wrong = wrong + 1;
+          either = sample_in_flight[n] ? " or the next" : "";
+          if (wrong <= REPORT_LIMIT)
+            fail($sformatf("%s: output of sample %0d is %h, expected %h (setting %0d%s)", label, n, output_memory[n],
+                           expected, set, either));
+        end
+        latency = $rtoi((output_rise_memory[n] - sample_time[n]) / mode_period(sample_mode[n]) + 0.5);
+        if (latency > worst)
+          worst = latency;
+        if (latency > LATENCY_BUDGET) begin
+          late = late + 1;
+          if (late <= REPORT_LIMIT)
+            fail($sformatf("%s: sample %0d has a latency of %0d cycles, over %0d", label, n, latency, LATENCY_BUDGET));
+        end
+      end
+      if (wrong > REPORT_LIMIT)
+        fail($sformatf("%s: %0d outputs wrong in all", label, wrong));
+      if (late > REPORT_LIMIT)
+        fail($sformatf("%s: %0d outputs over %0d cycles in all", label, late, LATENCY_BUDGET));
+      $display("progress: %s: outputs of samples %0d to %0d checked, %0d wrong, latency up to %0d cycles",
+               label, first, n - 1, wrong, worst);
+    end
+  endtask
+
+  // every sample counted and given an output, none dropped
+  task automatic check_exact_counts(input string label);
+    reg [31:0] value;
+    begin
+      if (outputs_seen != samples_sent)
+        fail($sformatf("%s: %0d outputs for %0d samples", label, outputs_seen, samples_sent));
+      read_register(SAMPLE_COUNT_ADDRESS, value);
+      if (value != samples_sent)
+        fail($sformatf("%s: SAMPLE_COUNT %0d, %0d samples sent", label, value, samples_sent));
+      read_register(OUTPUT_COUNT_ADDRESS, value);
+      if (value != outputs_seen)
+        fail($sformatf("%s: OUTPUT_COUNT %0d, %0d outputs seen", label, value, outputs_seen));
+      read_register(STATUS_ADDRESS, value);
+      if (value[1])
+        fail($sformatf("%s: STATUS.OVERRUN set", label));
+    end
+  endtask
+
+  // bench state for an exact-output run
+  task automatic exact_start;
+    begin
+      reset_case_state;
+      track_enable = 1'b0;
+      compare_enable = 1'b0;
+      record_enable = 1'b1;
+    end
+  endtask
+
+  task automatic exact_end;
+    begin
+      record_enable = 1'b0;
+      starve_delay = -1;
+      stop_reference;
+    end
+  endtask
+
+  // Setting writes while samples come at the sustained rate, or at 12 to 14
+  // cycles with the reference starved. The writes land 25 samples apart, so
+  // that latency added by one write shows at the next.
+  task automatic settings_run(input string label, input integer salt, input reg mode, input reg starved);
+    integer total;
+    integer index;
+    integer delay;
+    integer step;
+    reg [31:0] value;
+    begin
+      $display("progress: %s", label);
+      total = starved ? 180 : 260;
+      delay = starved ? 2 : 100;
+      exact_start;
+      if (mode)
+        switch_clock(1'b1);
+      exact_streams(salt, total);
+      exact_setup(salt, delay, starved);
+      start_reference(1'b0, 1'b0);
+      if (starved) begin
+        starve_delay = delay;
+        reference_stop = 0;
+      end else begin
+        while (reference_taken < 32)
+          @(negedge neighbour_clock);
+      end
+
+      fork
+        for (index = 0; index < total; index = index + 1)
+          send_sample(composite_memory[index], starved ? 12 + random_below(3) : 8);
+        for (step = 0; step < (starved ? 3 : 7); step = step + 1) begin
+          wait (samples_sent >= 30 + (starved ? 50 : 25) * step);
+          value = recentre_hash(step, salt + 3);
+          if (starved || step < 3 || step == 6)
+            write_tap_setting(1 + (7 * step + salt) % 31, {{5{value[26]}}, value[26:16], {5{value[10]}}, value[10:0]});
+          else if (step == 5)
+            write_delay_setting(setting_delay[setting_count - 1] - 3);
+          else
+            write_delay_setting(setting_delay[setting_count - 1] + 3);
+        end
+      join
+      wait_quiet;
+      check_exact_outputs(label, 0, total);
+      check_exact_counts(label);
+      exact_end;
+    end
+  endtask
+
+  // Setting writes at the sustained rate in both modes, and with the
+  // reference starved
+  task automatic test_settings_latency;
+    begin
+      settings_run("settings_latency: TAP and FINE_DELAY writes every 25 samples at 8 cycles, mode A", 11, 1'b0, 1'b0);
+      fresh_reset;
+      settings_run("settings_latency: TAP and FINE_DELAY writes every 25 samples at 8 cycles, mode B", 21, 1'b1, 1'b0);
+      fresh_reset;
+      settings_run("settings_latency: TAP writes at 12 to 14 cycles with the reference starved", 31, 1'b0, 1'b1);
+    end
+  endtask
+
+  // An LMS_EN clear that lands 0 to 3 samples before the boundary b of
+  // group 0. Trial 0 runs without the clear and gives the group's new taps.
+  // In every other trial the samples before b must use the old taps, and
+  // every sample from b on must use one set, the same that TAP reads back.
+  task automatic test_revoke_order;
+    integer boundary;
+    integer total;
+    integer trial;
+    integer index;
+    integer n;
+    integer k;
+    integer choice;
+    integer wrong;
+    integer clear_sample;
+    integer first_wrong;
+    reg [31:0] value;
+    reg [31:0] echo;
+    reg differs;
+    string taken;
+    string read_back;
+    string first_fit;
+    begin
+      boundary = 512 + 80;
+      total = boundary + 24;
+      for (trial = 0; trial < 17; trial = trial + 1) begin
+        if (trial > 0)
+          fresh_reset;
+        exact_start;
+
+        // composite with an echo of the reference at lag 45
+        for (index = 0; index < total + 64; index = index + 1)
+          reference_memory[index] = recentre_hash(index, 41);
+        for (index = 0; index < total; index = index + 1) begin
+          value = recentre_hash(index, 42);
+          echo = (index >= 45) ? reference_memory[index - 45] : 32'd0;
+          composite_memory[index][11:0] = {{2{echo[9]}}, echo[9:0]} + {{6{value[5]}}, value[5:0]};
+          composite_memory[index][23:12] = {{2{echo[19]}}, echo[19:10]} + {{6{value[21]}}, value[21:16]};
+        end
+        composite_total = total;
+        reference_total = total + 64;
+        gap_total = 0;
+        exact_setup(43, 40, 1'b0);
+        write_register(MU_SHIFT_ADDRESS, 32'd14);
+        start_reference(1'b0, 1'b0);
+        while (reference_taken < 32)
+          @(negedge neighbour_clock);
+        write_control(32'h0000_0001);
+        for (index = 0; index < boundary - 40; index = index + 1)
+          send_sample(composite_memory[index], 8);
+
+        // taps in force up to b
+        wait_quiet;
+        for (k = 0; k < 32; k = k + 1) begin
+          read_register(TAP_ADDRESS + 4 * k, value);
+          if (trial == 0) begin
+            setting_tap_i[k] = $signed(value[15:0]);
+            setting_tap_q[k] = $signed(value[31:16]);
+          end
+        end
+
+        clear_sample = -1;
+        fork
+          for (index = boundary - 40; index < total; index = index + 1)
+            send_sample(composite_memory[index], 8);
+          if (trial > 0) begin
+            wait (samples_sent >= boundary - 7);
+            repeat (16 + 2 * (trial - 1)) @(negedge neighbour_clock);
+            write_control(32'h0000_0000);
+            clear_sample = samples_sent;
+          end
+        join
+        wait_quiet;
+
+        // taps after b: set 1 in trial 0, set 2 after a clear
+        set_taps_from_reads(trial == 0 ? 1 : 2);
+        setting_delay[1] = 40;
+        setting_delay[2] = 40;
+        setting_count = 3;
+        if (trial == 0) begin
+          differs = 1'b0;
+          for (k = 0; k < 32; k = k + 1)
+            if (setting_tap_i[32 + k] != setting_tap_i[k] || setting_tap_q[32 + k] != setting_tap_q[k])
+              differs = 1'b1;
+          if (!differs)
+            fail("revoke_order: the group 0 commit moved no tap");
+        end
+
+        // the order that sample b took, and the taps that it implies
+        choice = -1;
+        if (outputs_seen > boundary) begin
+          if (output_memory[boundary] === setting_output(boundary, 1))
+            choice = 1;
+          else if (output_memory[boundary] === setting_output(boundary, 0))
+            choice = 0;
+        end
+        taken = (choice == 1) ? "new" : (choice == 0) ? "old" : "unknown";
+        read_back = same_taps(2, 0) ? "old" : same_taps(2, 1) ? "new" : "other";
+        if (trial == 0 && choice != 1)
+          fail($sformatf("revoke_order: sample %0d does not use the group's new taps with LMS_EN set", boundary));
+        if (trial > 0) begin
+          if (choice < 0)
+            fail($sformatf("revoke_order trial %0d: output of sample %0d fits neither the old nor the new taps", trial, boundary));
+          else if (!same_taps(2, choice))
+            fail($sformatf("revoke_order trial %0d: sample %0d used the %s taps, but TAP reads back the %s ones", trial, boundary,
+                           taken, read_back));
+        end
+
+        // every output against the set in force for its sample
+        wrong = 0;
+        first_wrong = -1;
+        for (n = 0; n < total && n < outputs_seen; n = n + 1) begin
+          k = (n < boundary || choice < 0) ? 0 : choice;
+          if (output_memory[n] !== setting_output(n, k)) begin
+            wrong = wrong + 1;
+            if (first_wrong < 0)
+              first_wrong = n;
+          end
+        end
+        if (outputs_seen != total)
+          fail($sformatf("revoke_order trial %0d: %0d outputs for %0d samples", trial, outputs_seen, total));
+        if (wrong > 0) begin
+          first_fit = (output_memory[first_wrong] === setting_output(first_wrong, 0)) ? "old"
+                      : (output_memory[first_wrong] === setting_output(first_wrong, 1)) ? "new" : "neither";
+          fail($sformatf("revoke_order trial %0d: %0d outputs do not fit one order, the first of sample %0d (on the %s taps, sample %0d on the %s)",
+                         trial, wrong, first_wrong, first_fit, boundary, taken));
+        end
+        if (trial == 0)
+          $display("progress: revoke_order: reference run, group 0 in force from sample %0d", boundary);
+        else
+          $display("progress: revoke_order trial %0d: LMS_EN cleared by sample %0d, sample %0d on the %s taps, %s taps read back, %0d outputs checked",
+                   trial, clear_sample, boundary, taken, read_back, outputs_seen);
+        exact_end;
+      end
+    end
+  endtask
+
+  // reads the taps into a setting
+  task automatic set_taps_from_reads(input integer set);
+    integer k;
+    reg [31:0] value;
+    begin
+      for (k = 0; k < 32; k = k + 1) begin
+        read_register(TAP_ADDRESS + 4 * k, value);
+        setting_tap_i[32 * set + k] = $signed(value[15:0]);
+        setting_tap_q[32 * set + k] = $signed(value[31:16]);
+      end
+    end
+  endtask
+
+  function automatic reg same_taps(input integer first, input integer second);
+    integer k;
+    begin
+      same_taps = 1'b1;
+      for (k = 0; k < 32; k = k + 1)
+        if (setting_tap_i[32 * first + k] != setting_tap_i[32 * second + k]
+            || setting_tap_q[32 * first + k] != setting_tap_q[32 * second + k])
+          same_taps = 1'b0;
+    end
+  endfunction
+
+  // Drives two samples spacing cycles apart, 1 cycle included.
+  task automatic send_close_pair(input [23:0] first, input [23:0] second, input integer spacing,
+                                 output realtime first_time, output realtime second_time);
+    begin
+      @(negedge neighbour_clock);
+      cmp_i = first[11:0];
+      cmp_q = first[23:12];
+      cmp_valid = 1'b1;
+      @(posedge neighbour_clock);
+      first_time = $realtime;
+      @(negedge neighbour_clock);
+      cmp_valid = 1'b0;
+      repeat (spacing - 1) @(negedge neighbour_clock);
+      cmp_i = second[11:0];
+      cmp_q = second[23:12];
+      cmp_valid = 1'b1;
+      @(posedge neighbour_clock);
+      second_time = $realtime;
+      @(negedge neighbour_clock);
+      cmp_valid = 1'b0;
+      last_sample_cycle = neighbour_cycle;
+      samples_offered = samples_offered + 2;
+      progress_time = $realtime;
+    end
+  endtask
+
+  // Pairs of samples 1 to 4 cycles apart after a long gap. Each counted
+  // sample needs its exact output. A dropped one must be the second, set
+  // OVERRUN and not be counted.
+  task automatic test_close_samples;
+    integer spacing;
+    integer pair;
+    integer taken;
+    integer given;
+    integer outputs_before;
+    integer index;
+    integer latency;
+    integer worst;
+    realtime first_time;
+    realtime second_time;
+    reg [31:0] count;
+    reg [31:0] status;
+    reg [31:0] expected;
+    begin
+      exact_start;
+      exact_streams(51, 64);
+      exact_setup(51, 20, 1'b0);
+      start_reference(1'b0, 1'b0);
+      while (reference_taken < 32)
+        @(negedge neighbour_clock);
+      worst = 0;
+      for (spacing = 1; spacing <= 4; spacing = spacing + 1) begin
+        for (pair = 0; pair < 6; pair = pair + 1) begin
+          wait_quiet;
+          outputs_before = outputs_seen;
+          send_close_pair(composite_memory[samples_sent], composite_memory[samples_sent + 1], spacing, first_time, second_time);
+          wait_quiet;
+          read_register(SAMPLE_COUNT_ADDRESS, count);
+          read_register(STATUS_ADDRESS, status);
+          taken = count - samples_sent;
+          given = outputs_seen - outputs_before;
+          if (taken == 1 && status[1]) begin
+            $display("progress: close_samples: spacing %0d, second sample dropped with OVERRUN", spacing);
+            write_register(STATUS_ADDRESS, 32'h0000_0002);
+          end else if (taken == 1) begin
+            fail($sformatf("close_samples: spacing %0d, one of two samples not counted and OVERRUN clear", spacing));
+          end else if (taken != 2) begin
+            fail($sformatf("close_samples: spacing %0d, SAMPLE_COUNT moved by %0d for two samples", spacing, taken));
+          end else if (status[1]) begin
+            fail($sformatf("close_samples: spacing %0d, OVERRUN set with both samples counted", spacing));
+          end
+          if (given != taken)
+            fail($sformatf("close_samples: spacing %0d, %0d outputs for %0d counted samples", spacing, given, taken));
+
+          // exact output and latency of each counted sample
+          for (index = 0; index < taken && index < given && index < 2; index = index + 1) begin
+            expected = setting_output(samples_sent + index, 0);
+            if (output_memory[outputs_before + index] !== expected)
+              fail($sformatf("close_samples: spacing %0d, output of sample %0d is %h, expected %h%s", spacing, samples_sent + index,
+                             output_memory[outputs_before + index], expected,
+                             output_memory[outputs_before + index] === setting_output(samples_sent + 1 - index, 0) ? " (the other sample's)" : ""));
+            latency = $rtoi((output_rise_memory[outputs_before + index] - (index == 0 ? first_time : second_time))
+                            / mode_period(core_mode) + 0.5);
+            if (latency > worst)
+              worst = latency;
+            if (latency > LATENCY_BUDGET)
+              fail($sformatf("close_samples: spacing %0d, sample %0d has a latency of %0d cycles", spacing, samples_sent + index, latency));
+          end
+          samples_sent = count;
+        end
+        $display("progress: close_samples: 6 pairs %0d cycles apart, %0d samples counted, %0d outputs", spacing, samples_sent, outputs_seen);
+      end
+      $display("progress: close_samples: latency up to %0d cycles", worst);
+      exact_end;
+    end
+  endtask
+
+  // Bursts of 4 at spacing 6 after 16 idle cycles, FINE_DELAY 1, and x[n - 1]
+  // offered only after sample n is taken
+  task automatic test_starved_burst;
+    integer total;
+    integer index;
+    begin
+      total = 200;
+      exact_start;
+      exact_streams(61, total);
+      exact_setup(61, 1, 1'b1);
+      start_reference(1'b0, 1'b0);
+      starve_delay = 1;
+      reference_stop = 0;
+      for (index = 0; index < total; index = index + 1)
+        send_sample(composite_memory[index], (index % 4 == 0) ? 17 : 6);
+      wait_quiet;
+      check_exact_outputs("starved_burst", 0, total);
+      check_exact_counts("starved_burst");
+      exact_end;
+    end
+  endtask
+
+  // axi_aresetn falls inside a core cycle while a CTRL write that changes
+  // CLK_SEL, a RATIO write or a DRIFT_GAIN write crosses. The register must
+  // hold the whole write or its old value, a CLK_SEL change must come with
+  // its pause, and samples and a BANK_SWAP write must be taken afterwards.
+  task automatic test_axi_reset_crossing;
+    integer trial;
+    integer kind;
+    integer pauses_before;
+    integer index;
+    reg [11:0] address;
+    reg [31:0] previous;
+    reg [31:0] written;
+    reg [31:0] value;
+    reg [31:0] count;
+    reg [1:0] response;
+    reg answered;
+    reg [1:0] unused_response;
+    reg [31:0] unused_data;
+    reg unused_answered;
+    real offset;
+    string name;
+    string outcome;
+    begin
+      reset_case_state;
+      track_enable = 1'b0;
+      start_reference(1'b1, 1'b1);
+      for (trial = 0; trial < 30; trial = trial + 1) begin
+        kind = trial % 3;
+        value = next_random(0);
+        if (kind == 0) begin
+          address = CTRL_ADDRESS;
+          previous = {30'd0, clock_select, 1'b0};
+          written = {30'd0, !clock_select, 1'b0};
+          clock_target = !clock_select;
+          switch_expected = 1'b1;
+          switches_requested = switches_requested + 1;
+        end else if (kind == 1) begin
+          address = RATIO_ADDRESS;
+          read_register(RATIO_ADDRESS, previous);
+          written = {value[31:24] | 8'h01, value[23:0]};
+        end else begin
+          address = DRIFT_GAIN_ADDRESS;
+          read_register(DRIFT_GAIN_ADDRESS, previous);
+          written = {16'd0, value[15:0]};
+        end
+        pauses_before = pause_count;
+
+        // the reset falls 0.2 to 0.8 of a cycle after a clk_a edge, 9 to 18 cycles into the write
+        offset = (9 + trial / 3 + 0.2 + 0.3 * ((trial / 3) % 3)) * clk_a_period;
+        fork
+          begin
+            axi_acquire;
+            axi_transfer(1'b1, 1'b0, address, written, 4'hf, 12'd0, response, answered,
+                         unused_response, unused_data, unused_answered);
+            axi_release;
+          end
+          begin
+            wait (s_axi_awvalid);
+            #(offset);
+            pulse_resets(1'b0, 1'b1, RESET_LENGTH);
+          end
+        join
+        axi_abort = 1'b0;
+
+        // let a landed CLK_SEL change run its pause
+        repeat (24) @(negedge aclk);
+        while (switch_pause)
+          @(negedge aclk);
+        read_register(address, value);
+        if (kind == 0) begin
+          if (value[1] == written[1]) begin
+            if (pause_count == pauses_before)
+              fail($sformatf("axi_reset_crossing trial %0d: CLK_SEL changed with no pause", trial));
+            clock_select = written[1];
+          end else begin
+            if (pause_count != pauses_before)
+              fail($sformatf("axi_reset_crossing trial %0d: a pause with CLK_SEL left as it was", trial));
+            switch_expected = 1'b0;
+            switches_done = switches_requested;
+            clock_target = clock_select;
+          end
+          control_shadow = {30'd0, clock_select, 1'b0};
+          read_expect(STATUS_ADDRESS, {22'd0, clock_select, 9'd0}, 32'h0000_0200, OKAY);
+        end else if (value !== previous && value !== written) begin
+          fail($sformatf("axi_reset_crossing trial %0d: %s reads %h, neither the old %h nor the written %h", trial,
+                         kind == 1 ? "RATIO" : "DRIFT_GAIN", value, previous, written));
+        end
+
+        // samples and a BANK_SWAP write still taken
+        read_register(SAMPLE_COUNT_ADDRESS, count);
+        for (index = 0; index < 4; index = index + 1)
+          send_sample(next_random(0), 8);
+        repeat (8) @(negedge neighbour_clock);
+        read_expect(SAMPLE_COUNT_ADDRESS, count + 4, 32'hffff_ffff, OKAY);
+        write_control({27'd0, 1'b1, 2'd0, clock_select, 1'b0});
+        name = (kind == 0) ? "CLK_SEL" : (kind == 1) ? "RATIO" : "DRIFT_GAIN";
+        outcome = (kind == 0 ? value[1] == written[1] : value === written) ? "taken" : "not taken";
+        $display("progress: axi_reset_crossing trial %0d: %s write, reset %0.1f cycles in, %s", trial, name,
+                 offset / clk_a_period, outcome);
+      end
+      stop_reference;
+    end
+  endtask
+
+  // core_rst_n falls inside an aclk cycle while an access waits for the
+  // core: a CLK_SEL write in its pause, a RATIO write and two reads. Every
+  // access needs exactly one response, and an ID read right behind it and
+  // the accesses after the reset must complete.
+  task automatic test_core_reset_crossing;
+    integer trial;
+    integer kind;
+    reg do_write;
+    reg [11:0] address;
+    reg [1:0] write_response;
+    reg write_answered;
+    reg [1:0] read_response;
+    reg [31:0] read_data;
+    reg read_answered;
+    reg [1:0] response;
+    reg answered;
+    real offset;
+    string name;
+    begin
+      reset_case_state;
+      track_enable = 1'b0;
+      start_reference(1'b1, 1'b1);
+      for (trial = 0; trial < 20; trial = trial + 1) begin
+        kind = trial % 4;
+        do_write = kind < 2;
+        name = do_write ? "write" : "read";
+        address = (kind == 0) ? CTRL_ADDRESS : (kind == 1) ? RATIO_ADDRESS : (kind == 2) ? STATUS_ADDRESS : TAP_ADDRESS + 12'd20;
+        if (kind == 0) begin
+          clock_target = 1'b1;
+          switch_expected = 1'b1;
+          switches_requested = switches_requested + 1;
+          clock_select = 1'b1;
+        end
+
+        // a CLK_SEL write is still busy 4 to 24 aclk cycles in, the others 1 to 9
+        offset = ((kind == 0) ? 4 + 5 * (trial / 4) : 1 + 2 * (trial / 4)) + 0.15 + 0.07 * ((trial * 37) % 10);
+        offset = offset * 2.0 * clk_a_period;
+        fork
+          begin
+            axi_acquire;
+            axi_transfer(do_write, !do_write, address, 32'h0000_0002, 4'hf, address, write_response, write_answered,
+                         read_response, read_data, read_answered);
+            axi_release;
+            response = do_write ? write_response : read_response;
+            answered = do_write ? write_answered : read_answered;
+            if (!answered)
+              fail($sformatf("core_reset_crossing trial %0d: no response to the %s of %h", trial, name, address));
+            else if (response !== OKAY && response !== SLVERR)
+              fail($sformatf("core_reset_crossing trial %0d: response %0d", trial, response));
+            read_expect(ID_ADDRESS, ID_VALUE, 32'hffff_ffff, OKAY);
+          end
+          begin
+            wait (s_axi_awvalid || s_axi_arvalid);
+            #(offset);
+            pulse_resets(1'b1, 1'b0, RESET_LENGTH);
+          end
+        join
+        wait_core_ready;
+        read_expect(RATIO_ADDRESS, RATIO_RESET, 32'hffff_ffff, OKAY);
+        read_expect(CTRL_ADDRESS, 32'd0, 32'hffff_ffff, OKAY);
+        $display("progress: core_reset_crossing trial %0d: %s of %h, reset %0.2f aclk cycles in, response %0d",
+                 trial, name, address, offset / (2.0 * clk_a_period), response);
+      end
+      stop_reference;
+    end
+  endtask
+
+  task automatic run_test(input string name);
+    begin
+      if (name == "workload")
+        test_workload;
+      else if (name == "mode_b")
+        test_mode_b;
+      else if (name == "cases")
+        test_cases;
+      else if (name == "overrun")
+        test_overrun;
+      else if (name == "resets")
+        test_resets;
+      else if (name == "axi")
+        test_axi;
+      else if (name == "commits")
+        test_commits;
+      else if (name == "recentre")
+        test_recentre;
+      else if (name == "switch")
+        test_switch;
+      else if (name == "flags")
+        test_flags;
+      else if (name == "settings_latency")
+        test_settings_latency;
+      else if (name == "revoke_order")
+        test_revoke_order;
+      else if (name == "close_samples")
+        test_close_samples;
+      else if (name == "starved_burst")
+        test_starved_burst;
+      else if (name == "axi_reset_crossing")
+        test_axi_reset_crossing;
+      else if (name == "core_reset_crossing")
+        test_core_reset_crossing;
+      else
+        fail({"unknown test ", name});
+    end
+  endtask
+
   // main sequence
   initial begin : main
+    string item;
+    integer index;
+    integer start;
     wait (setup_done);
     progress_time = 0.0;
     $display("progress: test %s, clk_a %0.3f ns, clk_b %0.3f ns at offset %0.3f ns, seed %0d",
@@ -3927,28 +4742,19 @@ module pcc_tb;
     wait_core_ready;
     monitor_enable = 1'b1;
 
-    if (test_name == "workload")
-      test_workload;
-    else if (test_name == "mode_b")
-      test_mode_b;
-    else if (test_name == "cases")
-      test_cases;
-    else if (test_name == "overrun")
-      test_overrun;
-    else if (test_name == "resets")
-      test_resets;
-    else if (test_name == "axi")
-      test_axi;
-    else if (test_name == "commits")
-      test_commits;
-    else if (test_name == "recentre")
-      test_recentre;
-    else if (test_name == "switch")
-      test_switch;
-    else if (test_name == "flags")
-      test_flags;
-    else
-      fail({"unknown test ", test_name});
+    // tests named in a list run in turn, each from a fresh reset
+    start = 0;
+    for (index = 0; index <= test_name.len(); index = index + 1) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        item = test_name.substr(start, index - 1);
+        if (start > 0) begin
+          $display("progress: test %s", item);
+          fresh_reset;
+        end
+        start = index + 1;
+        run_test(item);
+      end
+    end
 
     repeat (20) @(negedge aclk);
     if (error_count == 0) begin
