@@ -154,8 +154,8 @@ Second review
        With a one-entry holding register every second sample was dropped and
        the sample index slipped.
      - serious
-     - The holding register became a two-entry queue. Sustained 7-cycle spacing
-       still overruns.
+     - The holding register became a queue, which now has three entries.
+       Sustained 7-cycle spacing still overruns.
      - Bench run ``overrun``
    * - S5
      - Found by a bench test written for a surviving mutant. The LMS commits a
@@ -189,7 +189,9 @@ Second review
      - serious
      - The drain window replaces the hold. The last sample taken is the one
        on the pins at the first edge of the pause, and its output leaves by
-       the 29th edge, before the switch.
+       the 29th edge, before the switch. The last sample of a burst with the
+       reference starved leaves at the 33rd, while the old clock still reaches
+       the core.
      - As S6. The runs print the latency of the outputs given in each drain
        window.
    * - S6b
@@ -232,7 +234,8 @@ Second review
      - serious
      - Each bank's read data is registered beside its read port, port 1
        before the rotation and port 0 before the bank select. The filter and
-       the LMS take one more cycle, and the worst latency becomes 28 cycles.
+       the LMS take one more cycle, and the budget of a sample held for its
+       own late pass becomes 28 cycles.
        A starved pass now starts in the cycle its sample is taken, since
        without that the extra cycle filled the sample queue at full rate (the
        bench runs on ``starved_queue`` and ``overrun`` failed). The flow
@@ -385,7 +388,7 @@ The 80 MHz grade keeps every limit of the 75 MHz grade except the ``clk_a``
 and ``aclk`` periods. The port budgets at 80 MHz are 5.625, 6.250, 6.875,
 5.000 and 10.000 ns, and the 10 ns crossing bound lies below both new
 periods. Hold, skew and insertion delay do not depend on the period. The
-reset length, the drain window, the 28-cycle worst latency, the LMS commit
+reset length, the drain window, the latency figures, the LMS commit
 margin and the resampler's 4 cycles in 8 are counted in cycles and hold at
 12.5 ns. The clock-switch pause keeps 3 cycles of margin, because 8 cycles of
 ``clk_b`` are 11 of ``clk_a``. The rows below are the findings on the grade's

@@ -33,8 +33,8 @@ constraints.
    * - Footprint
      - unchanged: 1,642 of 1,642 items equal to release 1.2's
    * - Registers
-     - ``ID`` at 0x028, read-only, 0x5043_0201, answered in every core state
-       (section Identity register and revision ties)
+     - ``ID`` at 0x028, read-only, answered in every core state (section
+       Identity register and revision ties)
    * - Spare cells
      - 239 groups of 16 cells, and 16 revision tie cells, listed in
        ``doc/spares.csv`` (section Spare cells)
@@ -465,12 +465,16 @@ steps below.
    or correction on the pins at that edge is still taken).
 #. After the drain window the block switches to the new source. The
    neighbours may change their own clocks from this point on.
-#. ``switch_pause`` falls 18 cycles of the new source after the switch has
-   completed. The neighbours must have changed their clocks by then, and
-   resume sending after it falls.
+#. ``switch_pause`` falls 24 to 27 cycles of the new source after the drain
+   window, as the interface description gives for each grade and direction.
+   The neighbours must have changed their clocks by then, and resume sending
+   after it falls.
 
 While ``switch_pause`` is high, ``tc_valid`` is ignored and the last correction
-is kept, and no ``out_valid`` is given after the drain window. The B response
+is kept, and no ``out_valid`` is given after the drain window, with one
+exception. If the last sample of a burst of 4 with the reference starved is the
+one taken at the first old-clock edge, its output comes one old-clock edge after
+the drain window (interface description, section "Clock switch"). The B response
 of the ``CLK_SEL`` write comes only after ``switch_pause`` falls, so a second
 switch cannot start inside a pause. A core reset ends a pause and returns the
 switch to ``clk_a``.
@@ -480,7 +484,8 @@ Resets
 
 ``core_rst_n`` resets the core and the clock switch, and ``axi_aresetn`` resets
 the AXI side alone. Both are asserted asynchronously and released through
-synchronizers inside the block, so you need no synchronizer of your own.
+synchronizers inside the block, and each reaches the other clock domain through
+a two-flop synchronizer there, so you need no synchronizer of your own.
 
 .. list-table::
    :header-rows: 1
@@ -499,14 +504,15 @@ synchronizers inside the block, so you need no synchronizer of your own.
      - No AXI channel accepts a transfer and no response is valid. Nothing
        that the core uses changes, and the core keeps running.
 
-The minimum length covers the synchronizers in the slowest clock, the
-handshake between the two sides and the switch's return to ``clk_a``, so
-``clk_a``, ``clk_b`` and ``aclk`` must run while a reset is held. The resets
-need no order. The first AXI access may follow one ``aclk`` period after
-``axi_aresetn`` rises. After ``core_rst_n`` rises, the AXI side answers SLVERR
-for 3 more ``aclk`` edges, and an access after that waits until the core has
-left reset. The resets are timed as crossings, bounded to 10 ns from the pin
-and with no removal check. In scan mode ``scan_mode`` holds every internal
+The minimum length covers the synchronizer that takes each reset into the
+other clock domain, a clock switch in progress and the switch's return to
+``clk_a``, so ``clk_a``, ``clk_b`` and ``aclk`` must run while a reset is held.
+The resets need no order. The first AXI access may follow one ``aclk`` period
+after ``axi_aresetn`` rises. After ``core_rst_n`` rises, an access whose last
+handshake comes at an ``aclk`` edge before the rise is answered SLVERR, one at
+the first edge after it may get either answer, and a later one waits until the
+core has left reset. The resets are timed as crossings, bounded to 10 ns from
+the pin and with no removal check. In scan mode ``scan_mode`` holds every internal
 reset released.
 
 Scan
@@ -551,8 +557,8 @@ constants. No capture mode is constrained, so the views time shift only.
 Identity register and revision ties
 -----------------------------------
 
-Read ``ID`` at offset 0x028 to tell which release a chip carries. Release 2.1
-reads 0x5043_0201, and releases up to 2.0 answer SLVERR with 0 (interface
+Read ``ID`` at offset 0x028 to tell which release a chip carries. Release 3.0
+reads 0x5043_0300, and releases up to 2.0 answer SLVERR with 0 (interface
 description, section "Identity and release"). The 16 revision bits each come
 from their own ``conb_1`` tie cell, held in place by the AXI read registers.
 ``MINOR`` (bits 7:0) is changed in metal alone by moving a bit's net to the

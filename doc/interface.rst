@@ -197,14 +197,58 @@ Registers
 ---------
 
 Registers are at 0x000 to 0x0FF and the coefficient window at 0x800 to 0xFFF.
-Every register except ``ID`` lives in the core domain, so every other access
-crosses to the core and back. Such an access takes 13 ``aclk`` cycles at the
-pins, and a ``TAP`` or ``FINE_DELAY`` write one more, because it waits for a
-gap between passes. A ``FINE_DELAY`` write that changes the delay takes about 5
-more, while the taps move. ``ID`` is answered on the ``aclk`` side and takes 6
-cycles.
 Address bits 1:0 are ignored. Writes to read-only registers answer OKAY and
 change nothing.
+
+Every register except ``ID`` lives in the core domain, so every other access
+crosses to the core and back. The table gives the access times in ``aclk``
+cycles, counted from the first ``aclk`` edge at which the request is shown
+(``AR``, or the earlier of ``AW`` and ``W``) to the first edge at which its
+response is valid. They hold at both grades, with the reference ahead of the
+composite input. In mode B the core clock is asynchronous to ``aclk``, so a
+count can vary by one. A ``TAP`` or ``FINE_DELAY`` write waits for a point
+between two passes and then for the samples of the passes already started
+(see the specification), so its time depends on the composite input. Where a
+measurement cannot reach the worst case, the table gives the bound derived from
+the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Mode A
+     - Mode B
+   * - ``ID``
+     - 6
+     - 6
+   * - other register, ``TAP`` read
+     - 13
+     - 13 or 14
+   * - coefficient read or write
+     - 14
+     - 15 or 16
+   * - ``TAP`` write, or ``FINE_DELAY`` write of the stored value, input idle
+     - 15
+     - 16 or 17
+   * - ``FINE_DELAY`` write that changes the delay, input idle
+     - 19
+     - 21 or 22
+   * - ``TAP`` or ``FINE_DELAY`` write, one sample in 8 cycles
+     - 18 to 23
+     - 20 to 27
+   * - ``TAP`` or ``FINE_DELAY`` write, one sample in 16 or 17 cycles
+     - 22 to 31
+     - 25 to 38
+   * - ``TAP`` or ``FINE_DELAY`` write, any input
+     - at most 34
+     - at most 42
+   * - ``TAP`` or ``FINE_DELAY`` write that also waits for an LMS commit or the
+       centroid unit
+     - at most 74
+     - at most 96
+
+A ``CTRL`` write that changes ``CLK_SEL`` is answered after the pause that it
+starts (see Clock switch below).
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +270,7 @@ change nothing.
      - 0 ``REF_UNDERRUN``, 1 ``OVERRUN``, 2 ``STEP_CLAMP``, 3 ``CMP_FULL_SCALE``, 4 ``OUT_CLIP``, 8 ``ACTIVE_BANK``, 9 ``CLK_ACTIVE``, 10 ``LMS_BUSY``
      - bits 4:0 W1C, others RO
      - 0
-     - sticky events (see below); active coefficient bank; clock the switch passes (0 A, 1 B); a block is in progress
+     - sticky events (see below); active coefficient bank; clock the switch passes (0 A, 1 B); LMS engine on, from the cycle after ``CTRL.LMS_EN`` is set to the cycle after it is cleared, also while it waits for a block's first sample
    * - 0x008
      - ``FINE_DELAY``
      - 9:0
@@ -250,7 +294,7 @@ change nothing.
      - 15:0
      - RW
      - 0
-     - scale from change of echo position to phase increment
+     - unsigned scale from change of echo position to phase increment
    * - 0x018
      - ``DRIFT``
      - 31:0
@@ -279,7 +323,7 @@ change nothing.
      - ``ID``
      - 7:0 ``MINOR``, 15:8 ``MAJOR``, 31:16 ``BLOCK``
      - RO
-     - 0x5043_0201
+     - 0x5043_0300
      - revision within a base layer set; base-layer revision; block code 0x5043 (see below)
    * - 0x040 + 4k
      - ``TAP[k]``
@@ -308,13 +352,16 @@ you clear it.
      - Set when
    * - 0
      - ``REF_UNDERRUN``
-     - a pass starts before its reference sample ``x[n - D]`` has been written
+     - a pass starts before its reference sample ``x[n - D]`` has been written.
+       A reference sample taken at the pins at least 3 core cycles before
+       composite sample ``n`` counts as written, and one taken later may not.
    * - 1
      - ``OVERRUN``
-     - a composite sample finds the holding register full and is dropped
+     - a composite sample finds the three-entry composite queue full and is
+       dropped
    * - 2
      - ``STEP_CLAMP``
-     - a phase update clips the step or the phase advance
+     - a phase update clips the step or raises ``frac + step + 256 * tc`` to 1.0
    * - 3
      - ``CMP_FULL_SCALE``
      - a composite sample that ``SAMPLE_COUNT`` counts has its I or Q part at
@@ -340,7 +387,7 @@ Identity and release
 --------------------
 
 ``ID`` tells a driver which block it is talking to and which release. Release
-2.1 reads 0x5043_0201: ``BLOCK`` 0x5043, ``MAJOR`` 0x02 and ``MINOR`` 0x01.
+3.0 reads 0x5043_0300: ``BLOCK`` 0x5043, ``MAJOR`` 0x03 and ``MINOR`` 0x00.
 ``MINOR`` can change in a metal-only revision of the same base layers, and
 ``MAJOR`` changes with a new set of base layers. ``BLOCK`` never changes.
 
@@ -354,8 +401,8 @@ that.
 Releases up to 2.0 have no ``ID``. They answer offset 0x028 with SLVERR and
 data 0 in every state. To tell them apart, read 0x028 and check that the
 response is OKAY and that bits 31:16 read 0x5043. If they do, the block is
-release 2.1 or later and bits 15:0 give its revision. If not, it is release
-2.0 or earlier.
+release 2.1 or later and bits 15:0 give its revision (release 2.1 reads
+0x5043_0201). If not, it is release 2.0 or earlier.
 
 Responses
 ---------
@@ -393,8 +440,11 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A write and a read arrive in the same cycle
-     - The write is taken first. The read sees its effect.
+   * - A write and a read are both pending
+     - A read sees every write whose ``AW`` handshake is at or before its ``AR``
+       handshake, because the slave serves such a write first and waits for its
+       data. A read whose ``AR`` handshake comes first may be served before or
+       after that write.
    * - A coefficient write after a ``BANK_SWAP`` write
      - Both travel in order, and the swap's B response is given only after the
        swap has taken effect, so the write lands in the bank that has just become
@@ -403,13 +453,14 @@ Where requests meet
      - SLVERR, no effect.
    * - An ``ID`` access during a core reset or a clock-switch pause
      - OKAY, answered on the ``aclk`` side once any access in progress has
-       finished. A read returns 0x5043_0201 and a full-strobe write changes
-       nothing.
+       finished. A read returns the ``ID`` value and a full-strobe write
+       changes nothing.
    * - ``FINE_DELAY`` written in the middle of an LMS block
      - The block is abandoned, committed groups stay and move with the delay
        (see the re-centring rule in the specification), and a new block starts
-       with the first sample taken in after the B response. ``DRIFT`` of the next
-       block is zero.
+       with the first sample taken in after the write has completed in the
+       core, which is up to 12 core cycles before its B response. Its ``D0`` is
+       the new delay, and ``DRIFT`` of the next block is zero.
    * - ``RATIO`` or ``DRIFT_GAIN`` written while outputs are flowing
      - The step is summed again and used from the next phase update after the
        write lands.
@@ -417,10 +468,12 @@ Where requests meet
      - The LMS read goes first. The write waits one cycle in a holding register.
        The reference stream is not slowed.
    * - A tap written over AXI while the LMS commits the same tap
-     - The write lands between passes. The LMS update adds to the value in force
-       at its boundary, so a tap written before the boundary is updated from the
-       written value.
-   * - A composite sample finds the holding register full
+     - A write that takes effect before the pass that carries the commit
+       starts is updated by the commit. So is a write that is still waiting
+       after 16 idle input cycles, because that pass is then computed again
+       after the write. Otherwise the write waits until the group's boundary
+       sample has been taken in, and then replaces the committed value.
+   * - A composite sample finds the composite queue full
      - It is dropped and ``STATUS.OVERRUN`` is set.
    * - Sample ``n`` arrives before ``x[n - D]`` is written
      - The pass uses what the buffer holds and ``STATUS.REF_UNDERRUN`` is set.
@@ -430,8 +483,8 @@ Where requests meet
    * - A full-scale composite sample or a clipped output in the last cycle
        before ``core_rst_n`` is asserted
      - The reset clears both flags, and ``STATUS`` reads 0 after it.
-   * - ``RATIO + DRIFT`` outside 1.0 to 256 - 2^-24, or the phase advance with the
-       timing correction below 1.0
+   * - ``RATIO + DRIFT`` outside 1.0 to 256 - 2^-24, or ``frac + step + 256 * tc``
+       below 1.0
      - It is clipped and ``STATUS.STEP_CLAMP`` is set.
    * - A ``CTRL`` write that changes ``CLK_SEL``
      - ``switch_pause`` rises at once, and the pause runs as described below.
@@ -456,10 +509,28 @@ Clock switch
 A ``CTRL`` write that changes ``CLK_SEL`` raises ``switch_pause`` at the edge
 ``E`` at which it lands. For the first 32 cycles of the old clock (the drain
 window) the core keeps its clock, ``ref_ready`` is low, and every output already
-in the pipeline is given normally within its 32-cycle bound. The core then
-switches, and no ``out_valid`` is given until ``switch_pause`` falls, 18 cycles
-of the new clock after its first edge at the core. The specification derives
-these lengths.
+in the pipeline is given normally within its 32-cycle bound. The one output that
+can come after the drain window is that of the fourth sample of a burst with the
+reference starved, taken at ``E + 1``, which comes at edge ``E + 33`` on the old
+clock. The core then switches, and no ``out_valid`` is given until
+``switch_pause`` falls. It falls at the edge of the new clock given below, where
+the edges at the pins are counted from 1 after edge ``E + 32`` of the old clock.
+Which of the two counts a switch gives depends on the phase between the clocks,
+because the new source's synchronizer sees the old one stop three old cycles
+after ``E + 32``. The specification derives these lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - 75 MHz grade
+     - 80 MHz grade
+   * - ``clk_a`` to ``clk_b``
+     - 24 or 25
+     - 24 or 25
+   * - ``clk_b`` to ``clk_a``
+     - 25 or 26
+     - 26 or 27
 
 The neighbours' part is as follows:
 

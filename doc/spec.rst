@@ -33,19 +33,22 @@ from 0 in the same way. A reference sample with a negative index reads as zero.
 Every composite sample is used. The sustained rate is one sample in 8 core
 cycles (9.375 Msps in mode A at 75 MHz, 10.0 Msps in mode A at 80 MHz and
 7.5 Msps in mode B). A sample that arrives while
-the previous one still waits for its echo is held in a two-entry queue and
+the previous one still waits for its echo is held in a three-entry queue and
 filtered late. A sample that finds the queue full is dropped, is not counted,
 and sets the sticky ``STATUS.OVERRUN``. After an idle gap of at least 16 cycles,
-a burst of 4 samples at a spacing of 6 cycles is taken without loss.
+a burst of 4 samples at a spacing of 6 cycles is taken without loss, also with
+the reference starved.
 
 A counted sample whose I or Q part is -2048 or 2047 sets the sticky
 ``STATUS.CMP_FULL_SCALE`` at the edge at which ``SAMPLE_COUNT`` counts it, so
 a dropped sample does not set it.
 
-The queue has two entries, not one, because of reference starvation. A pass
-whose reference has not arrived starts only when its sample does, so its echo
-is ready only after the next sample has come in. With one entry every second
-sample would then be dropped, and the sample index would slip for good.
+The queue has three entries because of reference starvation. A pass whose
+reference has not arrived starts only when its sample does, and the passes of a
+burst follow each other every 8 cycles, so three samples wait when the last
+sample of a burst of 4 at a spacing of 6 arrives. Two subtractions are at least
+5 cycles apart, because the resampler reads its history for 4 cycles after an
+output falls due, and a sample that arrives sooner waits in the queue.
 
 Fine-delay buffer
 ~~~~~~~~~~~~~~~~~
@@ -101,20 +104,30 @@ two-level adder tree, and the subtraction is registered alone.
 A pass for sample ``n`` starts only when ``x[n - D]`` has been written. If
 sample ``n`` arrives first, the pass starts at once, uses what the buffer holds,
 and sets the sticky ``STATUS.REF_UNDERRUN``. Such a pass starts in the cycle in
-which its sample is taken in, so that at full rate its echo is ready before a
-third sample would find the queue full. Passes may run ahead of the
-composite input, but the taps and delay that a pass uses are those in force for
-its sample (see below), so an early pass gives the same result as a late one.
+which its sample is taken in. Passes may run ahead of the composite input, and
+their echoes wait in a two-entry echo queue. An echo that finds the echo queue
+empty goes straight to the subtractor. A pass uses the taps and delay in force
+when it starts, and a setting waits for the samples of the passes started before
+it (see below), so an early pass gives the same result as a late one.
 
 Settings and sample boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``FINE_DELAY`` write, a tap write and a ``RATIO`` or ``DRIFT_GAIN`` write apply
-to every composite sample that arrives after its B response. A pass already
-computed ahead for a sample that has not arrived is computed again. Samples that
-arrive while the write is in flight may use the old or the new value, so
-software changes these settings in a gap of the composite input when the result
-must be exact. ``FINE_DELAY`` takes bits 9:0 of the written word, and a value above 767 stores 767.
+to every composite sample that arrives after its B response. A tap or
+``FINE_DELAY`` write takes effect between two passes. Passes started before that
+point keep the old value, and the B response is given once every sample whose
+pass was started before it has been taken in. If no composite sample is taken
+for 16 core cycles while such a write waits, the passes computed ahead are
+computed again with the new value. Samples that arrive while the write is in
+flight may use the old or the new value, so software changes these settings in a
+gap of the composite input when the result must be exact. ``FINE_DELAY`` takes
+bits 9:0 of the written word, and a value above 767 stores 767.
+
+A tap or ``FINE_DELAY`` write also waits while an LMS commit is on its way to the
+taps and while the centroid unit reads them. It waits in the core for at most 41
+core cycles, or 122 when it meets both an LMS commit and a centroid read. The
+interface description gives the access times at the pins.
 
 Re-centring
 ~~~~~~~~~~~
@@ -134,24 +147,28 @@ are, and a change of 32 or more in either direction clears them. The shift acts
 on the taps in force at that sample, whether they were written over AXI or by an
 LMS commit, and ``TAP[k]`` reads the shifted values. The taps move one group of
 four per core cycle while passes go on, and the B response of a write that
-changes the delay comes after the last group, about 10 core cycles later than
-for a write of the stored value.
+changes the delay comes after the last group. With the input idle that is 8 core
+cycles later than for a write of the stored value.
 
 Block LMS
 ~~~~~~~~~
 
 When ``CTRL.LMS_EN`` is set, the engine runs blocks. A block starts with the
-first sample ``n0`` taken in after the enable, after a ``FINE_DELAY`` write or
-after the end of the previous block. ``D0``, the value of ``D`` at ``n0``, is
-held for the block. The engine writes ``e[n0]`` to ``e[n0 + 511]`` to the capture
-bank, then forms for every tap
+first sample ``n0`` taken in after the enable, after the end of the previous
+block, or after a ``FINE_DELAY`` write has completed in the core, which is up to
+12 core cycles before its B response. ``D0``, the value of ``D`` at ``n0``, is
+held for the block, and after a ``FINE_DELAY`` write it is the new delay. The
+engine writes ``e[n0]`` to ``e[n0 + 511]`` to the capture bank, then forms for
+every tap
 
 .. code-block:: text
 
    g[k] = sum over i = 0..511 of e[n0 + i] * conj(x[n0 + i - D0 - k])     (36-bit)
    w[k] = sat16( w[k] + ((g[k] + r) >>> mu) ),   r = 2^(mu - 1), or 0 for mu = 0
 
-for I and Q, where ``mu`` is ``LMS_MU_SHIFT``. The taps are processed in eight
+for I and Q, where ``mu`` is ``LMS_MU_SHIFT``. A group takes ``LMS_MU_SHIFT``
+once, when its sums are complete (521 core cycles after it starts), so a write
+applies to whole groups. The taps are processed in eight
 groups of four, from the oldest (taps 28 to 31, group 0) to the newest (taps 0 to
 3, group 7). The new taps of group ``g`` are in force for every sample
 ``n >= n0 + 512 + 80 (g + 1)``, and the update adds to the tap value in force just
@@ -184,17 +201,23 @@ the 80 between boundaries, which leaves 13.5 samples of margin. A group starts
 when the previous group's boundary sample is taken in (the first group when
 ``e[n0 + 511]`` is written), and its commit rides with the pass of the sample
 before its boundary, which may run up to two samples ahead of the input. That
-still leaves about 11 samples. The reads of ``x`` take place in the same cycles as
-without the bank register, so at ``D = 767`` the oldest sample that a group reads
-is still in the buffer when it is read.
+still leaves about 11 samples. ``TAP[k]`` can therefore read a group's new
+value up to two samples before its boundary. The reads of ``x`` take place in
+the same cycles as without the bank register, so at ``D = 767`` the oldest
+sample that a group reads is still in the buffer when it is read.
 
 Clearing ``CTRL.LMS_EN`` abandons the block in progress, and a ``FINE_DELAY``
-write abandons it and starts a new one. Groups already committed stay.
+write abandons it and starts a new one. Groups already committed stay. A group
+with boundary ``b`` is committed when the pass of sample ``b - 1`` starts. If
+``LMS_EN`` is cleared after that point, the group is in force from ``b``, and if
+it is cleared before, the group is never written. If that pass is computed again
+in an idle gap of the input, the new pass writes the group again, unless a
+``FINE_DELAY`` write abandons it.
 
 Centroid and drift
 ~~~~~~~~~~~~~~~~~~
 
-After group 7 commits, the centroid unit forms
+Once group 7 is final, the centroid unit reads the taps and forms
 
 .. code-block:: text
 
@@ -213,9 +236,15 @@ the drift is
 in units of 2^-24 input samples per output. ``DRIFT`` is zero for the first block
 after a core reset, after ``CTRL.LMS_EN`` rises, after a ``FINE_DELAY`` write and
 after a block whose position was invalid. Because the position includes ``D0``,
-moving ``FINE_DELAY`` to re-centre the echo does not read as drift. The new
-``DRIFT`` is in force for every output whose phase is updated on or after sample
-``n0 + 1168``.
+moving ``FINE_DELAY`` to re-centre the echo does not read as drift.
+
+A tap write waits while the unit reads the taps, so a write counts in the
+centroid only if it lands before group 7 is final. ``CENTROID``,
+``CENTROID.VALID`` and ``DRIFT`` change together, in the cycle that forms the
+residual of sample ``n0 + 1167``, and the new ``DRIFT`` is in force for every
+output whose phase is updated on or after sample ``n0 + 1168``. Only this change
+and a core reset alter ``DRIFT``, so it keeps its value while ``CTRL.LMS_EN`` is
+clear, apart from the change of a block that ended before the clear.
 
 To set ``DRIFT_GAIN`` for a step of ``R`` input samples per output, note that a
 block spans 1,152 input samples, so a gain of ``R * 2^30 / (1024 * 1152)``,
@@ -236,7 +265,8 @@ and is summed into a register whenever either operand changes, outside the timin
 loop. Every phase update that uses a clipped step sets the sticky
 ``STATUS.STEP_CLAMP``.
 
-After a core reset the wait count and phase are zero. On every residual
+After a core reset the wait count, the phase and the 8 residuals of the
+history are zero. On every residual
 ``e[n]``, after it has been shifted into the history:
 
 - If the wait count is zero, an output is due. It uses phase ``p``, the top 7
@@ -262,7 +292,7 @@ either way.
 Each coefficient bank holds 128 phases x 8 taps of 16 bits (15 fraction bits).
 Word ``4p + c`` holds ``h[p][2c]`` in bits 15:0 and ``h[p][2c + 1]`` in bits
 31:16. An output takes two taps a cycle with four 16 x 16 multipliers, so it takes
-4 cycles against at least 8 between inputs.
+4 cycles against the 5 cycles or more between two subtractions.
 
 One bank is active, and AXI accesses to the coefficient window go to the other.
 A ``CTRL.BANK_SWAP`` write takes effect between two outputs, at once when no
@@ -277,13 +307,21 @@ Composite input to narrow output takes at most 32 core cycles, because that path
 lies inside the demodulator's timing loop. With the echo ready, the budget is
 input register 1, subtraction 2, resampler decision 1, MAC 4, multiplier pipeline
 2, accumulation and rounding 2 and output register 1, which is 13 cycles. A
-sample held for a late pass adds at most 14, and the bank-side read register at
-most 1, which gives 28.
+sample held for its own late pass adds at most 14, and the bank-side read
+register at most 1, which gives 28.
+
+A sample that also waits behind the starved passes of earlier samples is over
+that budget. In a burst of 4 at a spacing of 6 with the reference starved, the
+passes follow each other every 8 cycles, so the third sample of the burst takes
+30 cycles and the fourth 32. This is the design's longest latency. It is within
+the 32-cycle bound, and no sample of the burst is lost.
 
 The testbench counts from the edge that takes the sample to the edge at which
-``out_valid`` rises. It measures 11 cycles with the echo ready, 17 in the overrun
-run and 27 with the reference starved, because a starved pass starts in the
-cycle its sample is taken and so gains back the cycle of the bank register.
+``out_valid`` rises. It measures 11 cycles with the echo ready, 16 in the overrun
+run, 15 for two samples 1 to 4 cycles apart and 26 with the reference starved,
+because a starved pass starts in the cycle its sample is taken and its echo goes
+straight to the subtractor. It measures 30 and 32 for the third and fourth
+samples of a starved burst.
 
 Sticky status flags
 ~~~~~~~~~~~~~~~~~~~
@@ -337,14 +375,14 @@ Identity register
 ~~~~~~~~~~~~~~~~~
 
 From release 2.1, ``ID`` at offset 0x028 tells software which block and which
-revision it is talking to. It is read-only and reads 0x5043_0201 in release 2.1.
+revision it is talking to. It is read-only and reads 0x5043_0300 in release 3.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-     - Release 2.1
+     - Release 3.0
      - Changed by
    * - 31:16
      - ``BLOCK``, the block's code
@@ -352,24 +390,24 @@ revision it is talking to. It is read-only and reads 0x5043_0201 in release 2.1.
      - never (constants in the logic)
    * - 15:8
      - ``MAJOR``, the base-layer revision
-     - 0x02
+     - 0x03
      - a new set of base layers
    * - 7:0
      - ``MINOR``, the revision within a base
-     - 0x01
+     - 0x00
      - a metal-only change
 
 ``ID`` is answered by the AXI slave on the ``aclk`` side and never starts a
 handshake transfer. A driver probes it at boot, often while ``core_rst_n`` is
-still low, so it answers OKAY with its value in every state of the core: in
-core reset, in the 3 ``aclk`` edges after ``core_rst_n`` rises, during a
-clock-switch pause and in normal traffic. Its value is constant, so no crossing
-is added. It still waits its turn behind an access in progress, and a write
-that arrives with a read is still taken first. A write with all four strobes
-answers OKAY and changes nothing, and a write with any other strobe answers
-SLVERR, as for every register. The answer passes once through the same
-response registers as a core-reset SLVERR, so a read of ``ID`` takes as many
-``aclk`` cycles as such an answer.
+still low, so it answers OKAY with its value in every state of the core: in core
+reset, in the ``aclk`` edges after ``core_rst_n`` rises in which other accesses
+still get SLVERR, during a clock-switch pause and in normal traffic. Its value
+is constant, so no crossing is added. It still waits its turn behind an access
+in progress, and a write that arrives with a read is still taken first. A write
+with all four strobes answers OKAY and changes nothing, and a write with any
+other strobe answers SLVERR, as for every register. The answer passes once
+through the same response registers as a core-reset SLVERR, so a read of ``ID``
+takes as many ``aclk`` cycles as such an answer.
 
 Each of the 16 revision bits is driven by its own kit tie cell (``conb_1``) in
 the revision wrapper, from the high or the low output as the wrapper's
@@ -387,32 +425,49 @@ Resets
 ------
 
 ``core_rst_n`` resets the core and the clock switch. It is asserted
-asynchronously and released through a synchronizer in each clock it reaches
-(the core clock, ``clk_a``, ``clk_b`` and ``aclk``). It returns every setting to
-its reset value, which selects mode A and bank 0. While the core is in reset,
-``ref_ready`` is low, composite samples are ignored, and AXI accesses other
-than ``ID`` complete with SLVERR and have no effect.
+asynchronously in the core clock domain and in the switch's ``clk_a`` and
+``clk_b`` logic, and released through a three-flop synchronizer in each of these
+clocks. ``axi_aresetn`` is asserted asynchronously on the ``aclk`` side and
+released through a three-flop synchronizer in ``aclk``. Each reset reaches the
+other clock domain through a two-flop synchronizer in that domain, so there it
+is asserted and released at that domain's edges.
+
+``core_rst_n`` returns every setting to its reset value, which selects mode A
+and bank 0. While the core is in reset, ``ref_ready`` is low, composite samples
+are ignored, and AXI accesses other than ``ID`` complete with SLVERR and have no
+effect. The first composite sample
+taken after a core reset is the one on the pins at the edge at which
+``ref_ready`` first rises, and earlier ones are ignored. A transfer cut by
+``core_rst_n`` alone is answered SLVERR, or OKAY if the core completed it
+first, and the core reset clears its effect. An access that the AXI side has
+passed to the core when ``core_rst_n`` falls has its SLVERR response valid at the
+fifth ``aclk`` edge after the fall, or at the sixth as the synchronizer
+settles.
 
 ``axi_aresetn`` resets the AXI side only. While it is low, no AXI channel
 accepts a transfer and no response is valid. It changes nothing that the core
-uses. A transfer that either reset interrupts is cleared on both sides: a write
-in flight either takes effect whole or not at all, and its response is not
-given.
+uses, so a write in flight when it falls takes effect whole or not at all. A
+transfer cut by ``axi_aresetn`` gets no response.
 
 Each reset must stay low for at least 300 ns at both grades, a little over 11
-periods of ``aclk`` at 75 MHz and 12 at 80 MHz. At 75 MHz that covers
-the three-flop release synchronizer in the slowest clock (``aclk``, 80 ns), the
-two-flop synchronizers that carry each reset to the other side of the handshake
-(another 80 ns) and the clock switch's return to ``clk_a`` through two flops in
-each source clock (67 ns in mode B), with margin. At 80 MHz each of these
-takes less time. The first access may follow one
-``aclk`` period after ``axi_aresetn`` rises. While ``core_rst_n`` is low both
-gated clocks are stopped, which the gate latches do without a short phase, and
-the core clock restarts on ``clk_a`` after the release. The AXI side answers
-every access but ``ID`` with SLVERR until 3 ``aclk`` edges after
-``core_rst_n`` rises. An access that
-arrives after that but before the core has left reset waits in the handshake
-and completes normally.
+periods of ``aclk`` at 75 MHz and 12 at 80 MHz. The two-flop synchronizer that
+takes a reset into the other domain must see it at two edges, so that one of
+them is clean. For ``core_rst_n`` that is two ``aclk`` periods (53 ns at
+75 MHz). For ``axi_aresetn`` it is two core periods (33 ns in mode B) after a
+clock switch that gives the core no edge for up to 5 periods of the new clock
+(83 ns to ``clk_b``). The clock switch's return to ``clk_a`` takes two flops in
+each source clock (67 ns in mode B). 300 ns covers each of these with margin,
+and at 80 MHz each takes less time. The first access may follow one ``aclk``
+period after ``axi_aresetn`` rises. While ``core_rst_n`` is low both gated
+clocks are stopped, which the gate latches do without a short phase, and the
+core clock restarts on ``clk_a`` after the release.
+
+After ``core_rst_n`` rises, an access other than ``ID`` is judged by its last
+handshake (``AR``, or the later of ``AW`` and ``W``), counted in ``aclk`` edges
+from the rise. At an edge before the rise it is answered SLVERR. At the first
+edge after the rise it may get either answer, as the synchronizer settles. From
+the second edge on it waits in the handshake until the core has left reset, and
+completes normally.
 
 In scan mode, ``scan_mode`` holds every internal reset released.
 
@@ -486,19 +541,27 @@ edge at which ``switch_pause`` rises.
        taken. From ``E + 2`` to the edge at which ``switch_pause`` falls both
        are ignored. Every output already in the pipeline is given normally.
    * - Switch
-     - about 3 cycles of the old clock and 3 of the new one
-     - The select changes at ``E + 32``. The old source stops after its
-       two-flop select synchronizer and enable flop, and the new one starts
-       after its two-flop synchronizer has seen the old enable fall.
+     - 3 cycles of the old clock, then 3 of the new one
+     - The select changes at ``E + 32``. Edges ``E + 33`` to ``E + 35`` still
+       reach the core while the old source's two-flop select synchronizer and
+       enable flop take the select. The new source's two-flop synchronizer
+       first sees the old enable low at the first new edge after ``E + 35``, or
+       at the next one when the two edges nearly coincide. The third new edge
+       after that one is the first to reach the core.
    * - Settle
      - N = 18 cycles of the new clock
-     - No ``out_valid`` is given. ``switch_pause`` falls 18 cycles after the
-       first edge of the new clock at the core.
+     - No ``out_valid`` is given. ``switch_pause`` falls at the 18th new edge
+       after the first one at the core, 24 to 27 new edges after ``E + 32``
+       at the pins as the interface description gives for each grade and
+       direction.
 
 The drain window holds the 32-cycle latency bound. The last sample that can be
 taken is the one on the pins at ``E + 1``, and its output comes at most 28
 cycles later, at ``E + 29``, so the pipeline is empty before the old clock
-stops. No output is held, dropped or repeated.
+stops. The exception is the fourth sample of a burst with the reference
+starved (see Latency). If it is the sample at ``E + 1``, its output comes 32
+cycles later, at ``E + 33``, one edge after the drain window and still on the old
+clock. No output is held, dropped or repeated.
 
 N is made of two parts. The first 2 cycles are the core's own two-flop
 synchronizers of the two enables, which must show the new source running and

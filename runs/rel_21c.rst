@@ -1,5 +1,5 @@
 rel-21c: release 2.1 rebuilt by one ``make signoff``
-===================================================
+====================================================
 
 rel-21c is ``make signoff`` run once as one command, in a fresh clone of
 commit 8debf08 with an empty ``build/`` and 8 threads (``NUM_CORES=8``),

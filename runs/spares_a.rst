@@ -1,5 +1,5 @@
 spares-a: first layout with spare groups and revision ties
-=========================================================
+==========================================================
 
 spares-a ran release 2.1's flow stage by stage, from the working tree just
 before commit b27254e, to try the spare groups, the held revision ties, the
