@@ -84,7 +84,7 @@
       "+test=switch +case=resampler_r5 +seed=4",
       "+test=flags",
       "+test=settings_latency,revoke_order,close_samples,starved_burst",
-      "+test=axi_reset_crossing,core_reset_crossing"
+      "+test=axi_reset_crossing,core_reset_crossing,idle_recompute,delay_block_start,clock_b_stopped"
     ]
   },
   "spec": "doc/spec.rst",

@@ -460,7 +460,9 @@ each source clock (67 ns in mode B). 300 ns covers each of these with margin,
 and at 80 MHz each takes less time. The first access may follow one ``aclk``
 period after ``axi_aresetn`` rises. While ``core_rst_n`` is low both gated
 clocks are stopped, which the gate latches do without a short phase, and the
-core clock restarts on ``clk_a`` after the release.
+core clock restarts on ``clk_a`` after the release. This holds when ``clk_b``
+has stopped, because the reset clears the switch's ``clk_b`` logic without a
+``clk_b`` edge.
 
 After ``core_rst_n`` rises, an access other than ``ID`` is judged by its last
 handshake (``AR``, or the later of ``AW`` and ``W``), counted in ``aclk`` edges

@@ -182,6 +182,9 @@ module pcc_tb;
   end
 
   // clocks
+  // clk_b can be held low from its next half period to model a failed source
+  reg clock_b_stopped = 1'b0;
+
   initial begin : clock_a_source
     wait (setup_done);
     forever begin
@@ -195,7 +198,7 @@ module pcc_tb;
     #(clk_b_offset);
     forever begin
       #(CLK_B_PERIOD / 2.0);
-      clk_b = ~clk_b;
+      clk_b = ~clk_b & ~clock_b_stopped;
     end
   end
 
@@ -317,7 +320,7 @@ module pcc_tb;
   reg random_traffic = 1'b0;
 
   // settings in force for the exact-output runs, one set per write
-  localparam integer MAX_SETTINGS = 16;
+  localparam integer MAX_SETTINGS = 32;
   localparam integer LATENCY_BUDGET = 28;
   localparam integer REPORT_LIMIT = 3;
   integer setting_tap_i [0:32*MAX_SETTINGS-1];
@@ -4144,6 +4147,34 @@ module pcc_tb;
     end
   endtask
 
+  // Loads a composite with an echo of the reference at lag 45, starts the
+  // reference and sets LMS_EN with LMS_MU_SHIFT 14
+  task automatic lms_echo_start(input integer total, input integer salt);
+    integer index;
+    reg [31:0] value;
+    reg [31:0] echo;
+    begin
+      // composite with an echo of the reference at lag 45
+      for (index = 0; index < total + 64; index = index + 1)
+        reference_memory[index] = recentre_hash(index, salt);
+      for (index = 0; index < total; index = index + 1) begin
+        value = recentre_hash(index, salt + 1);
+        echo = (index >= 45) ? reference_memory[index - 45] : 32'd0;
+        composite_memory[index][11:0] = {{2{echo[9]}}, echo[9:0]} + {{6{value[5]}}, value[5:0]};
+        composite_memory[index][23:12] = {{2{echo[19]}}, echo[19:10]} + {{6{value[21]}}, value[21:16]};
+      end
+      composite_total = total;
+      reference_total = total + 64;
+      gap_total = 0;
+      exact_setup(salt + 2, 40, 1'b0);
+      write_register(MU_SHIFT_ADDRESS, 32'd14);
+      start_reference(1'b0, 1'b0);
+      while (reference_taken < 32)
+        @(negedge neighbour_clock);
+      write_control(32'h0000_0001);
+    end
+  endtask
+
   // bench state for an exact-output run
   task automatic exact_start;
     begin
@@ -4238,7 +4269,6 @@ module pcc_tb;
     integer clear_sample;
     integer first_wrong;
     reg [31:0] value;
-    reg [31:0] echo;
     reg differs;
     string taken;
     string read_back;
@@ -4251,24 +4281,7 @@ module pcc_tb;
           fresh_reset;
         exact_start;
 
-        // composite with an echo of the reference at lag 45
-        for (index = 0; index < total + 64; index = index + 1)
-          reference_memory[index] = recentre_hash(index, 41);
-        for (index = 0; index < total; index = index + 1) begin
-          value = recentre_hash(index, 42);
-          echo = (index >= 45) ? reference_memory[index - 45] : 32'd0;
-          composite_memory[index][11:0] = {{2{echo[9]}}, echo[9:0]} + {{6{value[5]}}, value[5:0]};
-          composite_memory[index][23:12] = {{2{echo[19]}}, echo[19:10]} + {{6{value[21]}}, value[21:16]};
-        end
-        composite_total = total;
-        reference_total = total + 64;
-        gap_total = 0;
-        exact_setup(43, 40, 1'b0);
-        write_register(MU_SHIFT_ADDRESS, 32'd14);
-        start_reference(1'b0, 1'b0);
-        while (reference_taken < 32)
-          @(negedge neighbour_clock);
-        write_control(32'h0000_0001);
+        lms_echo_start(total, 41);
         for (index = 0; index < boundary - 40; index = index + 1)
           send_sample(composite_memory[index], 8);
 
@@ -4501,6 +4514,139 @@ module pcc_tb;
     end
   endtask
 
+  // TAP writes that land in idle gaps while the pass of a sample not yet
+  // sent is still running. The reference stays one sample ahead of the
+  // pass that has run, and the word for the next pass is released 0 to 23
+  // cycles after each write starts, so the write meets that pass at
+  // different points. Every output must use the new taps and none may be lost.
+  task automatic test_idle_recompute;
+    integer total;
+    integer delay;
+    integer trial;
+    integer release_cycles;
+    integer index;
+    reg [31:0] value;
+    begin
+      $display("progress: idle_recompute: TAP writes in idle gaps with a pass running");
+      total = 4 + 3 * 24 + 4;
+      delay = 20;
+      exact_start;
+      exact_streams(71, total);
+      exact_setup(71, delay, 1'b1);
+      start_reference(1'b0, 1'b0);
+      starve_delay = delay - 1;
+      reference_stop = 0;
+      for (index = 0; index < 4; index = index + 1)
+        send_sample(composite_memory[samples_sent], 8);
+
+      for (trial = 0; trial < 24; trial = trial + 1) begin
+        release_cycles = trial;
+        repeat (32) @(negedge neighbour_clock);
+        value = recentre_hash(trial, 72);
+        fork
+          write_tap_setting(1 + (5 * trial) % 31, {{5{value[26]}}, value[26:16], {5{value[10]}}, value[10:0]});
+          begin
+            repeat (release_cycles) @(negedge neighbour_clock);
+            reference_stop = reference_stop + 1;
+          end
+        join
+        for (index = 0; index < 3; index = index + 1)
+          send_sample(composite_memory[samples_sent], 8);
+      end
+      while (samples_sent < total)
+        send_sample(composite_memory[samples_sent], 8);
+      wait_quiet;
+      check_exact_outputs("idle_recompute", 0, total);
+      check_exact_counts("idle_recompute");
+      exact_end;
+    end
+  endtask
+
+  // An LMS block restarted by a FINE_DELAY write must start at the first
+  // sample taken after the write completes in the core, at most 12 core
+  // cycles before its B response. Samples come 14 cycles apart around the
+  // write, so that no idle gap applies the delay at once and the write waits
+  // for the two passes computed ahead. The block start is found from the
+  // boundary of group 0, the first sample whose output takes the committed taps.
+  task automatic test_delay_block_start;
+    integer total;
+    integer write_sample;
+    integer boundary;
+    integer block_start;
+    integer earliest;
+    integer latest;
+    integer index;
+    integer n;
+    integer wrong;
+    realtime response_time;
+    realtime window_start;
+    begin
+      $display("progress: delay_block_start: LMS block after a FINE_DELAY write");
+      write_sample = 40;
+      total = write_sample + 12 + 592 + 56;
+      exact_start;
+
+      lms_echo_start(total, 81);
+
+      // write the delay between samples 14 cycles apart
+      fork
+        while (samples_sent < total)
+          send_sample(composite_memory[samples_sent], (samples_sent >= write_sample - 4 && samples_sent < write_sample + 12) ? 14 : 8);
+        begin
+          wait (samples_sent >= write_sample);
+          write_delay_setting(44);
+          response_time = write_response_edge;
+        end
+      join
+      wait_quiet;
+
+      // taps after the group 0 commit
+      set_taps_from_reads(2);
+      setting_delay[2] = 44;
+      setting_count = 3;
+      if (same_taps(2, 1))
+        fail("delay_block_start: the group 0 commit moved no tap");
+
+      // first sample on the committed taps
+      boundary = -1;
+      for (n = write_sample + 12; n < total && n < outputs_seen && boundary < 0; n = n + 1)
+        if (output_memory[n] !== setting_output(n, 1))
+          boundary = n;
+      if (boundary < 0) begin
+        fail("delay_block_start: no output takes the committed taps");
+      end else begin
+        check_exact_outputs("delay_block_start, before the boundary", 0, boundary);
+        wrong = 0;
+        for (n = boundary; n < total && n < outputs_seen; n = n + 1)
+          if (output_memory[n] !== setting_output(n, 2))
+            wrong = wrong + 1;
+        if (wrong > 0)
+          fail($sformatf("delay_block_start: %0d outputs from sample %0d on do not use the committed taps", wrong, boundary));
+
+        // block start against the B response
+        window_start = response_time - 12.0 * mode_period(core_mode) - 1.0;
+        earliest = -1;
+        latest = -1;
+        for (n = write_sample - 4; n < write_sample + 12; n = n + 1) begin
+          if (earliest < 0 && sample_time[n] >= window_start)
+            earliest = n;
+          if (latest < 0 && sample_time[n] > response_time)
+            latest = n;
+        end
+        block_start = boundary - 592;
+        if (block_start < earliest || block_start > latest)
+          fail($sformatf("delay_block_start: block started at sample %0d, taken %0.1f cycles before the B response, expected sample %0d to %0d",
+                         block_start, (response_time - sample_time[block_start]) / mode_period(core_mode), earliest, latest));
+        $display("progress: delay_block_start: group 0 in force from sample %0d, block from sample %0d, taken %0.1f cycles before the B response",
+                 boundary, block_start, (response_time - sample_time[block_start]) / mode_period(core_mode));
+      end
+      if (outputs_seen != total)
+        fail($sformatf("delay_block_start: %0d outputs for %0d samples", outputs_seen, total));
+      write_control(32'h0000_0000);
+      exact_end;
+    end
+  endtask
+
   // axi_aresetn falls inside a core cycle while a CTRL write that changes
   // CLK_SEL, a RATIO write or a DRIFT_GAIN write crosses. The register must
   // hold the whole write or its old value, a CLK_SEL change must come with
@@ -4672,6 +4818,47 @@ module pcc_tb;
     end
   endtask
 
+  // core_rst_n in mode B with clk_b stopped. The reset clears the switch's
+  // clk_b side without a clk_b edge, so the core must restart on clk_a,
+  // and mode B must work again once clk_b runs.
+  task automatic test_clock_b_stopped;
+    integer index;
+    begin
+      reset_case_state;
+      track_enable = 1'b0;
+      start_reference(1'b1, 1'b1);
+      switch_clock(1'b1);
+      for (index = 0; index < 4; index = index + 1)
+        send_sample(next_random(0), 8);
+      wait_quiet;
+
+      // stop clk_b and reset the core
+      $display("progress: clock_b_stopped: clk_b held low, core_rst_n pulsed in mode B");
+      clock_b_stopped = 1'b1;
+      #(4.0 * CLK_B_PERIOD);
+      pulse_resets(1'b1, 1'b0, RESET_LENGTH);
+      wait_core_ready;
+      read_expect(STATUS_ADDRESS, 32'd0, 32'h0000_0200, OKAY);
+      read_expect(SAMPLE_COUNT_ADDRESS, 32'd0, 32'hffff_ffff, OKAY);
+      for (index = 0; index < 4; index = index + 1)
+        send_sample(next_random(0), 8);
+      wait_quiet;
+      read_expect(SAMPLE_COUNT_ADDRESS, 32'd4, 32'hffff_ffff, OKAY);
+      $display("progress: clock_b_stopped: core on clk_a, 4 samples taken with clk_b stopped");
+
+      // run clk_b again and switch both ways
+      clock_b_stopped = 1'b0;
+      repeat (8) @(negedge aclk);
+      switch_clock(1'b1);
+      for (index = 0; index < 4; index = index + 1)
+        send_sample(next_random(0), 8);
+      wait_quiet;
+      switch_clock(1'b0);
+      read_expect(SAMPLE_COUNT_ADDRESS, 32'd8, 32'hffff_ffff, OKAY);
+      stop_reference;
+    end
+  endtask
+
   task automatic run_test(input string name);
     begin
       if (name == "workload")
@@ -4700,12 +4887,18 @@ module pcc_tb;
         test_revoke_order;
       else if (name == "close_samples")
         test_close_samples;
+      else if (name == "idle_recompute")
+        test_idle_recompute;
+      else if (name == "delay_block_start")
+        test_delay_block_start;
       else if (name == "starved_burst")
         test_starved_burst;
       else if (name == "axi_reset_crossing")
         test_axi_reset_crossing;
       else if (name == "core_reset_crossing")
         test_core_reset_crossing;
+      else if (name == "clock_b_stopped")
+        test_clock_b_stopped;
       else
         fail({"unknown test ", name});
     end
