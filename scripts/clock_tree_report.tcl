@@ -226,6 +226,6 @@ foreach result $results {
 if {[info exists ::env(CLOCK_SINKS)] && ![llength $sink_lines]} { puts "clock_tree_report: FAIL no named sink measured"; exit 1 }
 if {![llength $results]} { puts "clock_tree_report: FAIL no arrivals measured"; exit 1 }
 if {![llength $span_lines]} { puts "clock_tree_report: FAIL no flop arrivals measured"; exit 1 }
-puts "clock_tree_report: targets at slow, core tree: every flop at $target_latency +/- $latency_tolerance ns in func_a and func_b, their mean within $centring_tolerance ns of $target_latency (closure aim), skew at most $target_skew ns in every mode; the SRAM clock pins' span is listed, not judged
+puts "clock_tree_report: targets at slow, core tree: every flop at $target_latency +/- $latency_tolerance ns in func_a and func_b, their mean within $centring_tolerance ns of $target_latency (closure aim), skew at most $target_skew ns in every mode; the SRAM clock pins' span is listed, not judged"
 if {$failures} { puts "clock_tree_report: FAIL ($failures)"; exit 1 }
 puts "clock_tree_report: PASS"
