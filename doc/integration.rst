@@ -17,6 +17,15 @@ stage ran three times; the project's run record gives why). Figures marked
 rel-20 are release 2.0's and hold for release 2.1 where this page says so.
 Where the two grades differ, this page gives both.
 
+Release 3.0 (run rel-30) is a new layout with the same footprint, grades,
+port budgets and integration rules, so it replaces release 2.1 without a
+change to the floorplan, the top-level routing or the constraints. Its
+function differs in the access times of ``TAP`` and ``FINE_DELAY`` writes and
+in the reset answers, which the interface description gives, and ``ID`` reads
+0x5043_0300. The layout figures on this page are release 2.1's as marked; the
+project's README gives rel-30's. Release 3.0 is not signed off: its sign-off
+runs are open on one latency miss that the README describes.
+
 Changes from release 2.0
 ------------------------
 

@@ -364,3 +364,27 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - PASS at 80 MHz (28 checks) and at 75 MHz (28 checks), every step of
        ``make signoff`` passed; ``--release`` PASS at both (29 checks)
        (``rel_21c.rst``)
+   * - tree-j
+     - 17 tree trials on release 2.1's placement (f7384d7), tree stage only,
+       placement parasitics; far spine drivers split north and south,
+       ``buf_16`` on ribs to far leaves, ``dlclkp_1`` clock gates
+     - release 2.1's
+     - not read
+     - not read
+     - latest flop 4.136 to 4.039, skew 0.473 to 0.361 (estimates)
+     - not routed
+     - not routed
+     - set release 3.0's tree (``tree_j.rst``)
+   * - rel-30
+     - release 3.0's RTL (daf1c47) placed from an empty ``build/``, then
+       ``make signoff`` from the tree stage at 38d1559, 8 threads; flow inputs
+       of 3385725
+     - 97,304 and 3,648 spares
+     - +0.485 (reference written test); +1.318 at 75 MHz
+     - +0.127 (removal), +0.139 hold
+     - 3.622 / 0.384, every flop 3.435 to 3.812
+     - 0
+     - clean
+     - SIGNOFF OPEN at 80 MHz (24 passed) and SIGNOFF OPEN (24 passed) at 75 MHz, open on the
+       starved-burst miss; netlist runs timed out beside the sign-off and were
+       run again (``rel_30.rst``)

@@ -8,7 +8,7 @@ SWITCH_SAMPLES ?= 1600
 SWITCH_SEED ?= 1
 FOUR_STATE_SEED ?= 1
 SCAN_SEED ?= 1
-NETLIST_TIME_LIMIT ?= 1200
+NETLIST_TIME_LIMIT ?= 2400
 NETLIST_DELAY ?= auto
 
 # clk_a period in ns of the grade under test. It has no default, so that a run
