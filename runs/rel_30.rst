@@ -95,8 +95,9 @@ the new path of the AXI reset into the handshake's core side; the worst hold
 path is +0.139 ns.
 
 Clock tree (``scripts/clock_tree_report.tcl`` on the routed database with the
-80 MHz run's sign-off parasitics, run by hand before ``make clock-report``),
-core sinks at the slow corner:
+80 MHz run's sign-off parasitics, run by hand; ``make clock-report`` in
+``make signoff`` then gave the same figures and PASS), core sinks at the slow
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +139,12 @@ estimates on the SRAMs' typical-only views; 100,664 cells at synthesis and
 of a group and every other within 182 um; 8 scan chains of 929 to 939 flops
 and 340 on ``aclk``; DRC 0 and router violations 0.
 
+``make signoff`` ended with ``signoff: FAILED``, on its first netlist step
+alone (below). Its other steps passed: both sign-off runs (OPEN as above),
+the cell count, the floorplan checks on the placed and routed design, the
+spare fault, the footprint check, the picture, the spare list, the clock
+report, the hand-off views of both grades and their fault.
+
 What failed or went unchecked
 -----------------------------
 
@@ -150,8 +157,9 @@ What failed or went unchecked
   outputs, 0 wrong, drain windows 11 to 16 cycles), four-state in 15 to 17 s,
   scan shift in 259 to 278 s over all 8 chains. The clock-switch run now needs
   more than 1200 s, so the limit in ``tb/netlist/netlist.mk`` is 2400 s.
-- The clock report's last line had an unclosed string (fixed in 3385725
-  before ``make clock-report`` ran in ``make signoff``).
+- The clock report's last line had an unclosed string, found by the hand
+  run and fixed in 3385725 before ``make clock-report`` ran in ``make
+  signoff``.
 - ``make release`` was not run: the release bars allow no open item, and the
   starved-burst rows are open.
 - Mutants and coverage were not judged by sign-off. On a scratch copy whose

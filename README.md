@@ -33,7 +33,7 @@ builds from the commit given.
 | 1.2 | `STATUS` bits 3 `CMP_FULL_SCALE` and 4 `OUT_CLIP`, as an ECO on release 1.1's routed database | f9cb9b4 | eco-d | SIGNOFF PASS for the ECO, 29 checks, and for release 1.1's rebuild, 29 checks; every step of `make signoff` passed |
 | 2.0 | 80 MHz grade on a new layout with release 1.2's function and footprint, signed off at 80 and 75 MHz | 90fd4bb | rel-20 (layout equal to grade-b's) | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, in 2 h 51 min from an empty `build/` |
 | 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage); rebuilt by one `make signoff` from an empty `build/` in 3 h 11 min at 8debf08 (rel-21c, the same DEF and GDS content; `--release` PASS at both) |
-| 3.0 | settings applied between passes, LMS groups kept once written, close samples held 5 cycles apart, a three-entry composite queue, both reset crossings synchronized, every flop inside the insertion-delay band; `ID` 0x5043_0300; new layout with release 2.0's footprint | 3385725 | rel-30 | not signed off: SIGNOFF OPEN at 80 MHz (`pcc_80mhz`, 24 checks passed) and at 75 MHz (`pcc`, 24 checks passed), open on the starved-burst miss alone (bench, gatesim, coverage, mutants); `make release` not run, since it allows nothing open |
+| 3.0 | settings applied between passes, LMS groups kept once written, close samples held 5 cycles apart, a three-entry composite queue, both reset crossings synchronized, every flop inside the insertion-delay band; `ID` 0x5043_0300; new layout with release 2.0's footprint | 3385725 | rel-30 | not signed off: SIGNOFF OPEN at 80 MHz (`pcc_80mhz`, 24 checks passed) and at 75 MHz (`pcc`, 24 checks passed), open on the starved-burst miss alone (bench, gatesim, coverage, mutants); `make signoff` ended FAILED on its netlist runs alone, which reached their time limit beside the sign-off and passed when run again; `make release` not run, since it allows nothing open |
 
 Release 3.0 is the layout of commit 3385725's flow inputs (record
 `runs/rel_30.rst`): its run placed the design at daf1c47 and took the tree
@@ -93,7 +93,7 @@ timing and power views and are estimates. Release 2.1's figures are in
 | Mutants | 26 of 30, 14 of 20 in control logic | not judged by sign-off while the starved-burst run fails; on a copy whose bench leaves out that test alone: 27 of 30 and 17 of 20 | rel-30; copy measured with sign-off's `mutants` check |
 | Coverage | 90% of lines and branches | not judged by sign-off, as for mutants; on the same copy 99.1% and 98.8% | rel-30; copy |
 | Four-state and scan shift, routed netlist | no control output unknown, every chain shifts | pass at both periods; 8 chains (929 to 939 flops, and 340 on `aclk`) | rel-30, `make netlist-runs` |
-| Hand-off views | read back in a fresh session, each SDC with its grade's periods | not yet run for release 3.0 when this was written: `make signoff` reaches them after the clock report; release 2.1s passed (rel-21b) | rel-30, `make views` |
+| Hand-off views | read back in a fresh session, each SDC with its grade's periods | pass for both grades, and `make views-fault` refused a missing model and a wrong period | rel-30, `make views` |
 
 ## What is closed and what is open
 
