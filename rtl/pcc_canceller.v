@@ -73,6 +73,7 @@ module pcc_canceller (
     wire [67:0] commit_delta_i;
     wire [67:0] commit_delta_q;
     wire        commit_final;
+    wire        old_echo_window;
     wire        block_done;
     wire [9:0]  block_delay;
     wire [10:0] block_switch_index;
@@ -172,7 +173,8 @@ module pcc_canceller (
         .commit_quad        (commit_quad),
         .commit_delta_i     (commit_delta_i),
         .commit_delta_q     (commit_delta_q),
-        .commit_final       (commit_final)
+        .commit_final       (commit_final),
+        .old_echo_window    (old_echo_window)
     );
 
     pcc_lms lms (
@@ -182,7 +184,7 @@ module pcc_canceller (
         .mu_shift           (mu_shift),
         .fine_delay         (fine_delay),
         .delay_apply        (delay_apply),
-        .delay_busy         (setting_valid & setting_is_delay),
+        .delay_busy         ((setting_valid | old_echo_window) & setting_is_delay),
         .sample_taken       (sample_taken),
         .sample_count       (sample_count),
         .sample_mature      (sample_mature),

@@ -40,7 +40,8 @@ module pcc_filter (
     input      [2:0]  commit_quad,
     input      [67:0] commit_delta_i,
     input      [67:0] commit_delta_q,
-    output            commit_final
+    output            commit_final,
+    output            old_echo_window
 );
 
     // Tap bank and updates
@@ -91,6 +92,7 @@ module pcc_filter (
     reg  [2:0]    apply_late;
     reg  [10:0]   apply_index;
     reg  [4:0]    idle_count;
+    reg  [1:0]    ready_late;
     wire          setting_allowed;
     wire          boundary_point;
     wire          boundary_apply;
@@ -109,6 +111,8 @@ module pcc_filter (
     reg           commit_writing;
     reg           commit_owed;
     reg  [2:0]    subtract_wait;
+    reg  [10:0]   issue_index;
+    reg  [10:0]   done_index;
 
     wire          flush_request;
     wire          flush;
@@ -122,6 +126,11 @@ module pcc_filter (
     wire          boundary_after;
     wire          start_pass;
     wire          start_commit;
+    wire          old_skip;
+    wire          abandon;
+    wire          abandon_commit;
+    wire          old_drop_head;
+    wire          old_drop_next;
     wire [10:0]   arrival_gap;
     wire [11:0]   pass_top;
     wire [11:0]   pass_far;
@@ -175,9 +184,22 @@ module pcc_filter (
     reg  [22:0]   queue_q0;
     reg  [22:0]   queue_i1;
     reg  [22:0]   queue_q1;
-    reg  [1:0]    queue_valid;
-    reg           queue_head;
-    reg           queue_tail;
+    wire [1:0]    queue_valid;
+    wire [1:0]    queue_old;
+    reg           old_open;
+    reg           old_answered;
+    reg  [2:0]    old_age;
+    wire          old_close;
+    wire          queue_head;
+    wire          result_head;
+    wire          result_drop;
+    wire          done_index_behind;
+    wire [10:0]   done_index_gap;
+    wire          result_keep;
+    wire [1:0]    refresh_keep;
+    wire          old_usable;
+    wire          head_ready;
+    wire          old_consume;
     wire          echo_ready;
     wire          bypass;
 
@@ -423,8 +445,10 @@ module pcc_filter (
     assign setting_ready = setting_applied & settled & caught_up;
 
     // Recompute the passes computed ahead when the input has been idle for
-    // 16 cycles and a setting still waits for them. Nothing is then waiting
-    // or arriving, so only passes of samples not yet taken are dropped.
+    // 16 cycles and a setting still waits for them. Their echoes stay in the
+    // queue as old echoes for a few cycles, so that a burst which arrives
+    // while the write is in flight takes them instead of waiting for passes
+    // computed one per 8 cycles.
     assign flush_request = setting_valid & ~(setting_applied & caught_up) & idle_count[4] & ~sample_valid & ~centroid_busy & ~recentre_active & (change_ready | ~setting_is_delay);
     assign drained = ~issue_pass & ~issue_commit & ~fetch_pass & ~fetch_commit & ~rotate_pass & ~rotate_commit & ~multiply_pass & ~multiply_commit;
     assign flush = flush_request & drained;
@@ -433,6 +457,7 @@ module pcc_filter (
         if (!rst_n) begin
             setting_applied <= 1'b0;
             apply_late <= 3'd0;
+            ready_late <= 2'd0;
             apply_index <= 11'd0;
             idle_count <= 5'd0;
         end else begin
@@ -443,6 +468,7 @@ module pcc_filter (
             end
 
             apply_late <= {apply_late[1:0], setting_apply};
+            ready_late <= {ready_late[0], setting_ready};
 
             if (flush) begin
                 apply_index <= subtract_count[10:0];
@@ -462,10 +488,14 @@ module pcc_filter (
     // and its taps are written. A commit made again after a restore can meet
     // its boundary sample while its write is still in the pipeline, and the
     // LMS must not move to the next group before that write. A flush puts
-    // back a commit that is not final, because the pass that carried it is
-    // dropped with every later one.
+    // back a commit that is not final, because the pass that carried it or
+    // its commit-only read is made again. After a delay write the commit is
+    // abandoned, so the old echoes from its boundary sample on are dropped.
     assign commit_final = commit_applied & boundary_taken & ~commit_writing;
     assign restore = flush & commit_applied & ~commit_final;
+    assign old_drop_head = restore & setting_is_delay & (commit_boundary == subtract_count[10:0]);
+    assign old_drop_next = old_drop_head | (restore & setting_is_delay & (commit_boundary == subtract_count[10:0] + 11'd1));
+    assign refresh_keep = subtract_count[0] ? {~old_drop_head, ~old_drop_next} : {~old_drop_next, ~old_drop_head};
 
     // Run the steps from group 7 down after a negative change, so that each
     // pass reads a group only after the re-centring has written it
@@ -488,7 +518,15 @@ module pcc_filter (
     assign commit_live = (commit_pending & commit_ready) | commit_owed;
     assign boundary_now = (commit_pending | commit_owed) & ~commit_applied & (pass_index[10:0] == commit_boundary);
     assign boundary_after = commit_live & ~commit_applied & ((pass_index[10:0] + 11'd1) == commit_boundary);
-    assign start_pass = may_issue & room & (written_ok | arrived) & ~boundary_now;
+    assign start_pass = may_issue & room & (written_ok | arrived) & ~boundary_now & ~old_skip;
+
+    // A sample that takes an old echo needs no pass of its own. One not yet
+    // started is skipped, and one being issued is abandoned, so the lanes go
+    // straight on to the next sample. A carrying pass abandoned before its
+    // commit step leaves the commit owed.
+    assign old_skip = old_consume & (occupancy == 2'd0);
+    assign abandon = old_consume & issue_pass & ~issue_last & (occupancy == 2'd1);
+    assign abandon_commit = abandon & issue_armed & (issue_step != commit_quad);
     assign start_commit = may_issue & boundary_now & commit_live;
 
     assign pass_top = {1'b0, pass_index[10:0]} - {2'b00, fine_delay};
@@ -508,6 +546,8 @@ module pcc_filter (
             start_hold <= 2'd0;
             underrun_event <= 1'b0;
             subtract_wait <= 3'd0;
+            issue_index <= 11'd0;
+            done_index <= 11'd0;
         end else begin
             if (delay_apply) begin
                 written_ok <= ~written_margin_next[31] & (written_margin_next != 32'd0);
@@ -522,14 +562,21 @@ module pcc_filter (
 
             if (flush) begin
                 pass_index <= subtract_count;
-            end else if (start_pass) begin
+            end else if (start_pass | old_skip) begin
                 pass_index <= pass_index + 32'd1;
             end
 
             if (flush) begin
                 occupancy <= 2'd0;
             end else begin
-                occupancy <= occupancy + {1'b0, start_pass} - {1'b0, sample_consume};
+                occupancy <= occupancy + {1'b0, start_pass | old_skip} - {1'b0, sample_consume};
+            end
+
+            if (start_pass) begin
+                issue_index <= pass_index[10:0];
+            end
+            if (issue_pass & issue_last) begin
+                done_index <= issue_index;
             end
 
             // Wait one cycle after a flush for the written check, and two
@@ -567,11 +614,11 @@ module pcc_filter (
         end else begin
             if (delay_apply | (start_pass & boundary_after) | start_commit) begin
                 commit_owed <= 1'b0;
-            end else if (restore) begin
+            end else if (restore | abandon_commit) begin
                 commit_owed <= 1'b1;
             end
 
-            if (restore | commit_final) begin
+            if (restore | commit_final | abandon_commit) begin
                 commit_applied <= 1'b0;
             end else if ((start_pass & boundary_after) | start_commit) begin
                 commit_applied <= 1'b1;
@@ -579,7 +626,7 @@ module pcc_filter (
 
             if ((start_pass & boundary_after) | start_commit) begin
                 commit_writing <= 1'b1;
-            end else if (multiply_commit) begin
+            end else if (multiply_commit | abandon_commit) begin
                 commit_writing <= 1'b0;
             end
 
@@ -616,9 +663,15 @@ module pcc_filter (
             issue_commit <= 1'b1;
             issue_step <= commit_quad;
             issue_armed <= 1'b0;
+        end else if (abandon) begin
+            issue_pass <= 1'b0;
+            issue_armed <= 1'b0;
         end else if (issue_pass & ~issue_last) begin
             issue_step <= issue_down ? issue_step - 3'd1 : issue_step + 3'd1;
             issue_top <= issue_down ? issue_top + 12'd4 : issue_top - 12'd4;
+            if (issue_step == commit_quad) begin
+                issue_armed <= 1'b0;
+            end
         end else begin
             issue_pass <= 1'b0;
             issue_commit <= 1'b0;
@@ -715,43 +768,97 @@ module pcc_filter (
     assign {total_i, fraction_unused_i} = {tree_low_i[30], tree_low_i} + {tree_high_i[30], tree_high_i};
     assign {total_q, fraction_unused_q} = {tree_low_q[30], tree_low_q} + {tree_high_q[30], tree_high_q};
 
-    // Hand an echo that meets an empty queue straight to the subtractor.
+    // Keep the echo of sample n in entry n mod 2. A result whose sample has
+    // taken an old echo is dropped.
+    assign queue_head = subtract_count[0];
+    assign result_head = (done_index == subtract_count[10:0]);
+    assign done_index_gap = done_index - subtract_count[10:0];
+    assign done_index_behind = done_index_gap[10];
+    assign result_drop = flush | done_index_behind | (result_head & old_consume);
+    assign result_keep = total_valid & ~result_drop;
+
+    // Hand an echo that meets an empty entry straight to the subtractor.
     // A starved pass then costs one cycle less, which keeps the last sample
     // of a starved burst within 32 cycles.
-    assign bypass = total_valid & ~queue_valid[queue_head];
-    assign echo_ready = queue_valid[queue_head] | total_valid;
+    assign bypass = total_valid & ~flush & ~done_index_behind & result_head & ~queue_valid[queue_head];
+
+    // Hold back an old echo of the boundary sample until its commit is made
+    // again, so that the LMS group is never skipped
+    assign old_usable = old_open & ~(boundary_now & (occupancy == 2'd0));
+    assign head_ready = queue_valid[queue_head] & (~queue_old[queue_head] | old_usable);
+    assign echo_ready = head_ready | bypass;
+    assign old_consume = sample_consume & ~bypass & queue_old[queue_head];
+    assign old_echo_window = old_open;
 
     always @(posedge clk) begin
-        if (total_valid & ~queue_tail) begin
+        if (result_keep & ~done_index[0]) begin
             queue_i0 <= total_i;
             queue_q0 <= total_q;
         end
-        if (total_valid & queue_tail) begin
+        if (result_keep & done_index[0]) begin
             queue_i1 <= total_i;
             queue_q1 <= total_q;
         end
     end
 
+    // Mark the echoes computed ahead as old at a flush, and drop those left
+    // five cycles after it or two after the answer, whichever is later. A
+    // burst that starts later finds two passes computed with the new value.
+    // The B response leaves at least four cycles after the answer, so no
+    // sample that arrives after it takes an old echo.
+    assign old_close = old_open & (old_answered | ready_late[1]) & (old_age == 3'd4);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_valid <= 2'b00;
-            queue_head <= 1'b0;
-            queue_tail <= 1'b0;
+            old_open <= 1'b0;
+            old_answered <= 1'b0;
+            old_age <= 3'd0;
         end else if (flush) begin
-            queue_valid <= 2'b00;
-            queue_head <= 1'b0;
-            queue_tail <= 1'b0;
+            old_open <= 1'b1;
+            old_answered <= 1'b0;
+            old_age <= 3'd0;
         end else begin
-            if (total_valid & ~(bypass & sample_consume)) begin
-                queue_valid[queue_tail] <= 1'b1;
-                queue_tail <= ~queue_tail;
+            if (old_close) begin
+                old_open <= 1'b0;
             end
-            if (sample_consume & ~bypass) begin
-                queue_valid[queue_head] <= 1'b0;
-                queue_head <= ~queue_head;
+            if (ready_late[1]) begin
+                old_answered <= 1'b1;
+            end
+            if (old_open & (old_age != 3'd4)) begin
+                old_age <= old_age + 3'd1;
             end
         end
     end
+
+    generate
+        for (j = 0; j < 2; j = j + 1) begin : entry
+            localparam ENTRY = j;
+
+            wire written = result_keep & ~(bypass & sample_consume) & (done_index[0] == ENTRY);
+            wire taken = sample_consume & ~bypass & (queue_head == ENTRY);
+            reg  valid;
+            reg  old;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                    old <= 1'b0;
+                end else if (flush) begin
+                    valid <= valid & refresh_keep[j];
+                    old <= valid & refresh_keep[j];
+                end else if (written) begin
+                    valid <= 1'b1;
+                    old <= 1'b0;
+                end else if (taken | (old & old_close)) begin
+                    valid <= 1'b0;
+                    old <= 1'b0;
+                end
+            end
+
+            assign queue_valid[j] = valid;
+            assign queue_old[j] = old;
+        end
+    endgenerate
 
     // Subtract the echo of the oldest waiting sample. A flush needs an idle
     // input, so it never meets a subtraction.
