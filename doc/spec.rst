@@ -119,10 +119,13 @@ to every composite sample that arrives after its B response. A tap or
 point keep the old value, and the B response is given once every sample whose
 pass was started before it has been taken in. If no composite sample is taken
 for 16 core cycles while such a write waits, the passes computed ahead are
-computed again with the new value. Samples that arrive while the write is in
-flight may use the old or the new value, so software changes these settings in a
-gap of the composite input when the result must be exact. ``FINE_DELAY`` takes
-bits 9:0 of the written word, and a value above 767 stores 767.
+computed again with the new value. A sample taken in the next 5 core cycles, or
+until 2 cycles after the write completes in the core if that is later, uses the
+echo computed before, so a burst that follows the gap takes at most 28 cycles a
+sample. Samples that arrive while the write is in flight may use the old or the
+new value, so software changes these settings in a gap of the composite input
+when the result must be exact. ``FINE_DELAY`` takes bits 9:0 of the written
+word, and a value above 767 stores 767.
 
 A tap or ``FINE_DELAY`` write also waits while an LMS commit is on its way to the
 taps and while the centroid unit reads them. It waits in the core for at most 41
@@ -217,7 +220,8 @@ in an idle gap of the input, the new pass writes the group again, unless a
 Centroid and drift
 ~~~~~~~~~~~~~~~~~~
 
-Once group 7 is final, the centroid unit reads the taps and forms
+Once group 7 is final, that is once sample ``n0 + 1152`` has been taken in and
+its taps written, the centroid unit reads the taps and forms
 
 .. code-block:: text
 
@@ -313,15 +317,17 @@ register at most 1, which gives 28.
 A sample that also waits behind the starved passes of earlier samples is over
 that budget. In a burst of 4 at a spacing of 6 with the reference starved, the
 passes follow each other every 8 cycles, so the third sample of the burst takes
-30 cycles and the fourth 32. This is the design's longest latency. It is within
-the 32-cycle bound, and no sample of the burst is lost.
+30 cycles and the fourth 32. It is within the 32-cycle bound, and no sample of
+the burst is lost. The 32 cycles hold for input within the sustained rate and
+the burst above. With faster input a counted sample can take up to 35 cycles.
 
 The testbench counts from the edge that takes the sample to the edge at which
 ``out_valid`` rises. It measures 11 cycles with the echo ready, 16 in the overrun
 run, 15 for two samples 1 to 4 cycles apart and 26 with the reference starved,
 because a starved pass starts in the cycle its sample is taken and its echo goes
 straight to the subtractor. It measures 30 and 32 for the third and fourth
-samples of a starved burst.
+samples of a starved burst, and at most 28 for a burst that follows a setting
+write which waited through the idle gap before it.
 
 Sticky status flags
 ~~~~~~~~~~~~~~~~~~~
