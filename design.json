@@ -83,7 +83,7 @@
       "+test=recentre",
       "+test=switch +case=resampler_r5 +seed=4",
       "+test=flags",
-      "+test=settings_latency,revoke_order,close_samples,starved_burst",
+      "+test=settings_latency,revoke_order,close_samples,starved_burst,gap_setting_burst",
       "+test=axi_reset_crossing,core_reset_crossing,idle_recompute,delay_block_start,clock_b_stopped"
     ]
   },

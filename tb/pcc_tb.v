@@ -320,7 +320,7 @@ module pcc_tb;
   reg random_traffic = 1'b0;
 
   // settings in force for the exact-output runs, one set per write
-  localparam integer MAX_SETTINGS = 32;
+  localparam integer MAX_SETTINGS = 40;
   localparam integer LATENCY_BUDGET = 28;
   localparam integer REPORT_LIMIT = 3;
   integer setting_tap_i [0:32*MAX_SETTINGS-1];
@@ -332,6 +332,12 @@ module pcc_tb;
   integer sample_setting [0:MAX_COMPOSITE-1];
   reg sample_in_flight [0:MAX_COMPOSITE-1];
   realtime output_rise_memory [0:MAX_OUTPUT-1];
+
+  // With burst_places above 0, the latency bound of each sample follows its
+  // place in a burst, counted from the first sample checked
+  integer burst_places = 0;
+  integer place_bound [0:3];
+  integer place_worst [0:3];
 
   // Reference starvation: with a delay D set, x[n - D] is offered only
   // after composite sample n has been taken
@@ -4093,6 +4099,8 @@ module pcc_tb;
     integer late;
     integer latency;
     integer worst;
+    integer bound;
+    integer place;
     reg [31:0] expected;
     reg next_fits;
     string either;
@@ -4100,6 +4108,8 @@ module pcc_tb;
       wrong = 0;
       late = 0;
       worst = 0;
+      for (place = 0; place < 4; place = place + 1)
+        place_worst[place] = 0;
       for (n = first; n < last && n < outputs_seen; n = n + 1) begin
         set = sample_setting[n];
         expected = setting_output(n, set);
@@ -4114,18 +4124,29 @@ module pcc_tb;
         latency = $rtoi((output_rise_memory[n] - sample_time[n]) / mode_period(sample_mode[n]) + 0.5);
         if (latency > worst)
           worst = latency;
-        if (latency > LATENCY_BUDGET) begin
+        bound = LATENCY_BUDGET;
+        if (burst_places > 0) begin
+          place = (n - first) % burst_places;
+          bound = place_bound[place];
+          if (latency > place_worst[place])
+            place_worst[place] = latency;
+        end
+        if (latency > bound) begin
           late = late + 1;
           if (late <= REPORT_LIMIT)
-            fail($sformatf("%s: sample %0d has a latency of %0d cycles, over %0d", label, n, latency, LATENCY_BUDGET));
+            fail($sformatf("%s: sample %0d has a latency of %0d cycles, over %0d", label, n, latency, bound));
         end
       end
       if (wrong > REPORT_LIMIT)
         fail($sformatf("%s: %0d outputs wrong in all", label, wrong));
       if (late > REPORT_LIMIT)
-        fail($sformatf("%s: %0d outputs over %0d cycles in all", label, late, LATENCY_BUDGET));
+        fail($sformatf("%s: %0d outputs over their latency bound in all", label, late));
       $display("progress: %s: outputs of samples %0d to %0d checked, %0d wrong, latency up to %0d cycles",
                label, first, n - 1, wrong, worst);
+      if (burst_places == 4)
+        $display("progress: %s: latency by place in the burst %0d %0d %0d %0d, bounds %0d %0d %0d %0d", label,
+                 place_worst[0], place_worst[1], place_worst[2], place_worst[3],
+                 place_bound[0], place_bound[1], place_bound[2], place_bound[3]);
     end
   endtask
 
@@ -4493,7 +4514,8 @@ module pcc_tb;
   endtask
 
   // Bursts of 4 at spacing 6 after 16 idle cycles, FINE_DELAY 1, and x[n - 1]
-  // offered only after sample n is taken
+  // offered only after sample n is taken. The passes follow each other every
+  // 8 cycles, so the third and fourth samples of a burst may take 30 and 32.
   task automatic test_starved_burst;
     integer total;
     integer index;
@@ -4508,9 +4530,246 @@ module pcc_tb;
       for (index = 0; index < total; index = index + 1)
         send_sample(composite_memory[index], (index % 4 == 0) ? 17 : 6);
       wait_quiet;
+
+      // latency bound by place in the burst
+      burst_places = 4;
+      place_bound[0] = LATENCY_BUDGET;
+      place_bound[1] = LATENCY_BUDGET;
+      place_bound[2] = 30;
+      place_bound[3] = LATENCY_LIMIT;
       check_exact_outputs("starved_burst", 0, total);
+      burst_places = 0;
       check_exact_counts("starved_burst");
       exact_end;
+    end
+  endtask
+
+  // gap_setting_burst state: worst latency by place, the lone sample at 0
+  // and the burst at 1 to 4, and trials that failed in the current group
+  integer gap_worst [0:4];
+  integer gap_late_trials = 0;
+  integer gap_wrong_trials = 0;
+
+  // One trial of gap_setting_burst: a lone sample, then a burst of 4 at a
+  // spacing of 6 whose first sample comes 18 cycles after it. A TAP write
+  // (kind 0) or a FINE_DELAY write that changes the delay (kind 1) is first
+  // shown step aclk cycles after the lone sample's edge. In mode A the lone
+  // sample is taken on a rising aclk edge, or with phase set one core cycle
+  // later, and in mode B at any phase of aclk. Offset returns the write's
+  // first edge in core cycles after the lone sample.
+  task automatic gap_trial(input string label, input integer kind, input reg phase, input integer step,
+                           input integer trial, output real offset);
+    integer first;
+    integer old_set;
+    integer new_set;
+    integer place;
+    integer n;
+    integer latency;
+    integer old_only;
+    integer latencies [0:4];
+    reg seen_new;
+    reg fits_old;
+    reg fits_new;
+    reg late;
+    reg wrong;
+    realtime shown_time;
+    realtime response_time;
+    real period;
+    real response_offset;
+    reg [31:0] value;
+    begin
+      period = mode_period(core_mode);
+      wait_quiet;
+      first = samples_sent;
+      old_set = setting_count - 1;
+      value = recentre_hash(trial, 93);
+      shown_time = 0.0;
+      response_time = 0.0;
+
+      // samples, write and the edge that first shows the write
+      @(negedge aclk);
+      fork
+        begin
+          repeat (2) @(negedge aclk);
+          if (phase)
+            @(posedge aclk);
+          send_sample(composite_memory[samples_sent], 1);
+          send_sample(composite_memory[samples_sent], 18);
+          for (place = 2; place <= 4; place = place + 1)
+            send_sample(composite_memory[samples_sent], 6);
+        end
+        begin
+          repeat (1 + step) @(negedge aclk);
+          if (kind == 1)
+            write_delay_setting(setting_delay[old_set] + 1);
+          else
+            write_tap_setting((7 * trial + 3) % 32, {{5{value[26]}}, value[26:16], {5{value[10]}}, value[10:0]});
+          response_time = write_response_edge;
+        end
+        begin
+          wait (s_axi_awvalid);
+          @(posedge aclk);
+          shown_time = $realtime;
+        end
+      join
+      new_set = setting_count - 1;
+      wait_quiet;
+      offset = (shown_time - sample_time[first]) / period;
+      response_offset = (response_time - sample_time[first]) / period;
+
+      // Each sample takes the old or the new setting. One taken before the
+      // write is shown must take the old, one taken after the B response the
+      // new, and no sample may go back to the old after one took the new.
+      seen_new = 1'b0;
+      old_only = 0;
+      late = 1'b0;
+      wrong = 1'b0;
+      if (outputs_seen != samples_sent) begin
+        wrong = 1'b1;
+        fail($sformatf("%s: %0d outputs for %0d samples", label, outputs_seen, samples_sent));
+      end
+      for (place = 0; place <= 4; place = place + 1) begin
+        n = first + place;
+        latencies[place] = -1;
+        if (n < outputs_seen) begin
+          fits_old = output_memory[n] === setting_output(n, old_set);
+          fits_new = output_memory[n] === setting_output(n, new_set);
+          if (!fits_old && !fits_new) begin
+            wrong = 1'b1;
+            if (gap_wrong_trials < REPORT_LIMIT)
+              fail($sformatf("%s: output of sample %0d is %h, neither the old %h nor the new %h", label, n,
+                             output_memory[n], setting_output(n, old_set), setting_output(n, new_set)));
+          end else if (!fits_old && sample_time[n] < shown_time - 0.5) begin
+            wrong = 1'b1;
+            if (gap_wrong_trials < REPORT_LIMIT)
+              fail($sformatf("%s: sample %0d taken before the write was shown uses the new setting", label, n));
+          end else if (!fits_new && sample_time[n] > response_time + 0.5) begin
+            wrong = 1'b1;
+            if (gap_wrong_trials < REPORT_LIMIT)
+              fail($sformatf("%s: sample %0d taken %0.1f cycles after the B response uses the old setting", label, n,
+                             (sample_time[n] - response_time) / period));
+          end else if (!fits_new && seen_new) begin
+            wrong = 1'b1;
+            if (gap_wrong_trials < REPORT_LIMIT)
+              fail($sformatf("%s: sample %0d uses the old setting after an earlier sample took the new one", label, n));
+          end
+          if (fits_new && !fits_old)
+            seen_new = 1'b1;
+          if (fits_old && !fits_new)
+            old_only = old_only + 1;
+
+          // latency, 28 cycles for the burst and 32 for the lone sample
+          latency = $rtoi((output_rise_memory[n] - sample_time[n]) / period + 0.5);
+          latencies[place] = latency;
+          if (latency > gap_worst[place])
+            gap_worst[place] = latency;
+          if (latency > (place == 0 ? LATENCY_LIMIT : LATENCY_BUDGET))
+            late = 1'b1;
+        end
+      end
+      if (late && gap_late_trials < REPORT_LIMIT)
+        fail($sformatf("%s: write shown at cycle %0.1f, latency %0d then %0d %0d %0d %0d, over %0d in the burst or %0d for the lone sample",
+                       label, offset, latencies[0], latencies[1], latencies[2], latencies[3], latencies[4], LATENCY_BUDGET,
+                       LATENCY_LIMIT));
+      if (late)
+        gap_late_trials = gap_late_trials + 1;
+      if (wrong)
+        gap_wrong_trials = gap_wrong_trials + 1;
+      $display("progress: %s: write shown at cycle %0.1f, B response at %0.1f, latency %0d then %0d %0d %0d %0d, %0d of 5 samples on the old setting only",
+               label, offset, response_offset, latencies[0], latencies[1], latencies[2], latencies[3], latencies[4], old_only);
+    end
+  endtask
+
+  // A TAP or FINE_DELAY write that waits through the idle gap after a lone
+  // sample, with the reference ahead, must leave the burst after the gap
+  // within 28 cycles a sample, lose no sample, and keep every output exact.
+  // The write's first edge moves over the gap in aclk steps, from 2 or 3 core
+  // cycles before the lone sample to the burst's first sample, and then a
+  // few steps into the burst, in mode A at both phases of aclk and in mode B.
+  task automatic test_gap_setting_burst;
+    integer group;
+    integer kind;
+    integer phase;
+    integer step;
+    integer extra;
+    integer trial;
+    integer place;
+    integer total;
+    integer lead_in;
+    integer steps [0:3];
+    reg mode;
+    real offset;
+    reg [31:0] status;
+    string label;
+    string kind_name;
+    begin
+      steps[0] = 1;
+      steps[1] = 3;
+      steps[2] = 6;
+      steps[3] = 9;
+      lead_in = 40;
+      total = lead_in + 5 * 36;
+      for (group = 0; group < 4; group = group + 1) begin
+        mode = group / 2;
+        kind = group % 2;
+        kind_name = kind ? "FINE_DELAY" : "TAP";
+        label = $sformatf("gap_setting_burst, %s writes, mode %s", kind_name, mode ? "B" : "A");
+        $display("progress: %s", label);
+        if (group > 0)
+          fresh_reset;
+        exact_start;
+        if (mode)
+          switch_clock(1'b1);
+        exact_streams(91 + group, total);
+        exact_setup(91 + group, 2, 1'b0);
+        start_reference(1'b0, 1'b0);
+        while (reference_taken < 32)
+          @(negedge neighbour_clock);
+
+        // Fill the span of the taps first, since a reference sample with a
+        // negative index reads as zero and would hide a change of setting
+        while (samples_sent < lead_in)
+          send_sample(composite_memory[samples_sent], 8);
+        wait_quiet;
+        check_exact_outputs({label, ", lead-in"}, 0, lead_in);
+        for (place = 0; place <= 4; place = place + 1)
+          gap_worst[place] = 0;
+        gap_late_trials = 0;
+        gap_wrong_trials = 0;
+
+        trial = 0;
+        for (phase = 0; phase <= (mode ? 0 : 1); phase = phase + 1) begin
+          // every aclk step of the gap, up to the first at or after the burst's first sample
+          step = -1;
+          offset = -100.0;
+          while (offset < 17.99 && step < 14) begin
+            gap_trial(label, kind, phase, step, trial, offset);
+            step = step + 1;
+            trial = trial + 1;
+          end
+          if (offset < 17.99)
+            fail($sformatf("%s: the sweep did not reach the burst", label));
+
+          // steps that land among the burst
+          for (extra = 0; extra < 4; extra = extra + 1) begin
+            gap_trial(label, kind, phase, step - 1 + steps[extra], trial, offset);
+            trial = trial + 1;
+          end
+        end
+
+        if (gap_wrong_trials > REPORT_LIMIT)
+          fail($sformatf("%s: %0d trials with wrong outputs in all", label, gap_wrong_trials));
+        if (gap_late_trials > REPORT_LIMIT)
+          fail($sformatf("%s: %0d trials over the latency bound in all", label, gap_late_trials));
+        check_exact_counts(label);
+        read_register(STATUS_ADDRESS, status);
+        if (status[0])
+          fail($sformatf("%s: STATUS.REF_UNDERRUN set with the reference ahead", label));
+        $display("progress: %s: %0d trials, worst latency %0d for the lone sample and %0d %0d %0d %0d by place in the burst, %0d trials late, %0d wrong",
+                 label, trial, gap_worst[0], gap_worst[1], gap_worst[2], gap_worst[3], gap_worst[4], gap_late_trials,
+                 gap_wrong_trials);
+        exact_end;
+      end
     end
   endtask
 
@@ -4893,6 +5152,8 @@ module pcc_tb;
         test_delay_block_start;
       else if (name == "starved_burst")
         test_starved_burst;
+      else if (name == "gap_setting_burst")
+        test_gap_setting_burst;
       else if (name == "axi_reset_crossing")
         test_axi_reset_crossing;
       else if (name == "core_reset_crossing")
