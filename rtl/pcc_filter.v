@@ -129,7 +129,6 @@ module pcc_filter (
     wire          old_skip;
     wire          abandon;
     wire          abandon_commit;
-    wire          old_drop_head;
     wire          old_drop_next;
     wire [10:0]   arrival_gap;
     wire [11:0]   pass_top;
@@ -489,13 +488,14 @@ module pcc_filter (
     // its boundary sample while its write is still in the pipeline, and the
     // LMS must not move to the next group before that write. A flush puts
     // back a commit that is not final, because the pass that carried it or
-    // its commit-only read is made again. After a delay write the commit is
-    // abandoned, so the old echoes from its boundary sample on are dropped.
+    // its commit-only read is made again. A delay write keeps a commit whose
+    // carrying pass has been subtracted, since the group is then committed,
+    // and abandons any other, so the old echo of its boundary sample is
+    // dropped.
     assign commit_final = commit_applied & boundary_taken & ~commit_writing;
-    assign restore = flush & commit_applied & ~commit_final;
-    assign old_drop_head = restore & setting_is_delay & (commit_boundary == subtract_count[10:0]);
-    assign old_drop_next = old_drop_head | (restore & setting_is_delay & (commit_boundary == subtract_count[10:0] + 11'd1));
-    assign refresh_keep = subtract_count[0] ? {~old_drop_head, ~old_drop_next} : {~old_drop_next, ~old_drop_head};
+    assign restore = flush & commit_applied & ~commit_final & ~(setting_is_delay & (commit_boundary == subtract_count[10:0]));
+    assign old_drop_next = restore & setting_is_delay & (commit_boundary == subtract_count[10:0] + 11'd1);
+    assign refresh_keep = subtract_count[0] ? {1'b1, ~old_drop_next} : {~old_drop_next, 1'b1};
 
     // Run the steps from group 7 down after a negative change, so that each
     // pass reads a group only after the re-centring has written it
@@ -579,12 +579,14 @@ module pcc_filter (
                 done_index <= issue_index;
             end
 
-            // Wait one cycle after a flush for the written check, and two
-            // after a commit-only read for its tap write
+            // Wait one cycle after a flush or a skipped pass for the written
+            // check, and two after a commit-only read for its tap write
             if (flush) begin
                 start_hold <= 2'd1;
             end else if (start_commit) begin
                 start_hold <= 2'd2;
+            end else if (old_skip & (start_hold != 2'd2)) begin
+                start_hold <= 2'd1;
             end else if (start_hold != 2'd0) begin
                 start_hold <= start_hold - 2'd1;
             end
