@@ -113,6 +113,7 @@ module pcc_filter (
     reg  [2:0]    subtract_wait;
     reg  [10:0]   issue_index;
     reg  [10:0]   done_index;
+    reg           skip_wait;
 
     wire          flush_request;
     wire          flush;
@@ -518,12 +519,13 @@ module pcc_filter (
     assign commit_live = (commit_pending & commit_ready) | commit_owed;
     assign boundary_now = (commit_pending | commit_owed) & ~commit_applied & (pass_index[10:0] == commit_boundary);
     assign boundary_after = commit_live & ~commit_applied & ((pass_index[10:0] + 11'd1) == commit_boundary);
-    assign start_pass = may_issue & room & (written_ok | arrived) & ~boundary_now & ~old_skip;
+    assign start_pass = may_issue & room & (written_ok | arrived) & ~boundary_now & ~old_skip & ~skip_wait;
 
     // A sample that takes an old echo needs no pass of its own. One not yet
     // started is skipped, and one being issued is abandoned, so the lanes go
-    // straight on to the next sample. A carrying pass abandoned before its
-    // commit step leaves the commit owed.
+    // straight on to the next sample. The pass after a skip waits a cycle for
+    // its written check, while a commit-only read may start at once. A
+    // carrying pass abandoned before its commit step leaves the commit owed.
     assign old_skip = old_consume & (occupancy == 2'd0);
     assign abandon = old_consume & issue_pass & ~issue_last & (occupancy == 2'd1);
     assign abandon_commit = abandon & issue_armed & (issue_step != commit_quad);
@@ -548,6 +550,7 @@ module pcc_filter (
             subtract_wait <= 3'd0;
             issue_index <= 11'd0;
             done_index <= 11'd0;
+            skip_wait <= 1'b0;
         end else begin
             if (delay_apply) begin
                 written_ok <= ~written_margin_next[31] & (written_margin_next != 32'd0);
@@ -572,6 +575,8 @@ module pcc_filter (
                 occupancy <= occupancy + {1'b0, start_pass | old_skip} - {1'b0, sample_consume};
             end
 
+            skip_wait <= old_skip;
+
             if (start_pass) begin
                 issue_index <= pass_index[10:0];
             end
@@ -579,14 +584,12 @@ module pcc_filter (
                 done_index <= issue_index;
             end
 
-            // Wait one cycle after a flush or a skipped pass for the written
-            // check, and two after a commit-only read for its tap write
+            // Wait one cycle after a flush for the written check, and two
+            // after a commit-only read for its tap write
             if (flush) begin
                 start_hold <= 2'd1;
             end else if (start_commit) begin
                 start_hold <= 2'd2;
-            end else if (old_skip & (start_hold != 2'd2)) begin
-                start_hold <= 2'd1;
             end else if (start_hold != 2'd0) begin
                 start_hold <= start_hold - 2'd1;
             end
