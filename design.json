@@ -78,13 +78,13 @@
       "+test=cases +cases=resampler_r2,resampler_r5,bank_swap_r1,starved_queue,lms_r3,saturation,centroid_zero,centroid_small,drift_r7,recentre",
       "+test=overrun +case=resampler_r2",
       "+test=resets +case=resampler_r2 +seed=3",
-      "+test=axi",
+      "+test=axi,flags",
       "+test=commits",
       "+test=recentre",
       "+test=switch +case=resampler_r5 +seed=4",
-      "+test=flags",
       "+test=settings_latency,revoke_order,close_samples,starved_burst,gap_setting_burst",
-      "+test=axi_reset_crossing,core_reset_crossing,idle_recompute,delay_block_start,clock_b_stopped"
+      "+test=axi_reset_crossing,core_reset_crossing,idle_recompute,delay_block_start,clock_b_stopped,late_pass_burst,commit_gap_burst",
+      "+test=abandon_gap_burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2516,6 +2516,7 @@ module pcc_tb;
     reg [31:0] final_taps [0:31];
     reg [31:0] before_taps [0:3];
     reg [31:0] held_taps [0:31];
+    reg [31:0] committed_taps [0:31];
     integer move_sample;
     reg [31:0] written_taps [0:3];
     reg [15:0] written_high;
@@ -2577,13 +2578,22 @@ module pcc_tb;
           end
 
           // Move the delay while the group 3 commit is made but not yet in
-          // force. The commit must be undone before the move, and the
-          // block is abandoned, so the taps read back as the held ones moved.
+          // force. The pass of the sample before its boundary has been
+          // subtracted, so the group is committed and stays, and the taps
+          // read back as the committed ones moved. The block is abandoned.
           if (run == 3 && index == move_sample) begin
             wait_quiet;
+            moved = 1'b0;
+            for (tap = 0; tap < 32; tap = tap + 1) begin
+              read_register(TAP_ADDRESS + 4 * tap, committed_taps[tap]);
+              if (committed_taps[tap] !== held_taps[tap])
+                moved = 1'b1;
+            end
+            if (!moved)
+              fail($sformatf("commits: no tap changed by the group 3 commit before sample %0d", index));
             write_register(FINE_DELAY_ADDRESS, 32'd5);
             for (tap = 0; tap < 32; tap = tap + 1)
-              read_expect(TAP_ADDRESS + 4 * tap, (tap + 5 <= 31) ? held_taps[tap + 5] : 32'd0, 32'hffff_ffff, OKAY);
+              read_expect(TAP_ADDRESS + 4 * tap, (tap + 5 <= 31) ? committed_taps[tap + 5] : 32'd0, 32'hffff_ffff, OKAY);
             $display("progress: commits: FINE_DELAY 0 to 5 at sample %0d, 32 taps read back", index);
             break;
           end
@@ -4821,6 +4831,573 @@ module pcc_tb;
     end
   endtask
 
+  // Moves the setting in force to slot 0, so that a long sweep of writes
+  // stays within the settings that the bench holds
+  task automatic setting_keep_last;
+    integer k;
+    integer last;
+    begin
+      last = setting_count - 1;
+      for (k = 0; k < 32; k = k + 1) begin
+        setting_tap_i[k] = setting_tap_i[32 * last + k];
+        setting_tap_q[k] = setting_tap_q[32 * last + k];
+      end
+      setting_delay[0] = setting_delay[last];
+      setting_count = 1;
+      setting_generation = 0;
+    end
+  endtask
+
+  // late_pass_burst state: failed trials and the worst latency
+  integer late_wrong_trials = 0;
+  integer late_worst = 0;
+
+  // One trial of late_pass_burst. The lone sample m, taken at edge E on a
+  // rising aclk edge, lets the pass of m + 1 run at once. The pass of m + 2
+  // waits for x[m + 2 - D], which is offered from edge E + release_cycles + 1,
+  // and a TAP write to group 0 is shown at edge E. Samples m + 1 to m + 3
+  // follow from edge E + 18 + lag at a spacing of 6, without waiting for
+  // the B response.
+  task automatic late_pass_trial(input integer release_cycles, input integer lag, input integer trial);
+    integer first;
+    integer old_set;
+    integer new_set;
+    integer place;
+    integer n;
+    integer latency;
+    integer latencies [0:3];
+    integer reported;
+    reg seen_new;
+    reg fits_old;
+    reg fits_new;
+    reg wrong;
+    reg late;
+    realtime shown_time;
+    realtime response_time;
+    real period;
+    reg [31:0] value;
+    string label;
+    string problem;
+    begin
+      period = mode_period(core_mode);
+      label = $sformatf("late_pass_burst: release %0d, lag %0d", release_cycles, lag);
+      wait_quiet;
+      first = samples_sent;
+      old_set = setting_count - 1;
+      value = recentre_hash(trial, 113);
+      shown_time = 0.0;
+      response_time = 0.0;
+
+      // lone sample, release, write and the samples after the gap
+      @(negedge aclk);
+      fork
+        begin
+          repeat (2) @(negedge aclk);
+          send_sample(composite_memory[samples_sent], 1);
+          send_sample(composite_memory[samples_sent], 18 + lag);
+          for (place = 2; place <= 3; place = place + 1)
+            send_sample(composite_memory[samples_sent], 6);
+        end
+        begin
+          wait (samples_sent > first);
+          repeat (release_cycles) @(posedge neighbour_clock);
+          if (samples_sent == first + 1)
+            reference_stop = first + 3 - starve_delay;
+        end
+        begin
+          @(negedge aclk);
+          write_tap_setting(1 + trial % 3, {{5{value[26]}}, value[26:16], {5{value[10]}}, value[10:0]});
+          response_time = write_response_edge;
+        end
+        begin
+          wait (s_axi_awvalid);
+          @(posedge aclk);
+          shown_time = $realtime;
+        end
+      join
+      new_set = setting_count - 1;
+      wait_quiet;
+
+      // Each output is the old or the new one. A sample taken after the B
+      // response takes the new one, and none goes back to the old after
+      // one took the new.
+      seen_new = 1'b0;
+      wrong = 1'b0;
+      late = 1'b0;
+      reported = (late_wrong_trials < REPORT_LIMIT) ? 0 : REPORT_LIMIT;
+      if (outputs_seen != samples_sent) begin
+        wrong = 1'b1;
+        fail($sformatf("%s: %0d outputs for %0d samples", label, outputs_seen, samples_sent));
+      end
+      for (place = 0; place <= 3; place = place + 1) begin
+        n = first + place;
+        latencies[place] = -1;
+        if (n < outputs_seen) begin
+          fits_old = output_memory[n] === setting_output(n, old_set);
+          fits_new = output_memory[n] === setting_output(n, new_set);
+          problem = "";
+          if (!fits_old && !fits_new)
+            problem = $sformatf("output of sample %0d is %h, neither the old %h nor the new %h", n, output_memory[n],
+                                setting_output(n, old_set), setting_output(n, new_set));
+          else if (!fits_old && sample_time[n] < shown_time - 0.5)
+            problem = $sformatf("sample %0d taken before the write was shown uses the new setting", n);
+          else if (!fits_new && sample_time[n] > response_time + 0.5)
+            problem = $sformatf("sample %0d taken %0.1f cycles after the B response uses the old setting", n,
+                                (sample_time[n] - response_time) / period);
+          else if (!fits_new && seen_new)
+            problem = $sformatf("sample %0d uses the old setting after an earlier sample took the new one", n);
+          if (problem != "") begin
+            wrong = 1'b1;
+            if (reported < REPORT_LIMIT)
+              fail({label, ": ", problem});
+            reported = reported + 1;
+          end
+          if (fits_new && !fits_old)
+            seen_new = 1'b1;
+          latency = $rtoi((output_rise_memory[n] - sample_time[n]) / period + 0.5);
+          latencies[place] = latency;
+          if (latency > late_worst)
+            late_worst = latency;
+          if (latency > LATENCY_LIMIT)
+            late = 1'b1;
+        end
+      end
+      if (late && reported < REPORT_LIMIT)
+        fail($sformatf("%s: latency %0d %0d %0d %0d, over %0d", label, latencies[0], latencies[1], latencies[2],
+                       latencies[3], LATENCY_LIMIT));
+      if (wrong || late)
+        late_wrong_trials = late_wrong_trials + 1;
+      $display("progress: %s: write shown at cycle %0.1f, B response at %0.1f, latency %0d %0d %0d %0d%s", label,
+               (shown_time - sample_time[first]) / period, (response_time - sample_time[first]) / period,
+               latencies[0], latencies[1], latencies[2], latencies[3], (wrong || late) ? ", failed" : "");
+      setting_keep_last;
+    end
+  endtask
+
+  // A TAP write shown with a lone sample reaches the core late in the idle
+  // gap that follows, while the reference word that the pass after next
+  // needs is released 2 to 17 cycles into the gap. The recompute after 16
+  // idle cycles must wait for a pass that has just started, so that three
+  // samples sent from 18 to 27 cycles into the gap, while the write is in
+  // flight, switch once from the old setting to the new one.
+  task automatic test_late_pass_burst;
+    integer total;
+    integer delay;
+    integer lead_in;
+    integer release_cycles;
+    integer lag;
+    integer trial;
+    begin
+      $display("progress: late_pass_burst: TAP writes late in the gap, reference word of the next pass released late");
+      delay = 20;
+      lead_in = 56;
+      total = lead_in + 4 * 64;
+      exact_start;
+      exact_streams(111, total);
+      exact_setup(111, delay, 1'b1);
+      start_reference(1'b0, 1'b0);
+      starve_delay = delay - 1;
+      reference_stop = 0;
+      while (samples_sent < lead_in)
+        send_sample(composite_memory[samples_sent], 8);
+      wait_quiet;
+      check_exact_outputs("late_pass_burst, lead-in", 0, lead_in);
+      late_wrong_trials = 0;
+      late_worst = 0;
+
+      trial = 0;
+      for (lag = 0; lag <= 9; lag = lag + 3)
+        for (release_cycles = 2; release_cycles <= 17; release_cycles = release_cycles + 1) begin
+          late_pass_trial(release_cycles, lag, trial);
+          trial = trial + 1;
+        end
+
+      if (late_wrong_trials > REPORT_LIMIT)
+        fail($sformatf("late_pass_burst: %0d trials with wrong or late outputs in all", late_wrong_trials));
+      check_exact_counts("late_pass_burst");
+      $display("progress: late_pass_burst: %0d trials, worst latency %0d, %0d failed", trial, late_worst, late_wrong_trials);
+      exact_end;
+    end
+  endtask
+
+  // State of the commit tests. Slots 0 to 7 hold the taps of the reference
+  // block before the boundaries of groups 0 to 7, slot 8 the taps before a
+  // trial's boundary and slot 9 those read back after it.
+  reg [31:0] commit_taps [0:32*10-1];
+  string commit_test = "";
+  integer commit_wrong_trials = 0;
+  integer commit_worst = 0;
+
+  task automatic commit_read_taps(input integer slot);
+    integer k;
+    begin
+      for (k = 0; k < 32; k = k + 1)
+        read_register(TAP_ADDRESS + 4 * k, commit_taps[32 * slot + k]);
+    end
+  endtask
+
+  // Fills a bench setting from a slot with its taps moved by shift, as a
+  // FINE_DELAY change of shift moves them
+  task automatic commit_fill_set(input integer set, input integer slot, input integer shift, input integer delay);
+    integer k;
+    reg [31:0] word;
+    begin
+      for (k = 0; k < 32; k = k + 1) begin
+        word = (k + shift >= 0 && k + shift <= 31) ? commit_taps[32 * slot + k + shift] : 32'd0;
+        setting_tap_i[32 * set + k] = $signed(word[15:0]);
+        setting_tap_q[32 * set + k] = $signed(word[31:16]);
+      end
+      setting_delay[set] = delay;
+    end
+  endtask
+
+  // tap k with the update that its group made in the reference block
+  function automatic [31:0] commit_updated(input integer group, input [31:0] tap_value, input integer k);
+    integer update_i;
+    integer update_q;
+    begin
+      update_i = $signed(commit_taps[32 * (group + 1) + k][15:0]) - $signed(commit_taps[32 * group + k][15:0]);
+      update_q = $signed(commit_taps[32 * (group + 1) + k][31:16]) - $signed(commit_taps[32 * group + k][31:16]);
+      commit_updated = {saturate16($signed(tap_value[31:16]) + update_q), saturate16($signed(tap_value[15:0]) + update_i)};
+    end
+  endfunction
+
+  // the taps read back in slot 9 against a setting moved by shift
+  function automatic reg commit_moved_taps(input integer set, input integer shift);
+    integer k;
+    integer tap_i;
+    integer tap_q;
+    begin
+      commit_moved_taps = 1'b1;
+      for (k = 0; k < 32; k = k + 1) begin
+        tap_i = (k + shift >= 0 && k + shift <= 31) ? setting_tap_i[32 * set + k + shift] : 0;
+        tap_q = (k + shift >= 0 && k + shift <= 31) ? setting_tap_q[32 * set + k + shift] : 0;
+        if ($signed(commit_taps[32 * 9 + k][15:0]) != tap_i || $signed(commit_taps[32 * 9 + k][31:16]) != tap_q)
+          commit_moved_taps = 1'b0;
+      end
+    end
+  endfunction
+
+  // One trial at the boundary b of group. The samples up to last = b -
+  // distance come at a spacing of 8, last at edge E on a rising aclk edge,
+  // and a burst of 4 at a spacing of 6 from edge E + 18 + lag. Eight more
+  // follow after a gap. A TAP write to tap target (kind 0) or a FINE_DELAY
+  // change of target (kind 1) is shown at edge E, while the commit of the
+  // group rides with the passes computed ahead. Settings 0 and 1 are the
+  // old taps before and from b, 2 and 3 the new ones.
+  task automatic commit_gap_trial(input integer kind, input integer group, input integer distance, input integer lag,
+                                  input integer target, input integer trial);
+    integer boundary;
+    integer last;
+    integer first;
+    integer finish;
+    integer n;
+    integer k;
+    integer set;
+    integer latency;
+    integer burst_latency [0:3];
+    integer reported;
+    integer old_only;
+    integer delay;
+    integer outcome;
+    reg [31:0] value;
+    reg [31:0] written;
+    reg seen_new;
+    reg fits_old;
+    reg fits_new;
+    reg wrong;
+    reg late;
+    reg [1:0] response;
+    reg answered;
+    realtime shown_time;
+    realtime response_time;
+    real period;
+    string label;
+    string outcome_name;
+    string problem;
+    begin
+      period = mode_period(core_mode);
+      boundary = 592 + 80 * group;
+      last = boundary - distance;
+      finish = last + 13;
+      label = $sformatf("%s: %s at group %0d, gap ends at b - %0d, lag %0d", commit_test,
+                        kind ? "FINE_DELAY" : "TAP", group, distance, lag);
+      value = recentre_hash(trial, 121);
+      written = {{5{value[26]}}, value[26:16], {5{value[10]}}, value[10:0]};
+      delay = setting_delay[0];
+      first = samples_sent;
+      while (samples_sent < last)
+        send_sample(composite_memory[samples_sent], 8);
+
+      // last sample, write, burst and the samples after it
+      shown_time = 0.0;
+      response_time = 0.0;
+      @(negedge aclk);
+      fork
+        begin
+          repeat (4) @(negedge aclk);
+          send_sample(composite_memory[samples_sent], 8);
+          send_sample(composite_memory[samples_sent], 18 + lag);
+          while (samples_sent < last + 5)
+            send_sample(composite_memory[samples_sent], 6);
+          send_sample(composite_memory[samples_sent], 40);
+          while (samples_sent < finish)
+            send_sample(composite_memory[samples_sent], 8);
+        end
+        begin
+          repeat (3) @(negedge aclk);
+          axi_write(kind ? FINE_DELAY_ADDRESS : TAP_ADDRESS + 4 * target, kind ? delay + target : written, 4'hf,
+                    response, answered);
+          if (!answered || response !== OKAY)
+            fail($sformatf("%s: write response %0d, answered %0d", label, response, answered));
+          response_time = write_response_edge;
+        end
+        begin
+          wait (s_axi_awvalid);
+          @(posedge aclk);
+          shown_time = $realtime;
+        end
+      join
+      wait_quiet;
+      commit_read_taps(9);
+
+      // Set 0 holds the old taps and set 4 the old taps with the group's
+      // update. After a TAP write the commit is made again, so the tap
+      // reads the written value plus the update. After a FINE_DELAY write
+      // the group is abandoned when the pass of b - 1 is computed again, so
+      // the taps read back as the old ones moved, and kept when sample b - 1
+      // was subtracted before the gap, since the group is then committed.
+      commit_fill_set(0, 8, 0, delay);
+      commit_fill_set(4, 8, 0, delay);
+      for (k = 28 - 4 * group; k < 32 - 4 * group; k = k + 1) begin
+        value = commit_updated(group, commit_taps[32 * 8 + k], k);
+        setting_tap_i[128 + k] = $signed(value[15:0]);
+        setting_tap_q[128 + k] = $signed(value[31:16]);
+      end
+      if (kind) begin
+        commit_fill_set(1, 8, 0, delay);
+        commit_fill_set(2, 9, 0, delay + target);
+        commit_fill_set(3, 9, 0, delay + target);
+        outcome = commit_moved_taps(0, target) ? 0 : commit_moved_taps(4, target) ? 1 : 2;
+        outcome_name = (outcome == 0) ? "group abandoned" : (outcome == 1) ? "group kept" : "taps moved wrongly";
+        if (outcome != (distance == 1 ? 1 : 0))
+          fail($sformatf("%s: %s after the write, expected the group %s", label, outcome_name,
+                         distance == 1 ? "kept" : "abandoned"));
+        if (outcome == 1)
+          for (k = 0; k < 32; k = k + 1) begin
+            setting_tap_i[32 + k] = setting_tap_i[128 + k];
+            setting_tap_q[32 + k] = setting_tap_q[128 + k];
+          end
+      end else begin
+        value = commit_taps[32 * (group + 1) + target];
+        if (value[15:0] == 16'h7fff || value[15:0] == 16'h8000 || value[31:16] == 16'h7fff || value[31:16] == 16'h8000)
+          fail($sformatf("%s: tap %0d saturated in the reference block, so its update is not known", label, target));
+        commit_fill_set(2, 8, 0, delay);
+        setting_tap_i[64 + target] = $signed(written[15:0]);
+        setting_tap_q[64 + target] = $signed(written[31:16]);
+        commit_fill_set(1, 8, 0, delay);
+        commit_fill_set(3, 8, 0, delay);
+        for (k = 0; k < 32; k = k + 1) begin
+          setting_tap_i[32 + k] = setting_tap_i[128 + k];
+          setting_tap_q[32 + k] = setting_tap_q[128 + k];
+          setting_tap_i[96 + k] = setting_tap_i[128 + k];
+          setting_tap_q[96 + k] = setting_tap_q[128 + k];
+        end
+        value = commit_updated(group, written, target);
+        setting_tap_i[96 + target] = $signed(value[15:0]);
+        setting_tap_q[96 + target] = $signed(value[31:16]);
+        outcome = 0;
+        outcome_name = "written value plus the update";
+        if (!commit_moved_taps(3, 0)) begin
+          outcome = 1;
+          outcome_name = (commit_taps[32 * 9 + target] === written) ? "written value alone" : "taps wrong";
+          fail($sformatf("%s: tap %0d reads %h after a write of %h, expected %h (%s)", label, target,
+                         commit_taps[32 * 9 + target], written, value, outcome_name));
+          commit_fill_set(3, 9, 0, delay);
+        end
+      end
+      setting_count = 5;
+
+      // one order over every sample of the trial, 28 cycles a sample
+      seen_new = 1'b0;
+      old_only = 0;
+      wrong = 1'b0;
+      late = 1'b0;
+      reported = (commit_wrong_trials < REPORT_LIMIT) ? 0 : REPORT_LIMIT;
+      for (k = 0; k < 4; k = k + 1)
+        burst_latency[k] = -1;
+      if (outputs_seen != samples_sent) begin
+        wrong = 1'b1;
+        fail($sformatf("%s: %0d outputs for %0d samples", label, outputs_seen, samples_sent));
+      end
+      for (n = first; n < finish && n < outputs_seen; n = n + 1) begin
+        set = (n >= boundary) ? 1 : 0;
+        fits_old = output_memory[n] === setting_output(n, set);
+        fits_new = output_memory[n] === setting_output(n, set + 2);
+        problem = "";
+        if (!fits_old && !fits_new)
+          problem = $sformatf("output of sample %0d is %h, neither the old %h nor the new %h%s", n, output_memory[n],
+                              setting_output(n, set), setting_output(n, set + 2),
+                              (kind && n >= boundary && output_memory[n] === setting_output(n, 4)) ? ", but the old taps with the abandoned group" : "");
+        else if (!fits_old && sample_time[n] < shown_time - 0.5)
+          problem = $sformatf("sample %0d taken before the write was shown uses the new setting", n);
+        else if (!fits_new && sample_time[n] > response_time + 0.5)
+          problem = $sformatf("sample %0d taken after the B response uses the old setting", n);
+        else if (!fits_new && seen_new)
+          problem = $sformatf("sample %0d uses the old setting after an earlier sample took the new one", n);
+        if (problem != "") begin
+          wrong = 1'b1;
+          if (reported < REPORT_LIMIT)
+            fail({label, ": ", problem});
+          reported = reported + 1;
+        end
+        if (fits_new && !fits_old)
+          seen_new = 1'b1;
+        if (fits_old && !fits_new && n > last)
+          old_only = old_only + 1;
+
+        // latency, with the burst's samples at places 1 to 4 after the gap
+        latency = $rtoi((output_rise_memory[n] - sample_time[n]) / period + 0.5);
+        if (n > last && n <= last + 4)
+          burst_latency[n - last - 1] = latency;
+        if (latency > commit_worst)
+          commit_worst = latency;
+        if (latency > LATENCY_BUDGET) begin
+          late = 1'b1;
+          if (reported < REPORT_LIMIT)
+            fail($sformatf("%s: sample %0d, place %0d after the gap, has a latency of %0d cycles, over %0d", label, n,
+                           n - last, latency, LATENCY_BUDGET));
+          reported = reported + 1;
+        end
+      end
+      if (wrong || late || outcome != 0)
+        commit_wrong_trials = commit_wrong_trials + 1;
+      $display("progress: %s: write shown at cycle %0.1f, B response at %0.1f, %s, burst latency %0d %0d %0d %0d, %0d burst samples on the old taps only",
+               label, (shown_time - sample_time[last]) / period, (response_time - sample_time[last]) / period,
+               outcome_name, burst_latency[0], burst_latency[1], burst_latency[2], burst_latency[3], old_only);
+      for (k = 0; k < 32; k = k + 1)
+        commit_taps[32 * 8 + k] = commit_taps[32 * 9 + k];
+    end
+  endtask
+
+  // Starts the LMS block of a commit test and sends the samples up to 40
+  // before the boundary of group 0
+  task automatic commit_gap_start(input integer total);
+    begin
+      exact_start;
+      lms_echo_start(total, 123);
+      while (samples_sent < 592 - 40)
+        send_sample(composite_memory[samples_sent], 8);
+      wait_quiet;
+    end
+  endtask
+
+  // Runs a reference block without writes up to the boundary of groups - 1,
+  // and reads the taps before each boundary into slots 0 to groups
+  task automatic commit_gap_reference(input integer groups, input integer total);
+    integer group;
+    begin
+      $display("progress: %s: reference block, taps read before %0d group boundaries", commit_test, groups + 1);
+      commit_gap_start(total);
+      commit_read_taps(0);
+      for (group = 0; group < groups; group = group + 1) begin
+        while (samples_sent < 592 + 80 * group + 24)
+          send_sample(composite_memory[samples_sent], 8);
+        wait_quiet;
+        commit_read_taps(group + 1);
+      end
+      if (commit_taps[32 + 28] === commit_taps[28] && commit_taps[32 + 29] === commit_taps[29]
+          && commit_taps[32 + 30] === commit_taps[30] && commit_taps[32 + 31] === commit_taps[31])
+        fail({commit_test, ": the group 0 commit of the reference block moved no tap"});
+      exact_end;
+    end
+  endtask
+
+  // A FINE_DELAY write at the group 0 boundary, in a block of its own
+  task automatic commit_delay_trial(input integer distance, input integer lag, input integer trial, input integer total);
+    integer k;
+    begin
+      fresh_reset;
+      commit_gap_start(total);
+      for (k = 0; k < 32; k = k + 1)
+        commit_taps[32 * 8 + k] = commit_taps[k];
+      commit_gap_trial(1, 0, distance, lag, (trial % 2) ? 1 : -1, trial);
+      exact_end;
+    end
+  endtask
+
+  // An idle gap that ends just before the boundary sample b of an LMS
+  // group, while the group's commit rides with the passes computed ahead
+  // and a TAP or FINE_DELAY write waits through the gap. A burst of 4 at a
+  // spacing of 6 that holds b must take the old or the new setting in one
+  // order and at most 28 cycles a sample. After a TAP write the commit is
+  // made again, so the tap holds the written value plus the update. A
+  // FINE_DELAY write abandons the group, so no sample from b on uses it.
+  task automatic test_commit_gap_burst;
+    integer total;
+    integer group;
+    integer trial;
+    integer distance;
+    integer lag;
+    integer k;
+    begin
+      total = 592 + 80 * 7 + 40;
+      commit_test = "commit_gap_burst";
+      commit_wrong_trials = 0;
+      commit_worst = 0;
+      commit_gap_reference(7, total);
+
+      // TAP writes at groups 0 to 6 of one block
+      $display("progress: commit_gap_burst: TAP writes at groups 0 to 6");
+      fresh_reset;
+      commit_gap_start(total);
+      for (k = 0; k < 32; k = k + 1)
+        commit_taps[32 * 8 + k] = commit_taps[k];
+      for (group = 0; group < 7; group = group + 1)
+        commit_gap_trial(0, group, 1 + group % 4, (group < 4) ? 0 : 3, 28 - 4 * group + group % 4, group);
+      exact_end;
+
+      // FINE_DELAY writes with the gap ending at b - 2 or b - 3
+      trial = 7;
+      for (distance = 2; distance <= 3; distance = distance + 1)
+        for (lag = 0; lag <= 3; lag = lag + 3) begin
+          commit_delay_trial(distance, lag, trial, total);
+          trial = trial + 1;
+        end
+
+      if (commit_wrong_trials > REPORT_LIMIT)
+        fail($sformatf("commit_gap_burst: %0d trials with wrong or late outputs in all", commit_wrong_trials));
+      $display("progress: commit_gap_burst: %0d trials, worst latency %0d, %0d wrong or late", trial, commit_worst,
+               commit_wrong_trials);
+    end
+  endtask
+
+  // A FINE_DELAY write that waits through an idle gap ending at b - 1, so
+  // that the recompute drops the echoes of b and b + 1 computed with the
+  // abandoned group. The burst of 4 that follows must still keep one order
+  // and 28 cycles a sample.
+  task automatic test_abandon_gap_burst;
+    integer total;
+    integer lag;
+    integer trial;
+    begin
+      total = 592 + 80 + 40;
+      commit_test = "abandon_gap_burst";
+      commit_wrong_trials = 0;
+      commit_worst = 0;
+      commit_gap_reference(1, total);
+      trial = 0;
+      for (lag = 0; lag <= 4; lag = lag + 2) begin
+        commit_delay_trial(1, lag, trial, total);
+        trial = trial + 1;
+      end
+      if (commit_wrong_trials > REPORT_LIMIT)
+        fail($sformatf("abandon_gap_burst: %0d trials with wrong or late outputs in all", commit_wrong_trials));
+      $display("progress: abandon_gap_burst: %0d trials, worst latency %0d, %0d wrong or late", trial, commit_worst,
+               commit_wrong_trials);
+    end
+  endtask
+
   // An LMS block restarted by a FINE_DELAY write must start at the first
   // sample taken after the write completes in the core, at most 12 core
   // cycles before its B response. Samples come 14 cycles apart around the
@@ -5154,6 +5731,12 @@ module pcc_tb;
         test_starved_burst;
       else if (name == "gap_setting_burst")
         test_gap_setting_burst;
+      else if (name == "late_pass_burst")
+        test_late_pass_burst;
+      else if (name == "commit_gap_burst")
+        test_commit_gap_burst;
+      else if (name == "abandon_gap_burst")
+        test_abandon_gap_burst;
       else if (name == "axi_reset_crossing")
         test_axi_reset_crossing;
       else if (name == "core_reset_crossing")
