@@ -323,7 +323,7 @@ starts (see Clock switch below).
      - ``ID``
      - 7:0 ``MINOR``, 15:8 ``MAJOR``, 31:16 ``BLOCK``
      - RO
-     - 0x5043_0300
+     - 0x5043_0400
      - revision within a base layer set; base-layer revision; block code 0x5043 (see below)
    * - 0x040 + 4k
      - ``TAP[k]``
@@ -387,7 +387,7 @@ Identity and release
 --------------------
 
 ``ID`` tells a driver which block it is talking to and which release. Release
-3.0 reads 0x5043_0300: ``BLOCK`` 0x5043, ``MAJOR`` 0x03 and ``MINOR`` 0x00.
+4.0 reads 0x5043_0400: ``BLOCK`` 0x5043, ``MAJOR`` 0x04 and ``MINOR`` 0x00.
 ``MINOR`` can change in a metal-only revision of the same base layers, and
 ``MAJOR`` changes with a new set of base layers. ``BLOCK`` never changes.
 

@@ -122,7 +122,8 @@ for 16 core cycles while such a write waits, the passes computed ahead are
 computed again with the new value. A sample taken in the next 5 core cycles, or
 until 2 cycles after the write completes in the core if that is later, uses the
 echo computed before, so a burst that follows the gap takes at most 28 cycles a
-sample. Samples that arrive while the write is in flight may use the old or the
+sample. The one exception is the echo of a boundary sample whose LMS group the
+write abandons (see Block LMS), which is computed again. Samples that arrive while the write is in flight may use the old or the
 new value, so software changes these settings in a gap of the composite input
 when the result must be exact. ``FINE_DELAY`` takes bits 9:0 of the written
 word, and a value above 767 stores 767.
@@ -215,7 +216,8 @@ with boundary ``b`` is committed when the pass of sample ``b - 1`` starts. If
 ``LMS_EN`` is cleared after that point, the group is in force from ``b``, and if
 it is cleared before, the group is never written. If that pass is computed again
 in an idle gap of the input, the new pass writes the group again, unless a
-``FINE_DELAY`` write abandons it.
+``FINE_DELAY`` write abandons it. A pass whose sample has been subtracted is
+never computed again, so its group stays.
 
 Centroid and drift
 ~~~~~~~~~~~~~~~~~~
@@ -381,14 +383,14 @@ Identity register
 ~~~~~~~~~~~~~~~~~
 
 From release 2.1, ``ID`` at offset 0x028 tells software which block and which
-revision it is talking to. It is read-only and reads 0x5043_0300 in release 3.0.
+revision it is talking to. It is read-only and reads 0x5043_0400 in release 4.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-     - Release 3.0
+     - Release 4.0
      - Changed by
    * - 31:16
      - ``BLOCK``, the block's code
@@ -396,7 +398,7 @@ revision it is talking to. It is read-only and reads 0x5043_0300 in release 3.0.
      - never (constants in the logic)
    * - 15:8
      - ``MAJOR``, the base-layer revision
-     - 0x03
+     - 0x04
      - a new set of base layers
    * - 7:0
      - ``MINOR``, the revision within a base
