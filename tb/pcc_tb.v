@@ -5100,6 +5100,7 @@ module pcc_tb;
     integer old_only;
     integer delay;
     integer outcome;
+    integer expected_outcome;
     reg [31:0] value;
     reg [31:0] written;
     reg seen_new;
@@ -5180,9 +5181,10 @@ module pcc_tb;
         commit_fill_set(3, 9, 0, delay + target);
         outcome = commit_moved_taps(0, target) ? 0 : commit_moved_taps(4, target) ? 1 : 2;
         outcome_name = (outcome == 0) ? "group abandoned" : (outcome == 1) ? "group kept" : "taps moved wrongly";
-        if (outcome != (distance == 1 ? 1 : 0))
+        expected_outcome = (distance == 1) ? 1 : 0;
+        if (outcome != expected_outcome)
           fail($sformatf("%s: %s after the write, expected the group %s", label, outcome_name,
-                         distance == 1 ? "kept" : "abandoned"));
+                         expected_outcome == 1 ? "kept" : "abandoned"));
         if (outcome == 1)
           for (k = 0; k < 32; k = k + 1) begin
             setting_tap_i[32 + k] = setting_tap_i[128 + k];
@@ -5207,6 +5209,7 @@ module pcc_tb;
         setting_tap_i[96 + target] = $signed(value[15:0]);
         setting_tap_q[96 + target] = $signed(value[31:16]);
         outcome = 0;
+        expected_outcome = 0;
         outcome_name = "written value plus the update";
         if (!commit_moved_taps(3, 0)) begin
           outcome = 1;
@@ -5270,7 +5273,7 @@ module pcc_tb;
           reported = reported + 1;
         end
       end
-      if (wrong || late || outcome != 0)
+      if (wrong || late || outcome != expected_outcome)
         commit_wrong_trials = commit_wrong_trials + 1;
       $display("progress: %s: write shown at cycle %0.1f, B response at %0.1f, %s, burst latency %0d %0d %0d %0d, %0d burst samples on the old taps only",
                label, (shown_time - sample_time[last]) / period, (response_time - sample_time[last]) / period,
