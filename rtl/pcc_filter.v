@@ -188,6 +188,9 @@ module pcc_filter (
     wire [1:0]    queue_old;
     reg           old_open;
     reg           old_answered;
+    reg           tail_old;
+    reg  [1:0]    tail_keep;
+    wire          tail_drop;
     reg  [2:0]    old_age;
     wire          old_close;
     wire          queue_head;
@@ -738,15 +741,9 @@ module pcc_filter (
         end
     end
 
-    // Carry the end of each pass to the tree. A flush drops the passes
-    // still in flight, because they were computed ahead with old settings.
+    // Carry the end of each pass to the tree
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            combine_last <= 1'b0;
-            accumulate_last <= 1'b0;
-            tree_valid <= 1'b0;
-            total_valid <= 1'b0;
-        end else if (flush) begin
             combine_last <= 1'b0;
             accumulate_last <= 1'b0;
             tree_valid <= 1'b0;
@@ -779,20 +776,20 @@ module pcc_filter (
     assign result_head = (done_index == subtract_count[10:0]);
     assign done_index_gap = done_index - subtract_count[10:0];
     assign done_index_behind = done_index_gap[10];
-    assign result_drop = flush | done_index_behind | (result_head & old_consume);
+    assign result_drop = done_index_behind | tail_drop | (result_head & old_consume & ~bypass);
     assign result_keep = total_valid & ~result_drop;
 
     // Hand an echo that meets an empty entry straight to the subtractor.
     // A starved pass then costs one cycle less, which keeps the last sample
     // of a starved burst within 32 cycles.
-    assign bypass = total_valid & ~flush & ~done_index_behind & result_head & ~queue_valid[queue_head];
+    assign bypass = total_valid & ~flush & ~done_index_behind & ~tail_drop & result_head & ~queue_valid[queue_head] & (~tail_old | old_usable);
 
     // Hold back an old echo of the boundary sample until its commit is made
     // again, so that the LMS group is never skipped
     assign old_usable = old_open & ~(boundary_now & (occupancy == 2'd0));
     assign head_ready = queue_valid[queue_head] & (~queue_old[queue_head] | old_usable);
     assign echo_ready = head_ready | bypass;
-    assign old_consume = sample_consume & ~bypass & queue_old[queue_head];
+    assign old_consume = sample_consume & (bypass ? tail_old : queue_old[queue_head]);
     assign old_echo_window = old_open;
 
     always @(posedge clk) begin
@@ -806,6 +803,10 @@ module pcc_filter (
         end
     end
 
+    // A pass still in the adder tree at a flush was computed ahead with the
+    // old settings, so its echo lands as an old one
+    assign tail_drop = tail_old & ~tail_keep[done_index[0]];
+
     // Mark the echoes computed ahead as old at a flush, and drop those left
     // five cycles after it or two after the answer, whichever is later. A
     // burst that starts later finds two passes computed with the new value.
@@ -818,11 +819,18 @@ module pcc_filter (
             old_open <= 1'b0;
             old_answered <= 1'b0;
             old_age <= 3'd0;
+            tail_old <= 1'b0;
+            tail_keep <= 2'b11;
         end else if (flush) begin
             old_open <= 1'b1;
             old_answered <= 1'b0;
             old_age <= 3'd0;
+            tail_old <= combine_last | accumulate_last | tree_valid;
+            tail_keep <= refresh_keep;
         end else begin
+            if (total_valid) begin
+                tail_old <= 1'b0;
+            end
             if (old_close) begin
                 old_open <= 1'b0;
             end
@@ -849,11 +857,11 @@ module pcc_filter (
                     valid <= 1'b0;
                     old <= 1'b0;
                 end else if (flush) begin
-                    valid <= valid & refresh_keep[j];
-                    old <= valid & refresh_keep[j];
+                    valid <= (valid | written) & refresh_keep[j];
+                    old <= (valid | written) & refresh_keep[j];
                 end else if (written) begin
                     valid <= 1'b1;
-                    old <= 1'b0;
+                    old <= tail_old;
                 end else if (taken | (old & old_close)) begin
                     valid <= 1'b0;
                     old <= 1'b0;

@@ -4958,13 +4958,13 @@ module pcc_tb;
           latencies[place] = latency;
           if (latency > late_worst)
             late_worst = latency;
-          if (latency > LATENCY_LIMIT)
+          if (latency > (place == 3 ? 30 : LATENCY_BUDGET))
             late = 1'b1;
         end
       end
       if (late && reported < REPORT_LIMIT)
-        fail($sformatf("%s: latency %0d %0d %0d %0d, over %0d", label, latencies[0], latencies[1], latencies[2],
-                       latencies[3], LATENCY_LIMIT));
+        fail($sformatf("%s: latency %0d %0d %0d %0d, over %0d %0d %0d %0d", label, latencies[0], latencies[1], latencies[2],
+                       latencies[3], LATENCY_BUDGET, LATENCY_BUDGET, LATENCY_BUDGET, 30));
       if (wrong || late)
         late_wrong_trials = late_wrong_trials + 1;
       $display("progress: %s: write shown at cycle %0.1f, B response at %0.1f, latency %0d %0d %0d %0d%s", label,
