@@ -23,8 +23,13 @@ change to the floorplan, the top-level routing or the constraints. Its
 function differs in the access times of ``TAP`` and ``FINE_DELAY`` writes and
 in the reset answers, which the interface description gives, and ``ID`` reads
 0x5043_0300. The layout figures on this page are release 2.1's as marked; the
-project's README gives rel-30's. Release 3.0 is not signed off: its sign-off
-runs are open on one latency miss that the README describes.
+project's README gives rel-30's. Release 3.0 is not signed off.
+
+Release 4.0 keeps release 3.0's footprint and integration rules and differs
+in the filter alone: a setting write that waits through an idle gap of the
+composite input no longer delays the burst after it. ``ID`` reads
+0x5043_0400. Its layout has not been signed off yet, so no layout figure on
+this page is release 4.0's.
 
 Changes from release 2.0
 ------------------------

@@ -388,3 +388,35 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - SIGNOFF OPEN at 80 MHz (24 passed) and SIGNOFF OPEN (24 passed) at 75 MHz, open on the
        starved-burst miss; netlist runs timed out beside the sign-off and were
        run again (``rel_30.rst``)
+   * - rel-40
+     - the idle-gap recompute's old echoes (605bf4c), ``make signoff`` from an
+       empty ``build/``, 8 threads
+     - 96,700 and the spares
+     - +0.411; +1.244 at 75 MHz
+     - +0.080
+     - flops 3.41 to 3.80, skew 0.372
+     - 0
+     - clean
+     - SIGNOFF FAIL at both grades on gatesim's ``commits`` run alone, which
+       showed a skipped pass starting on a stale written check; not a release
+       (``rel_40.rst``)
+   * - rel-41
+     - the mends of 1bb7e9d and 896cc9c, ``make signoff`` from an empty
+       ``build/``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - stopped in detailed routing when the adder-tree pass was mended in
+       0a351e6 (``rel_40.rst``)
+   * - rel-42
+     - release 4.0's RTL (0a351e6), ``make signoff`` from an empty ``build/``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - running at the end of the session; see ``rel_40.rst``
