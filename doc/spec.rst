@@ -123,10 +123,11 @@ computed again with the new value. A sample taken in the next 5 core cycles, or
 until 2 cycles after the write completes in the core if that is later, uses the
 echo computed before, so a burst that follows the gap takes at most 28 cycles a
 sample. The one exception is the echo of a boundary sample whose LMS group the
-write abandons (see Block LMS), which is computed again. Samples that arrive while the write is in flight may use the old or the
-new value, so software changes these settings in a gap of the composite input
-when the result must be exact. ``FINE_DELAY`` takes bits 9:0 of the written
-word, and a value above 767 stores 767.
+write abandons (see Block LMS), which is computed again. Samples that arrive
+while the write is in flight may use the old or the new value, so software
+changes these settings in a gap of the composite input when the result must be
+exact. ``FINE_DELAY`` takes bits 9:0 of the written word, and a value above 767
+stores 767.
 
 A tap or ``FINE_DELAY`` write also waits while an LMS commit is on its way to the
 taps and while the centroid unit reads them. It waits in the core for at most 41
