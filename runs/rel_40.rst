@@ -107,4 +107,12 @@ rel-42: release 4.0's layout
 ----------------------------
 
 A worktree at 0a351e6 ran ``make signoff NUM_CORES=8`` on an empty
-``build/`` from 21:07.
+``build/`` from 21:07. Synthesis (100,392 cells, +2.4% on the plan),
+floorplan, placement and the clock tree finished (the flow's own slack after
+the tree, 80 MHz at the slow corner on placement parasitics: -0.03 ns setup,
++0.15 ns hold, before the global-route repair), and the run was in global
+routing's repair when the session's work stopped at 21:56. Nothing of it was
+signed off: no sign-off run, netlist run, clock report or view exists for
+release 4.0. The stages that finished keep their stamps in that build
+folder, so a later ``make signoff`` at the same flow inputs starts from
+global routing if the folder is still there, and from synthesis otherwise.

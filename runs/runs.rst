@@ -419,4 +419,5 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - not reached
      - not reached
      - not reached
-     - running at the end of the session; see ``rel_40.rst``
+     - stopped in global routing's repair at the end of the session, after
+       placement and the tree; not signed off (``rel_40.rst``)
