@@ -65,9 +65,13 @@ if {$::env(PCC_ECO_REPAIR)} {
   repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
 }
 
-# Repair setup with margin for sign-off's extraction
+# Repair setup with margin for sign-off's extraction, by sizing, pin swaps,
+# buffer removal and cloning. No buffers are inserted here: rebuffering builds
+# its trees from global routes, which this routed database holds only as
+# guides, and on rel-42 it stopped at its first move with RSZ-0074 (a guide
+# that reaches one of a net's two pins).
 if {$::env(PCC_ECO_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(PCC_ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(PCC_ECO_SETUP_MARGIN) -skip_buffering -verbose
 }
 
 # Split each clock leaf whose sinks came over the slew limit, and give the
