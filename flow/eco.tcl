@@ -65,13 +65,16 @@ if {$::env(PCC_ECO_REPAIR)} {
   repair_design -slew_margin $::env(PCC_ECO_SLEW_MARGIN) -cap_margin $::env(PCC_ECO_CAP_MARGIN) -verbose
 }
 
-# Repair setup with margin for sign-off's extraction, by sizing, pin swaps,
-# buffer removal and cloning. No buffers are inserted here: rebuffering builds
-# its trees from global routes, which this routed database holds only as
-# guides, and on rel-42 it stopped at its first move with RSZ-0074 (a guide
-# that reaches one of a net's two pins).
+# Repair setup with margin for sign-off's extraction, by sizing, pin swaps
+# and cloning. Buffer removal is left out: it builds the net's tree from
+# global routes, which this routed database holds only as guides, and on
+# rel-42 its first move stopped the stage with RSZ-0074 (a net whose guide
+# reaches one of its two pins); a trial on the same database passed with
+# removal left out, and without global routes loaded the repair crashed.
+# Buffer insertion is left out too, since the nets of new buffers have no
+# extracted wires here.
 if {$::env(PCC_ECO_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(PCC_ECO_SETUP_MARGIN) -skip_buffering -verbose
+  repair_timing -setup -setup_margin $::env(PCC_ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -verbose
 }
 
 # Split each clock leaf whose sinks came over the slew limit, and give the
