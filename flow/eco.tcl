@@ -77,6 +77,50 @@ if {$::env(PCC_ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(PCC_ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -verbose
 }
 
+# Give every drive-1 and drive-2 logic cell that drives a stage of a path
+# within 0.3 ns of failing the next drive that the kit has (buffers go to
+# drive 4), then repair again, aiming at 0.3 ns. The first repair sizes the
+# worst stage of the worst path and stops when that gains nothing or meets
+# its margin: on rel-42 it resized 10 cells and left -0.03 ns at 80 MHz with
+# this stage's extraction, with drive-1 buffers, NAND4 and AOI21 gates still
+# on the path. A trial on rel-42's routed database gave 78 cells the next
+# drive and +0.26 ns after the second repair (a second round gained nothing).
+# The 0.3 ns aim is twice the 0.14 ns that sign-off's extraction took from
+# this stage's at 80 MHz on rel-40. Flops, latches, delay and clock cells and
+# macros keep their size.
+proc upsize_weak {margin} {
+  set names [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      dict set names [get_full_name $inst] [get_property $inst ref_name]
+    }
+  }
+  set sized 0
+  dict for {name ref} $names {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(1|2)$} $ref -> base size]} continue
+    if {[string match *df* $base] || [string match *dl* $base] || [string match *clk* $base]} continue
+    set targets [expr {$base eq "sky130_fd_sc_hd__buf" ? {4} : {2 4}}]
+    foreach to $targets {
+      if {$to <= $size} continue
+      set cell [get_lib_cells -quiet */${base}_$to]
+      if {$cell eq ""} continue
+      replace_cell [get_cells $name] [lindex $cell 0]
+      incr sized
+      break
+    }
+  }
+  puts "eco: $sized weak cells on paths within $margin ns given the next drive"
+}
+if {$::env(PCC_ECO_REPAIR)} {
+  upsize_weak 0.3
+  repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_buffer_removal -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Split each clock leaf whose sinks came over the slew limit, and give the
 # half of its sinks farther from it a new leaf at their centre, on the same rib
 set clock_nets {}
