@@ -28,8 +28,10 @@ project's README gives rel-30's. Release 3.0 is not signed off.
 Release 4.0 keeps release 3.0's footprint and integration rules and differs
 in the filter alone: a setting write that waits through an idle gap of the
 composite input no longer delays the burst after it. ``ID`` reads
-0x5043_0400. Its layout has not been signed off yet, so no layout figure on
-this page is release 4.0's.
+0x5043_0400. Its layout (run rel-42) is signed off at 75 MHz; at 80 MHz its
+setup misses by 0.157 ns on LMS control paths inside the block, so it is not
+signed off for the 80 MHz grade. The layout figures on this page are not
+release 4.0's; the project's README gives rel-42's.
 
 Changes from release 2.0
 ------------------------

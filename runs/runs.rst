@@ -412,12 +412,14 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - stopped in detailed routing when the adder-tree pass was mended in
        0a351e6 (``rel_40.rst``)
    * - rel-42
-     - release 4.0's RTL (0a351e6), ``make signoff`` from an empty ``build/``
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - stopped in global routing's repair at the end of the session, after
-       placement and the tree; not signed off (``rel_40.rst``)
+     - release 4.0's RTL (0a351e6), ``make signoff`` from an empty ``build/``,
+       resumed at global routing in the next session; ECO stage of f1aa8b0
+       (weak cells of nearly failing paths given the next drive), 8 threads
+     - 97,021 and the spares
+     - -0.157 (19 LMS endpoints); +0.676 at 75 MHz
+     - +0.116
+     - 3.631 / 0.428, every flop 3.397 to 3.835
+     - 0
+     - clean
+     - SIGNOFF FAIL at 80 MHz on setup alone (27 passed); SIGNOFF PASS at
+       75 MHz (28 passed); release 4.0's layout (``rel_40.rst``)
