@@ -252,6 +252,11 @@ What failed or went unchecked
   clock on those four leaves, with sizing on sign-off's parasitics for the
   rest, is the next step; neither has been tried on the layout, and hold at
   the fast corner was not looked at.
+- The ECO stage's extraction was 0.42 ns more optimistic than sign-off's at
+  80 MHz (0.14 ns on rel-40); the cause was not looked into. The stage
+  reported 125 cells changed but only 43 nets with wires to reroute; why the
+  count is that low was not looked into either. DRC, LVS and sign-off's
+  routing checks passed on the result.
 - ``make release`` was not run: the 80 MHz grade fails, and the target runs
   both grades.
 - The flow inputs of f1aa8b0 were not rebuilt by one ``make signoff`` from an
