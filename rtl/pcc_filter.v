@@ -55,6 +55,14 @@ module pcc_filter (
     wire          restore;
     reg  [127:0]  shadow;
     reg  [2:0]    shadow_quad;
+    reg           merge_commit;
+    reg  [31:0]   merge_value;
+    wire          commit_kept;
+    wire [31:0]   setting_word;
+    wire [16:0]   setting_delta_i;
+    wire [16:0]   setting_delta_q;
+    wire [17:0]   merged_i;
+    wire [17:0]   merged_q;
 
     // Re-centring
     reg  [10:0]   delay_change;
@@ -234,7 +242,7 @@ module pcc_filter (
                     if (!rst_n) begin
                         value <= 32'd0;
                     end else if (setting_hit) begin
-                        value <= setting_data;
+                        value <= setting_word;
                     end else if (update_hit) begin
                         value <= update_value[32*j +: 32];
                     end
@@ -440,6 +448,31 @@ module pcc_filter (
     // read of the pass before it and the first read of the pass after it
     assign tap_write = apply_late[2] & ~setting_is_delay;
 
+    // A tap write applied at a flush that keeps a commit of its group takes
+    // the commit's delta, as if the commit were made after it. The delta is
+    // taken at the flush, since the LMS moves on once the commit is final.
+    assign setting_delta_i = commit_delta_i[17*setting_tap[1:0] +: 17];
+    assign setting_delta_q = commit_delta_q[17*setting_tap[1:0] +: 17];
+    assign merged_i = {{2{setting_data[15]}}, setting_data[15:0]} + {setting_delta_i[16], setting_delta_i};
+    assign merged_q = {{2{setting_data[31]}}, setting_data[31:16]} + {setting_delta_q[16], setting_delta_q};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_commit <= 1'b0;
+        end else if (setting_apply) begin
+            merge_commit <= flush & commit_kept & ~setting_is_delay & (setting_tap[4:2] == commit_quad);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (setting_apply) begin
+            merge_value[15:0] <= (merged_i[17:15] == 3'b000 || merged_i[17:15] == 3'b111) ? merged_i[15:0] : {merged_i[17], {15{~merged_i[17]}}};
+            merge_value[31:16] <= (merged_q[17:15] == 3'b000 || merged_q[17:15] == 3'b111) ? merged_q[15:0] : {merged_q[17], {15{~merged_q[17]}}};
+        end
+    end
+
+    assign setting_word = merge_commit ? merge_value : setting_data;
+
     // Answer once the write lands and every sample whose pass was started
     // before the apply point has been taken in
     assign taken_margin = sample_count - apply_index;
@@ -491,13 +524,14 @@ module pcc_filter (
     // and its taps are written. A commit made again after a restore can meet
     // its boundary sample while its write is still in the pipeline, and the
     // LMS must not move to the next group before that write. A flush puts
-    // back a commit that is not final, because the pass that carried it or
-    // its commit-only read is made again. A delay write keeps a commit whose
-    // carrying pass has been subtracted, since the group is then committed,
-    // and abandons any other, so the old echo of its boundary sample is
-    // dropped.
+    // back a commit that is not final when it drops the pass that carried
+    // it, and the pass computed again makes the commit again. A commit whose
+    // carrying pass has been subtracted stays, so the passes computed again
+    // start at once. A delay write abandons any other commit, so the old
+    // echo of its boundary sample is dropped.
     assign commit_final = commit_applied & boundary_taken & ~commit_writing;
-    assign restore = flush & commit_applied & ~commit_final & ~(setting_is_delay & (commit_boundary == subtract_count[10:0]));
+    assign commit_kept = commit_applied & ~commit_final & (commit_boundary == subtract_count[10:0]);
+    assign restore = flush & commit_applied & ~commit_final & ~commit_kept;
     assign old_drop_next = restore & setting_is_delay & (commit_boundary == subtract_count[10:0] + 11'd1);
     assign refresh_keep = subtract_count[0] ? {1'b1, ~old_drop_next} : {~old_drop_next, 1'b1};
 
