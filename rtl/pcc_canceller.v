@@ -39,6 +39,7 @@ module pcc_canceller (
     // Composite samples
     wire        sample_consume;
     wire        sample_valid;
+    wire        sample_fits;
     wire [11:0] sample_i;
     wire [11:0] sample_q;
     wire [10:0] sample_count;
@@ -94,6 +95,7 @@ module pcc_canceller (
         .sample_i       (sample_i),
         .sample_q       (sample_q),
         .sample_taken   (sample_taken),
+        .sample_fits    (sample_fits),
         .sample_count   (sample_count),
         .sample_mature  (sample_mature),
         .overrun_event  (overrun_event),
@@ -141,6 +143,7 @@ module pcc_canceller (
         .sample_q           (sample_q),
         .sample_consume     (sample_consume),
         .sample_taken       (sample_taken),
+        .sample_fits        (sample_fits),
         .sample_count       (sample_count),
         .sample_mature      (sample_mature),
         .written_count      (written_count),

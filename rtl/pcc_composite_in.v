@@ -12,6 +12,7 @@ module pcc_composite_in (
     output     [11:0] sample_i,
     output     [11:0] sample_q,
     output            sample_taken,
+    output            sample_fits,
     output reg [10:0] sample_count,
     output reg        sample_mature,
     output reg        overrun_event,
@@ -64,6 +65,7 @@ module pcc_composite_in (
     // comes 16 cycles later, so a burst of 4 at a spacing of 6 has three
     // samples waiting when its last one arrives.
     assign sample_taken = arrived & (~newer_valid | sample_consume);
+    assign sample_fits = arrived & ~newer_valid;
     assign pop_older = sample_consume & older_valid;
     assign store_input = sample_taken & (older_valid | ~sample_consume);
 

@@ -8,6 +8,7 @@ module pcc_filter (
     input      [11:0] sample_q,
     output            sample_consume,
     input             sample_taken,
+    input             sample_fits,
     input      [10:0] sample_count,
     input             sample_mature,
     input      [31:0] written_count,
@@ -550,7 +551,10 @@ module pcc_filter (
     // Count a sample as arrived in the cycle it is taken in. A starved pass
     // then starts one cycle sooner, which keeps the composite queue from
     // overflowing at full rate now that the bank read takes one more cycle.
-    assign arrived = ((arrival_gap != 11'd0) & ~arrival_gap[10]) | (sample_taken & (arrival_gap == 11'd0));
+    // A sample without a pass finds the composite queue with room, since at
+    // most two passes run ahead of the subtractor, so the test leaves out the
+    // subtraction that frees an entry, a long path at 80 MHz.
+    assign arrived = ((arrival_gap != 11'd0) & ~arrival_gap[10]) | (sample_fits & (arrival_gap == 11'd0));
     // A commit put back after the LMS has abandoned its block is still
     // owed, and is made again from the deltas that the LMS keeps
     assign commit_live = (commit_pending & commit_ready) | commit_owed;

@@ -20,7 +20,7 @@ module pcc_lms (
     output     [8:0]  lms_read_address,
     output            lms_read_zero,
     input      [19:0] lms_read_data,
-    output            commit_pending,
+    output reg        commit_pending,
     output reg        commit_ready,
     output reg [10:0] commit_boundary,
     output     [2:0]  commit_quad,
@@ -221,7 +221,8 @@ module pcc_lms (
         end
     endgenerate
 
-    assign commit_pending = (state == READ) | (state == SWEEP) | (state == COMMIT);
+    // commit_pending is state READ, SWEEP or COMMIT, held in a flop of its
+    // own because it starts the filter's longest control path
     assign commit_quad = ~group;
     assign block_done = (state == COMMIT) & commit_final & (group == 3'd7);
     assign block_switch_index = commit_boundary + SWITCH_OFFSET;
@@ -232,6 +233,7 @@ module pcc_lms (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
+            commit_pending <= 1'b0;
             block_start <= 11'd0;
             block_delay <= 10'd0;
             block_mature <= 1'b0;
@@ -251,10 +253,7 @@ module pcc_lms (
             // Abandon the block. A group whose pass has started is written
             // and stays.
             state <= IDLE;
-            capture_on <= 1'b0;
-            commit_ready <= 1'b0;
-        end else if (delay_apply) begin
-            state <= ARMED;
+            commit_pending <= 1'b0;
             capture_on <= 1'b0;
             commit_ready <= 1'b0;
         end else begin
@@ -292,6 +291,7 @@ module pcc_lms (
                         e_address <= 9'd0;
                         commit_boundary <= block_start + FIRST_BOUNDARY;
                         state <= READ;
+                        commit_pending <= 1'b1;
                     end
                 end
 
@@ -335,6 +335,7 @@ module pcc_lms (
                             block_delay <= fine_delay;
                             block_mature <= sample_mature;
                             state <= CAPTURE;
+                            commit_pending <= 1'b0;
                         end else begin
                             group <= group + 3'd1;
                             group_base <= group_base + 12'd4;
@@ -349,8 +350,20 @@ module pcc_lms (
 
                 default: begin
                     state <= IDLE;
+                    commit_pending <= 1'b0;
                 end
             endcase
+
+            // A delay write abandons the block. It overrides only the state
+            // and the commit flags, because it comes late in the cycle and
+            // every other register of the block is set again before its next
+            // use.
+            if (delay_apply) begin
+                state <= ARMED;
+                commit_pending <= 1'b0;
+                capture_on <= 1'b0;
+                commit_ready <= 1'b0;
+            end
         end
     end
 
