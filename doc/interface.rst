@@ -470,7 +470,7 @@ Where requests meet
    * - A tap written over AXI while the LMS commits the same tap
      - A write that takes effect before the pass that carries the commit
        starts is updated by the commit. So is a write that is still waiting
-       after 16 idle input cycles, because that pass is then computed again
+       after 16 idle input cycles, because the commit is then made again
        after the write. Otherwise the write waits until the group's boundary
        sample has been taken in, and then replaces the committed value.
    * - A composite sample finds the composite queue full

@@ -322,7 +322,7 @@ that budget. In a burst of 4 at a spacing of 6 with the reference starved, the
 passes follow each other every 8 cycles, so the third sample of the burst takes
 30 cycles and the fourth 32. It is within the 32-cycle bound, and no sample of
 the burst is lost. The 32 cycles hold for input within the sustained rate and
-the burst above. With faster input a counted sample can take up to 35 cycles.
+the burst above. With faster input a counted sample can take up to 37 cycles.
 
 The testbench counts from the edge that takes the sample to the edge at which
 ``out_valid`` rises. It measures 11 cycles with the echo ready, 16 in the overrun
