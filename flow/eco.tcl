@@ -20,13 +20,13 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 puts "eco: $renamed cells and nets renamed"
 
 # Extract the routed wires, since placement estimates miss the detours and
-# antenna diodes that made route-f's slew misses. The flow's extraction rules
-# are nominal, and the margins below cover sign-off's slow-corner extraction.
-# Extraction runs in a session of its own, because it leaves wires that the
-# router then rejects as non-orthogonal (DRT-1010).
+# antenna diodes that made route-f's slew misses. The repair reads the
+# slow-corner extraction. Extraction runs in a session of its own, because it
+# leaves wires that the router then rejects as non-orthogonal (DRT-1010).
 set_propagated_clock [all_clocks]
 set ::env(ECO_DB) $::env(RESULTS_DIR)/5_4_eco_named.odb
 set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco_before.spef
+set ::env(ECO_SPEF_NOMINAL) $::env(RESULTS_DIR)/5_4_eco_nominal.spef
 set ::env(ECO_LEAVES) $::env(RESULTS_DIR)/5_4_eco_leaves.txt
 write_db $::env(ECO_DB)
 exec openroad -no_init -exit $::env(PCC_ROOT)/flow/eco_extract.tcl >@ stdout 2>@ stderr
@@ -78,16 +78,15 @@ if {$::env(PCC_ECO_REPAIR)} {
 }
 
 # Give every drive-1 and drive-2 logic cell that drives a stage of a path
-# within 0.3 ns of failing the next drive that the kit has (buffers go to
-# drive 4), then repair again, aiming at 0.3 ns. The first repair sizes the
+# within 0.15 ns of failing the next drive that the kit has (buffers go to
+# drive 4), then repair again, aiming at 0.15 ns. The first repair sizes the
 # worst stage of the worst path and stops when that gains nothing or meets
-# its margin: on rel-42 it resized 10 cells and left -0.03 ns at 80 MHz with
-# this stage's extraction, with drive-1 buffers, NAND4 and AOI21 gates still
-# on the path. A trial on rel-42's routed database gave 78 cells the next
-# drive and +0.26 ns after the second repair (a second round gained nothing).
-# The 0.3 ns aim is twice the 0.14 ns that sign-off's extraction took from
-# this stage's at 80 MHz on rel-40. Flops, latches, delay and clock cells and
-# macros keep their size.
+# its margin: on rel-42 it resized 10 cells and left -0.03 ns at 80 MHz,
+# with drive-1 buffers, NAND4 and AOI21 gates still on the path. A trial on
+# rel-42's routed database gave 78 cells the next drive and +0.26 ns after
+# the second repair (a second round gained nothing). The aim covers the
+# differences left between this extraction and sign-off's. Flops, latches,
+# delay and clock cells and macros keep their size.
 proc upsize_weak {margin} {
   set names [dict create]
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -115,8 +114,8 @@ proc upsize_weak {margin} {
   puts "eco: $sized weak cells on paths within $margin ns given the next drive"
 }
 if {$::env(PCC_ECO_REPAIR)} {
-  upsize_weak 0.3
-  repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_buffer_removal -verbose
+  upsize_weak 0.15
+  repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_buffer_removal -verbose
   report_worst_slack -max
   report_worst_slack -min
 }
