@@ -573,8 +573,8 @@ constants. No capture mode is constrained, so the views time shift only.
 Identity register and revision ties
 -----------------------------------
 
-Read ``ID`` at offset 0x028 to tell which release a chip carries. Release 4.0
-reads 0x5043_0400, and releases up to 2.0 answer SLVERR with 0 (interface
+Read ``ID`` at offset 0x028 to tell which release a chip carries. Release 5.0
+reads 0x5043_0500, and releases up to 2.0 answer SLVERR with 0 (interface
 description, section "Identity and release"). The 16 revision bits each come
 from their own ``conb_1`` tie cell, held in place by the AXI read registers.
 ``MINOR`` (bits 7:0) is changed in metal alone by moving a bit's net to the

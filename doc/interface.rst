@@ -323,7 +323,7 @@ starts (see Clock switch below).
      - ``ID``
      - 7:0 ``MINOR``, 15:8 ``MAJOR``, 31:16 ``BLOCK``
      - RO
-     - 0x5043_0400
+     - 0x5043_0500
      - revision within a base layer set; base-layer revision; block code 0x5043 (see below)
    * - 0x040 + 4k
      - ``TAP[k]``
@@ -387,7 +387,7 @@ Identity and release
 --------------------
 
 ``ID`` tells a driver which block it is talking to and which release. Release
-4.0 reads 0x5043_0400: ``BLOCK`` 0x5043, ``MAJOR`` 0x04 and ``MINOR`` 0x00.
+5.0 reads 0x5043_0500: ``BLOCK`` 0x5043, ``MAJOR`` 0x05 and ``MINOR`` 0x00.
 ``MINOR`` can change in a metal-only revision of the same base layers, and
 ``MAJOR`` changes with a new set of base layers. ``BLOCK`` never changes.
 

@@ -384,14 +384,14 @@ Identity register
 ~~~~~~~~~~~~~~~~~
 
 From release 2.1, ``ID`` at offset 0x028 tells software which block and which
-revision it is talking to. It is read-only and reads 0x5043_0400 in release 4.0.
+revision it is talking to. It is read-only and reads 0x5043_0500 in release 5.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-     - Release 4.0
+     - Release 5.0
      - Changed by
    * - 31:16
      - ``BLOCK``, the block's code
@@ -399,7 +399,7 @@ revision it is talking to. It is read-only and reads 0x5043_0400 in release 4.0.
      - never (constants in the logic)
    * - 15:8
      - ``MAJOR``, the base-layer revision
-     - 0x04
+     - 0x05
      - a new set of base layers
    * - 7:0
      - ``MINOR``, the revision within a base

@@ -1,7 +1,7 @@
 // Metal-programmable revision
 
 module pcc_revision #(
-    parameter [7:0] MAJOR = 8'h04,
+    parameter [7:0] MAJOR = 8'h05,
     parameter [7:0] MINOR = 8'h00
 ) (
     output [15:0] revision

@@ -20,7 +20,7 @@ module pcc_tb;
 
   localparam [31:0] RATIO_RESET = 32'h0400_0000;
   localparam [31:0] MU_SHIFT_RESET = 32'd16;
-  localparam [31:0] ID_VALUE = 32'h5043_0400;
+  localparam [31:0] ID_VALUE = 32'h5043_0500;
 
   localparam [1:0] OKAY = 2'b00;
   localparam [1:0] SLVERR = 2'b10;
