@@ -84,7 +84,7 @@
       "+test=switch +case=resampler_r5 +seed=4",
       "+test=settings_latency,revoke_order,close_samples,starved_burst,gap_setting_burst",
       "+test=axi_reset_crossing,core_reset_crossing,idle_recompute,delay_block_start,clock_b_stopped,late_pass_burst,commit_gap_burst",
-      "+test=abandon_gap_burst"
+      "+test=abandon_gap_burst,group_gap_burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2741,9 +2741,9 @@ module pcc_tb;
     end
   endfunction
 
-  // residual and pass-through output of composite sample n, under the
-  // recentre taps for set -1 and under setting set otherwise
-  function automatic [31:0] residual_output(input integer n, input integer delay, input integer set);
+  // saturated residual e[n] of composite sample n, Q in bits 31:16, under
+  // the recentre taps for set -1 and under setting set otherwise
+  function automatic [31:0] residual_word(input integer n, input integer delay, input integer set);
     integer k;
     integer index;
     integer x_i;
@@ -2754,10 +2754,6 @@ module pcc_tb;
     reg signed [47:0] acc_q;
     reg signed [47:0] residual_i;
     reg signed [47:0] residual_q;
-    reg [15:0] e_i;
-    reg [15:0] e_q;
-    reg signed [47:0] y_i;
-    reg signed [47:0] y_q;
     begin
       acc_i = 0;
       acc_q = 0;
@@ -2774,10 +2770,19 @@ module pcc_tb;
       end
       residual_i = 16 * $signed(composite_memory[n][11:0]) - ((acc_i + 256) >>> 9);
       residual_q = 16 * $signed(composite_memory[n][23:12]) - ((acc_q + 256) >>> 9);
-      e_i = saturate16(residual_i);
-      e_q = saturate16(residual_q);
-      y_i = ($signed(e_i) * 32767 + 16384) >>> 15;
-      y_q = ($signed(e_q) * 32767 + 16384) >>> 15;
+      residual_word = {saturate16(residual_q), saturate16(residual_i)};
+    end
+  endfunction
+
+  // pass-through output of composite sample n
+  function automatic [31:0] residual_output(input integer n, input integer delay, input integer set);
+    reg [31:0] residual;
+    reg signed [47:0] y_i;
+    reg signed [47:0] y_q;
+    begin
+      residual = residual_word(n, delay, set);
+      y_i = ($signed(residual[15:0]) * 32767 + 16384) >>> 15;
+      y_q = ($signed(residual[31:16]) * 32767 + 16384) >>> 15;
       residual_output = {saturate16(y_q), saturate16(y_i)};
     end
   endfunction
@@ -4202,7 +4207,7 @@ module pcc_tb;
       start_reference(1'b0, 1'b0);
       while (reference_taken < 32)
         @(negedge neighbour_clock);
-      write_control(32'h0000_0001);
+      write_control({30'd0, clock_select, 1'b1});
     end
   endtask
 
@@ -5401,6 +5406,576 @@ module pcc_tb;
     end
   endtask
 
+  // group_gap_burst state: the LMS update of every tap in the block that
+  // starts at group_block_start, the next trial slot, and the tally of the
+  // case being run
+  integer group_delta_i [0:31];
+  integer group_delta_q [0:31];
+  integer group_block_start = 0;
+  integer group_slot = 0;
+  integer group_trials = 0;
+  integer group_failed = 0;
+  integer group_late = 0;
+  integer group_lost = 0;
+  integer group_wrong = 0;
+  integer group_flagged = 0;
+  integer group_taps_wrong = 0;
+  integer group_worst [0:4];
+  string group_first_failure = "";
+
+  realtime aclk_rise = 0.0;
+  always @(posedge aclk) aclk_rise = $realtime;
+
+  // Forms the update of every tap from the 512 residuals of the block that
+  // starts at sample start under setting 0, as the LMS does with mu 14
+  task automatic group_block_update(input integer start);
+    integer i;
+    integer k;
+    integer index;
+    integer x_i;
+    integer x_q;
+    integer capture_i [0:511];
+    integer capture_q [0:511];
+    reg [31:0] residual;
+    reg signed [63:0] sum_i;
+    reg signed [63:0] sum_q;
+    reg signed [63:0] step_i;
+    reg signed [63:0] step_q;
+    begin
+      group_block_start = start;
+      for (i = 0; i < 512; i = i + 1) begin
+        residual = residual_word(start + i, setting_delay[0], 0);
+        capture_i[i] = $signed(residual[15:0]);
+        capture_q[i] = $signed(residual[31:16]);
+      end
+      for (k = 0; k < 32; k = k + 1) begin
+        sum_i = 0;
+        sum_q = 0;
+        for (i = 0; i < 512; i = i + 1) begin
+          index = start + i - setting_delay[0] - k;
+          if (index >= 0) begin
+            x_i = reference_part(reference_memory[index][9:0]);
+            x_q = reference_part(reference_memory[index][19:10]);
+            sum_i = sum_i + capture_i[i] * x_i + capture_q[i] * x_q;
+            sum_q = sum_q + capture_q[i] * x_i - capture_i[i] * x_q;
+          end
+        end
+        step_i = (sum_i + 64'sd8192) >>> 14;
+        step_q = (sum_q + 64'sd8192) >>> 14;
+        group_delta_i[k] = step_i;
+        group_delta_q[k] = step_q;
+      end
+    end
+  endtask
+
+  task automatic group_copy_set(input integer from, input integer to);
+    integer k;
+    begin
+      for (k = 0; k < 32; k = k + 1) begin
+        setting_tap_i[32 * to + k] = setting_tap_i[32 * from + k];
+        setting_tap_q[32 * to + k] = setting_tap_q[32 * from + k];
+      end
+      setting_delay[to] = setting_delay[from];
+    end
+  endtask
+
+  // setting to is setting from with the update of group added
+  task automatic group_add_update(input integer from, input integer to, input integer group);
+    integer k;
+    begin
+      group_copy_set(from, to);
+      for (k = 28 - 4 * group; k < 32 - 4 * group; k = k + 1) begin
+        setting_tap_i[32 * to + k] = $signed(saturate16(setting_tap_i[32 * from + k] + group_delta_i[k]));
+        setting_tap_q[32 * to + k] = $signed(saturate16(setting_tap_q[32 * from + k] + group_delta_q[k]));
+      end
+    end
+  endtask
+
+  // setting to is setting from after a FINE_DELAY change of shift
+  task automatic group_move_set(input integer from, input integer to, input integer shift);
+    integer k;
+    begin
+      for (k = 0; k < 32; k = k + 1) begin
+        setting_tap_i[32 * to + k] = (k + shift >= 0 && k + shift <= 31) ? setting_tap_i[32 * from + k + shift] : 0;
+        setting_tap_q[32 * to + k] = (k + shift >= 0 && k + shift <= 31) ? setting_tap_q[32 * from + k + shift] : 0;
+      end
+      setting_delay[to] = setting_delay[from] + shift;
+    end
+  endtask
+
+  // taps read back against a setting
+  task automatic group_read_taps(input integer set, input integer low, input integer high, output reg match);
+    integer k;
+    reg [31:0] value;
+    begin
+      match = 1'b1;
+      for (k = low; k <= high; k = k + 1) begin
+        read_register(TAP_ADDRESS + 4 * k, value);
+        if ($signed(value[15:0]) != setting_tap_i[32 * set + k] || $signed(value[31:16]) != setting_tap_q[32 * set + k])
+          match = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic group_case_begin(input string label);
+    integer place;
+    begin
+      $display("progress: %s", label);
+      group_trials = 0;
+      group_failed = 0;
+      group_late = 0;
+      group_lost = 0;
+      group_wrong = 0;
+      group_flagged = 0;
+      group_taps_wrong = 0;
+      for (place = 0; place <= 4; place = place + 1)
+        group_worst[place] = 0;
+      group_first_failure = "";
+    end
+  endtask
+
+  task automatic group_case_end(input string label);
+    begin
+      $display("progress: %s: %0d trials, %0d failed (%0d late, %0d with a sample lost, %0d wrong, %0d flagged, %0d with wrong taps), worst latency %0d before the gap and %0d %0d %0d %0d by place in the burst",
+               label, group_trials, group_failed, group_late, group_lost, group_wrong, group_flagged, group_taps_wrong,
+               group_worst[0], group_worst[1], group_worst[2], group_worst[3], group_worst[4]);
+      if (group_failed > 0)
+        fail($sformatf("%s: %0d of %0d trials failed, worst latency %0d %0d %0d %0d in the burst; first: %s", label,
+                       group_failed, group_trials, group_worst[1], group_worst[2], group_worst[3], group_worst[4],
+                       group_first_failure));
+    end
+  endtask
+
+  // Samples from first to finish - 1 against settings 0 and 1, split at
+  // boundary, with no write
+  task automatic group_plain_span(input string label, input integer boundary, input integer finish);
+    integer first;
+    integer n;
+    integer latency;
+    integer wrong;
+    integer worst;
+    begin
+      first = samples_sent;
+      while (samples_sent < finish)
+        send_sample(composite_memory[samples_sent], 8);
+      wait_quiet;
+      wrong = 0;
+      worst = 0;
+      for (n = first; n < finish && n < outputs_seen; n = n + 1) begin
+        if (output_memory[n] !== setting_output(n, (n >= boundary) ? 1 : 0))
+          wrong = wrong + 1;
+        latency = $rtoi((output_rise_memory[n] - sample_time[n]) / mode_period(sample_mode[n]) + 0.5);
+        if (latency > worst)
+          worst = latency;
+      end
+      if (outputs_seen != samples_sent || wrong > 0 || worst > LATENCY_BUDGET)
+        fail($sformatf("%s: %0d outputs for %0d samples, %0d wrong up to sample %0d, latency up to %0d", label,
+                       outputs_seen, samples_sent, wrong, finish - 1, worst));
+    end
+  endtask
+
+  // Takes the next group of the running block for a trial. Group 7 is left
+  // without a trial, since its boundary starts the next block, whose
+  // residuals must not depend on the order a write took.
+  task automatic group_next(input string label, output integer group);
+    integer boundary;
+    begin
+      group = group_slot % 7;
+      if (group == 0 && group_slot > 0) begin
+        boundary = group_block_start + 1152;
+        group_add_update(0, 1, 7);
+        group_plain_span({label, ", group 7"}, boundary, boundary + 8);
+        group_copy_set(1, 0);
+        group_block_update(boundary);
+      end
+      group_slot = group_slot + 1;
+    end
+  endtask
+
+  // One trial at the boundary b of group in the block from
+  // group_block_start. The input stops after sample b - distance, taken at
+  // edge E, and a burst of 4 at a spacing of 6 starts at E + start. The
+  // first write is shown at the aclk edge nearest E + shown core cycles: a
+  // TAP write (kind 0), a FINE_DELAY change of 1 (kind 1), a CTRL write
+  // that clears LMS_EN with a TAP write right behind it (kind 2), or the
+  // TAP write with the clear behind it (kind 3). The TAP write goes to a
+  // tap of the group in even trials and to another group in odd ones.
+  // Setting 0 holds the taps in force before b, and on return those after
+  // the trial.
+  task automatic group_trial(input string label, input integer kind, input integer group, input integer distance,
+                             input integer shown, input integer start, input integer trial);
+    integer boundary;
+    integer last;
+    integer finish;
+    integer first;
+    integer target;
+    integer shift;
+    integer cycles;
+    integer place;
+    integer n;
+    integer set;
+    integer latency;
+    integer latencies [0:4];
+    integer old_only;
+    integer outcome;
+    reg [31:0] value;
+    reg [31:0] written;
+    reg [31:0] merged;
+    reg [31:0] status;
+    reg [1:0] response;
+    reg answered;
+    reg placed;
+    reg match;
+    reg in_group;
+    reg seen_new;
+    reg fits_old;
+    reg fits_new;
+    reg late;
+    reg lost;
+    reg wrong;
+    reg flagged;
+    reg taps_wrong;
+    realtime earliest;
+    realtime show_time;
+    realtime edge_time;
+    realtime edge_base;
+    realtime first_shown;
+    realtime second_shown;
+    realtime first_address;
+    realtime second_address;
+    realtime tap_shown;
+    realtime tap_address;
+    realtime response_time;
+    real period;
+    real write_period;
+    string problem;
+    string summary;
+    string outcome_name;
+    begin
+      period = mode_period(core_mode);
+      write_period = 2.0 * clk_a_period;
+      boundary = group_block_start + 592 + 80 * group;
+      last = boundary - distance;
+      finish = last + 5;
+      first = samples_sent;
+      value = recentre_hash(trial, 131);
+      written = {{5{value[26]}}, value[26:16], {5{value[10]}}, value[10:0]};
+      if (trial % 2 == 0)
+        target = 28 - 4 * group + (trial / 2) % 4;
+      else
+        target = 28 - 4 * ((group + 1 + trial % 7) % 8) + trial % 4;
+      in_group = target / 4 == 7 - group;
+      shift = (trial % 2) ? 1 : -1;
+
+      // settings of a TAP write that replaces the committed value
+      group_add_update(0, 1, group);
+      group_copy_set(0, 2);
+      group_copy_set(1, 3);
+      setting_tap_i[64 + target] = $signed(written[15:0]);
+      setting_tap_q[64 + target] = $signed(written[31:16]);
+      setting_tap_i[96 + target] = $signed(written[15:0]);
+      setting_tap_q[96 + target] = $signed(written[31:16]);
+
+      while (samples_sent < last)
+        send_sample(composite_memory[samples_sent], 8);
+
+      // choose the aclk edge that shows the write and the core edge E
+      earliest = sample_time[last - 1] + 7.75 * period;
+      @(negedge aclk);
+      show_time = aclk_rise + 3.0 * write_period;
+      edge_base = core_mode ? clk_b_rise : clk_a_rise;
+      placed = 1'b0;
+      while (!placed) begin
+        cycles = $rtoi((show_time - shown * period - edge_base) / period + 1000.5) - 1000;
+        edge_time = edge_base + cycles * period;
+        if (edge_time > earliest && edge_time - 1.5 * period > $realtime + 0.5)
+          placed = 1'b1;
+        else
+          show_time = show_time + write_period;
+      end
+
+      // last sample, writes and burst
+      first_shown = 0.0;
+      second_shown = 0.0;
+      first_address = 0.0;
+      second_address = 0.0;
+      response_time = 0.0;
+      fork
+        begin
+          while ($realtime < edge_time - 1.6 * period)
+            @(negedge neighbour_clock);
+          send_sample(composite_memory[samples_sent], 1);
+          send_sample(composite_memory[samples_sent], start);
+          for (place = 2; place <= 4; place = place + 1)
+            send_sample(composite_memory[samples_sent], 6);
+        end
+        begin
+          while ($realtime < show_time - 1.6 * write_period)
+            @(negedge aclk);
+          if (kind == 2)
+            write_control_only({30'd0, clock_select, 1'b0});
+          if (kind == 1)
+            axi_write(FINE_DELAY_ADDRESS, setting_delay[0] + shift, 4'hf, response, answered);
+          else
+            axi_write(TAP_ADDRESS + 4 * target, written, 4'hf, response, answered);
+          if (!answered || response !== OKAY)
+            fail($sformatf("%s: write response %0d, answered %0d", label, response, answered));
+          response_time = write_response_edge;
+          if (kind == 3)
+            write_control_only({30'd0, clock_select, 1'b0});
+        end
+        begin
+          wait (s_axi_awvalid);
+          @(posedge aclk);
+          first_shown = $realtime;
+          @(negedge s_axi_awvalid);
+          first_address = $realtime - 0.5 * write_period;
+          if (kind >= 2) begin
+            wait (s_axi_awvalid);
+            @(posedge aclk);
+            second_shown = $realtime;
+            @(negedge s_axi_awvalid);
+            second_address = $realtime - 0.5 * write_period;
+          end
+        end
+      join
+      tap_shown = (kind == 2) ? second_shown : first_shown;
+      tap_address = (kind == 2) ? second_address : first_address;
+      wait_quiet;
+      if (first_shown - sample_time[last] < (shown - 0.5) * period - 0.01
+          || first_shown - sample_time[last] > (shown + 0.5) * period + 0.01)
+        fail($sformatf("%s: write shown at cycle %0.1f, not at %0d", label, (first_shown - sample_time[last]) / period, shown));
+
+      // A FINE_DELAY write keeps the group when the pass of b - 1 that
+      // carried its commit was subtracted before the write applied, which a
+      // stop at b - 1 ensures, and abandons it when that pass is computed
+      // again. Settings 4 and 5 hold the taps moved with and without it.
+      outcome = 1;
+      outcome_name = "";
+      taps_wrong = 1'b0;
+      if (kind == 1) begin
+        group_move_set(1, 4, shift);
+        group_move_set(0, 5, shift);
+        group_read_taps(4, 0, 31, match);
+        if (!match) begin
+          group_read_taps(5, 0, 31, match);
+          outcome = match ? 0 : 2;
+        end
+        outcome_name = (outcome == 1) ? ", group kept" : (outcome == 0) ? ", group abandoned" : ", taps moved wrongly";
+        if (outcome == 2 || (outcome == 0 && distance == 1))
+          taps_wrong = 1'b1;
+        if (outcome == 2)
+          outcome = (distance == 1) ? 1 : 0;
+        group_move_set(0, 2, shift);
+        group_copy_set(outcome ? 4 : 5, 3);
+      end else begin
+        // A TAP write to the group that still waits after 16 idle cycles
+        // is updated by the commit made again, and one that meets the
+        // commit later replaces it once b is taken. The first must hold
+        // when the B response comes before b, the second when the AW
+        // handshake comes after it.
+        read_register(TAP_ADDRESS + 4 * target, value);
+        merged = {saturate16($signed(written[31:16]) + group_delta_q[target]),
+                  saturate16($signed(written[15:0]) + group_delta_i[target])};
+        if (in_group) begin
+          outcome = (value === merged) ? 1 : (value === written) ? 0 : 2;
+          outcome_name = (outcome == 1) ? ", TAP written and updated" : (outcome == 0) ? ", TAP written over the update"
+                         : $sformatf(", TAP reads %h, neither %h nor %h", value, written, merged);
+          if (outcome == 2
+              || (outcome == 0 && merged !== written && response_time < sample_time[boundary] - 0.5)
+              || (outcome == 1 && merged !== written && tap_address > sample_time[boundary] + period + 0.5)) begin
+            taps_wrong = 1'b1;
+            outcome_name = {outcome_name, ", against its timing"};
+          end
+          if (outcome == 1) begin
+            setting_tap_i[96 + target] = $signed(merged[15:0]);
+            setting_tap_q[96 + target] = $signed(merged[31:16]);
+          end
+        end else if (value !== written) begin
+          taps_wrong = 1'b1;
+          outcome_name = $sformatf(", TAP reads %h, written %h", value, written);
+        end
+        group_read_taps(3, 28 - 4 * group, 31 - 4 * group, match);
+        if (!match) begin
+          taps_wrong = 1'b1;
+          outcome_name = {outcome_name, ", group taps wrong"};
+        end
+      end
+
+      // loss and flags
+      lost = outputs_seen != samples_sent;
+      read_register(STATUS_ADDRESS, status);
+      flagged = status[4:0] != 5'd0;
+      if (flagged)
+        write_register(STATUS_ADDRESS, {27'd0, status[4:0]});
+
+      // one order over the trial's samples, 28 cycles a sample
+      seen_new = 1'b0;
+      old_only = 0;
+      wrong = 1'b0;
+      late = 1'b0;
+      problem = "";
+      for (place = 0; place <= 4; place = place + 1)
+        latencies[place] = -1;
+      for (n = first; n < finish && n < outputs_seen; n = n + 1) begin
+        set = (n >= boundary) ? 1 : 0;
+        fits_old = output_memory[n] === setting_output(n, set);
+        fits_new = output_memory[n] === setting_output(n, set + 2);
+        if (problem == "") begin
+          if (!fits_old && !fits_new)
+            problem = $sformatf("output of sample %0d is %h, neither the old %h nor the new %h", n, output_memory[n],
+                                setting_output(n, set), setting_output(n, set + 2));
+          else if (!fits_old && sample_time[n] < tap_shown - 0.5)
+            problem = $sformatf("sample %0d taken before the write was shown uses the new setting", n);
+          else if (!fits_new && sample_time[n] > response_time + 0.5)
+            problem = $sformatf("sample %0d taken after the B response uses the old setting", n);
+          else if (!fits_new && seen_new)
+            problem = $sformatf("sample %0d uses the old setting after an earlier sample took the new one", n);
+          else if (kind == 1 && outcome == 0 && n >= boundary && !fits_new)
+            problem = $sformatf("sample %0d uses the old setting with the group that the write abandoned", n);
+          else if (kind == 1 && outcome == 1 && distance == 2 && n == boundary && !fits_old)
+            problem = $sformatf("the group is kept, but sample %0d took the new setting, so its pass was computed again", n);
+        end
+        if (fits_new && !fits_old)
+          seen_new = 1'b1;
+        if (fits_old && !fits_new && n > last)
+          old_only = old_only + 1;
+        latency = $rtoi((output_rise_memory[n] - sample_time[n]) / period + 0.5);
+        if (n >= last)
+          latencies[n - last] = latency;
+        if (latency > LATENCY_BUDGET)
+          late = 1'b1;
+      end
+      wrong = problem != "";
+      for (place = 0; place <= 4; place = place + 1)
+        if (latencies[place] > group_worst[place])
+          group_worst[place] = latencies[place];
+
+      // tally
+      summary = $sformatf("group %0d, stop at b - %0d, write shown at cycle %0.1f, AW handshake at %0.1f", group, distance,
+                          (first_shown - sample_time[last]) / period, (first_address - sample_time[last]) / period);
+      if (kind == 2)
+        summary = $sformatf("%s, TAP shown at cycle %0.1f, AW handshake at %0.1f", summary,
+                            (second_shown - sample_time[last]) / period, (second_address - sample_time[last]) / period);
+      if (kind == 3)
+        summary = $sformatf("%s, LMS_EN clear shown at cycle %0.1f", summary, (second_shown - sample_time[last]) / period);
+      summary = $sformatf("%s, B response at %0.1f, burst from cycle %0d, latency %0d then %0d %0d %0d %0d%s", summary,
+                          (response_time - sample_time[last]) / period, start, latencies[0], latencies[1],
+                          latencies[2], latencies[3], latencies[4], outcome_name);
+      if (lost)
+        summary = $sformatf("%s, %0d outputs for %0d samples", summary, outputs_seen, samples_sent);
+      if (flagged)
+        summary = $sformatf("%s, STATUS %h", summary, status);
+      if (taps_wrong)
+        summary = {summary, ", taps read back wrong"};
+      if (wrong)
+        summary = {summary, ", ", problem};
+      group_trials = group_trials + 1;
+      if (late)
+        group_late = group_late + 1;
+      if (lost)
+        group_lost = group_lost + 1;
+      if (wrong)
+        group_wrong = group_wrong + 1;
+      if (flagged)
+        group_flagged = group_flagged + 1;
+      if (taps_wrong)
+        group_taps_wrong = group_taps_wrong + 1;
+      if (late || lost || wrong || flagged || taps_wrong) begin
+        group_failed = group_failed + 1;
+        if (group_first_failure == "")
+          group_first_failure = summary;
+      end
+      $display("progress: %s: %s, %0d burst samples on the old setting only%s", label, summary, old_only,
+               (late || lost || wrong || flagged || taps_wrong) ? ", failed" : "");
+
+      // taps in force for the next trial
+      group_copy_set(3, 0);
+    end
+  endtask
+
+  // Fresh core with the LMS running from sample 0, in the chosen mode
+  task automatic group_start(input reg mode, input integer total);
+    begin
+      fresh_reset;
+      exact_start;
+      if (mode)
+        switch_clock(1'b1);
+      lms_echo_start(total, 141);
+      group_block_update(0);
+      group_slot = 0;
+    end
+  endtask
+
+  // An idle gap that ends with sample b - 1 of an LMS group boundary b,
+  // whose commit rode with the pass of b - 1, while a TAP write waits in
+  // the core for the recompute of the gap. The group must stay in force
+  // from b, and a burst of 4 at a spacing of 6 that starts 17 to 30 cycles
+  // after the stop must keep 28 cycles a sample, every sample and exact
+  // outputs, with no flag. The write is shown 0 to 10 cycles after the
+  // stop, at groups 0 to 6 of one block after another. A stop at b - 2
+  // follows with the write shown at even cycles. A FINE_DELAY write, and
+  // LMS_EN cleared before or after the TAP write, each take a fresh block
+  // for a trial at group 0, with the write shown at cycle 3 and the burst
+  // from 17 to 30, and the burst from 26 with the write at 0, 6 and 10.
+  task automatic test_group_gap_burst;
+    integer mode;
+    integer kind;
+    integer distance;
+    integer shown;
+    integer start;
+    integer group;
+    integer trial;
+    string label;
+    string mode_name;
+    string kind_name;
+    begin
+      // about 30 ms of simulated time
+      run_limit = $realtime + 5.0e7;
+      trial = 0;
+      for (mode = 0; mode <= 1; mode = mode + 1) begin
+        mode_name = mode ? "B" : "A";
+
+        // TAP writes in blocks that run on
+        for (distance = 1; distance <= 2; distance = distance + 1) begin
+          label = $sformatf("group_gap_burst, mode %s, TAP, stop at b - %0d", mode_name, distance);
+          group_start(mode, 32700);
+          group_case_begin(label);
+          for (shown = 0; shown <= 10; shown = shown + 1)
+            for (start = 17; start <= 30; start = start + 1)
+              if (distance == 1 || shown % 2 == 0) begin
+                group_next(label, group);
+                group_trial(label, 0, group, distance, shown, start, trial);
+                trial = trial + 1;
+              end
+          group_case_end(label);
+          check_exact_counts(label);
+          exact_end;
+        end
+
+        // The other writes, each in a fresh block. A TAP write behind an
+        // LMS_EN clear reaches the core after the burst has started, so
+        // that kind runs with a stop at b - 1 alone.
+        for (kind = 1; kind <= 3; kind = kind + 1)
+          for (distance = 1; distance <= (kind == 2 ? 1 : 2); distance = distance + 1) begin
+            kind_name = (kind == 1) ? "FINE_DELAY" : (kind == 2) ? "LMS_EN cleared, then TAP" : "TAP, then LMS_EN cleared";
+            label = $sformatf("group_gap_burst, mode %s, %s, stop at b - %0d", mode_name, kind_name, distance);
+            group_case_begin(label);
+            for (shown = 0; shown <= 10; shown = shown + 1)
+              for (start = 17; start <= 30; start = start + 1)
+                if (shown == 3 || (start == 26 && (shown == 0 || shown == 6 || shown == 10))) begin
+                  group_start(mode, 592 + 40);
+                  group_next(label, group);
+                  group_trial(label, kind, group, distance, shown, start, trial);
+                  trial = trial + 1;
+                  exact_end;
+                end
+            group_case_end(label);
+          end
+      end
+    end
+  endtask
+
   // An LMS block restarted by a FINE_DELAY write must start at the first
   // sample taken after the write completes in the core, at most 12 core
   // cycles before its B response. Samples come 14 cycles apart around the
@@ -5740,6 +6315,8 @@ module pcc_tb;
         test_commit_gap_burst;
       else if (name == "abandon_gap_burst")
         test_abandon_gap_burst;
+      else if (name == "group_gap_burst")
+        test_group_gap_burst;
       else if (name == "axi_reset_crossing")
         test_axi_reset_crossing;
       else if (name == "core_reset_crossing")
