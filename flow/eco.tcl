@@ -260,6 +260,34 @@ foreach inst [$block getInsts] {
 
 foreach net_name $clock_nets { dict set nets $net_name 1 }
 
+# Move every cell that stands within a site of a held tie, since conb_1
+# beside some cells breaks npc.2. On rel-50 the route stage's antenna repair
+# put a diode beside a spare group's tie.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set crowding 0
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [$tie getPlacementStatus] ni {FIRM FIXED}} continue
+  set box [$tie getBBox]
+  foreach neighbour [dict get $by_row [$box yMin]] {
+    lassign $neighbour x1 x2 other
+    if {$other eq $tie || [$other getPlacementStatus] ne "LOCKED" || $other in $changed} continue
+    if {$x2 <= [$box xMin] - $site_width || $x1 >= [$box xMax] + $site_width} continue
+    lappend changed $other
+    foreach iterm [$other getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] 1 }
+    }
+    incr crowding
+    puts "eco: [$other getName] moved away from held tie [$tie getName]"
+  }
+}
+puts "eco: $crowding cells within a site of a held tie"
+
 # Keep the routed database as it is when nothing changed
 if {![llength $changed]} {
   puts "eco: nothing to change"
