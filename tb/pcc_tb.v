@@ -5779,8 +5779,12 @@ module pcc_tb;
                   saturate16($signed(written[15:0]) + group_delta_i[target])};
         if (in_group) begin
           outcome = (value === merged) ? 1 : (value === written) ? 0 : 2;
-          outcome_name = (outcome == 1) ? ", TAP written and updated" : (outcome == 0) ? ", TAP written over the update"
-                         : $sformatf(", TAP reads %h, neither %h nor %h", value, written, merged);
+          if (outcome == 1)
+            outcome_name = ", TAP written and updated";
+          else if (outcome == 0)
+            outcome_name = ", TAP written over the update";
+          else
+            outcome_name = $sformatf(", TAP reads %h, neither %h nor %h", value, written, merged);
           if (outcome == 2
               || (outcome == 0 && merged !== written && response_time < sample_time[boundary] - 0.5)
               || (outcome == 1 && merged !== written && tap_address > sample_time[boundary] + period + 0.5)) begin
