@@ -28,10 +28,16 @@ project's README gives rel-30's. Release 3.0 is not signed off.
 Release 4.0 keeps release 3.0's footprint and integration rules and differs
 in the filter alone: a setting write that waits through an idle gap of the
 composite input no longer delays the burst after it. ``ID`` reads
-0x5043_0400. Its layout (run rel-42) is signed off at 75 MHz; at 80 MHz its
-setup misses by 0.157 ns on LMS control paths inside the block, so it is not
-signed off for the 80 MHz grade. The layout figures on this page are not
-release 4.0's; the project's README gives rel-42's.
+0x5043_0400. Its layout (run rel-42) is signed off at 75 MHz alone.
+
+Release 5.0 keeps the same footprint, grades, port budgets and integration
+rules, and replaces release 4.0 without a change at the top. A tap write
+that waits through an idle gap at an LMS group boundary no longer delays the
+burst after it, and the block's LMS control paths are shorter. ``ID`` reads
+0x5043_0500. Both sign-off runs of its layout (run rel-50) pass, at 80 and at 75 MHz,
+but 7 flops of the resampler lie up to 4 ps over the insertion-delay band
+at the slow corner, so it is not signed off in full. The layout figures on this page
+are not release 5.0's; the project's README gives rel-50's.
 
 Changes from release 2.0
 ------------------------

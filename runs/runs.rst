@@ -423,3 +423,15 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - clean
      - SIGNOFF FAIL at 80 MHz on setup alone (27 passed); SIGNOFF PASS at
        75 MHz (28 passed); release 4.0's layout (``rel_40.rst``)
+   * - rel-50
+     - release 5.0's RTL (d9d3732), ``make signoff`` from an empty ``build/``;
+       the ECO stage at f039e4f (slow-corner extraction, cells moved off the
+       held ties), 8 threads
+     - 97,987 and the spares
+     - +0.186; +1.019 at 75 MHz
+     - +0.124
+     - 3.630 / 0.521, 7 flops at 3.902 to 3.904 (over the band)
+     - 0
+     - clean
+     - SIGNOFF PASS at 80 MHz and at 75 MHz (28 passed each); clock
+       report FAIL on 7 flops; release 5.0's layout (``rel_50.rst``)

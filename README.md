@@ -12,12 +12,13 @@ chip integration needs. One layout serves two speed grades: `clk_a` at
 80 MHz (12.5 ns) and at 75 MHz (13.333 ns), with `aclk` at half of it,
 `clk_b` at 60 MHz and `scan_clk` at 25 MHz in both.
 
-![Routed layout of rel-42, release 4.0](runs/rel_42.png)
+![Routed layout of rel-50, release 5.0](runs/rel_50.png)
 
-The picture is the routed design of run rel-42, release 4.0's layout: the
-seven SRAMs, the standard cells coloured by unit, the 227 spare groups and
+The picture is the routed design of run rel-50, release 5.0's layout: the
+seven SRAMs, the standard cells coloured by unit, the 229 spare groups and
 the revision ties in black, the keep-out at the north-east corner and the met4
-and met5 power straps. Release 3.0 is rel-30's (`runs/rel_30.png`), and the
+and met5 power straps. Release 4.0 is rel-42's (`runs/rel_42.png`), release
+3.0 is rel-30's (`runs/rel_30.png`), and the
 first layout of release 4.0's change, rel-40, which is not a release, is in
 `runs/rel_40.png`. Release 2.1 is rel-21b's
 (`runs/rel_21b.png`), release 2.0 is rel-20's (`runs/rel_20.png`), and
@@ -37,7 +38,13 @@ builds from the commit given.
 | 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage); rebuilt by one `make signoff` from an empty `build/` in 3 h 11 min at 8debf08 (rel-21c, the same DEF and GDS content; `--release` PASS at both) |
 | 3.0 | settings applied between passes, LMS groups kept once written, close samples held 5 cycles apart, a three-entry composite queue, both reset crossings synchronized, every flop inside the insertion-delay band; `ID` 0x5043_0300; new layout with release 2.0's footprint | 3385725 | rel-30 | not signed off: SIGNOFF OPEN at 80 MHz (`pcc_80mhz`, 24 checks passed) and at 75 MHz (`pcc`, 24 checks passed), open on the starved-burst miss alone (bench, gatesim, coverage, mutants); `make signoff` ended FAILED on its netlist runs alone, which reached their time limit beside the sign-off and passed when run again; `make release` not run, since it allows nothing open |
 | 4.0 | the recompute of an idle gap keeps the echoes computed ahead, the one in the adder tree included, for a burst that arrives while the setting write is in flight; a `FINE_DELAY` write keeps an LMS group whose carrying pass has been subtracted; `ID` 0x5043_0400; new layout with release 2.0's footprint | f1aa8b0 (RTL of 0a351e6) | rel-42 | not signed off at 80 MHz: SIGNOFF FAIL (`pcc_80mhz`, 27 checks passed) on setup alone, -0.157 ns at the slow corner in `func_a` on 19 LMS control registers; SIGNOFF PASS at 75 MHz (`pcc`, 28 checks passed), so the layout is signed off at 75 MHz alone; record `runs/rel_40.rst`. The layouts of the two earlier versions of the change were rel-40 (SIGNOFF FAIL at both grades on gatesim's `commits` run alone, which found a fault) and rel-41 (stopped in routing) |
+| 5.0 | an idle-gap recompute keeps an LMS commit whose carrying pass has been subtracted, and a tap write of its group applied there takes the commit's delta, so a burst after the gap takes 28 cycles at most; shorter LMS and filter control paths for 80 MHz, with the same behaviour at the ports; `ID` 0x5043_0500; new layout with release 2.0's footprint | f039e4f (RTL of d9d3732) | rel-50, second pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); every other step of `make signoff` passed except the clock report, which fails on 7 flops (`resampler/bank0_coef_word[25..31]`) at 3.902 to 3.904 ns in `func_a`, over the 3.9 ns edge of the insertion-delay band, so `make signoff` ended FAILED; `make release` not run; record `runs/rel_50.rst` |
 
+Release 5.0's RTL and bench are those of ed3d047 (RTL unchanged since
+d9d3732), and its layout, run rel-50, is built from the flow inputs of
+f039e4f, whose ECO stage extracts with the kit's slow-corner rules and moves
+cells off the held ties; record `runs/rel_50.rst`. Its earlier stages ran at
+d9d3732, whose inputs to them are f039e4f's.
 Release 4.0's RTL is at 0a351e6 and its layout, run rel-42, is built from
 the flow inputs of f1aa8b0, whose ECO stage gives the weak cells of nearly
 failing paths the next drive; the commits after 0a351e6 up to f1aa8b0
@@ -64,9 +71,9 @@ stage, `flow/eco.tcl`, stays.
 
 ## Targets and results
 
-Layout figures come from rel-42 (`runs/rel_40.rst`), release 4.0, with its
-80 MHz setup miss; rows that name the bench give the bench at the head in a
-Verilator build with sign-off's flags, whose RTL and bench are 0a351e6's.
+Layout figures come from rel-50 (`runs/rel_50.rst`), release 5.0; rows that
+name the bench give the bench at the head in a Verilator build with
+sign-off's flags, whose RTL and bench are release 5.0's.
 Figures are sign-off's unless a make target is named. Where the grades differ, the 80 MHz
 figure comes first. Figures that involve the SRAMs rest on their typical-only
 timing and power views and are estimates. Release 2.1's figures are in
@@ -80,63 +87,60 @@ timing and power views and are estimates. Release 2.1's figures are in
 | `LMS_EN` cleared before a group boundary | one tap order for every sample | 16 clears across the boundary, one order each | bench `revoke_order` |
 | Two samples 1 to 4 cycles apart | an exact output for each counted sample | 48 of 48 exact | bench `close_samples` |
 | Burst of 4 at a spacing of 6, reference starved | no loss; 28, 28, 30 and 32 cycles by place | no loss, every output exact, 26, 28, 30 and 32 cycles | bench `starved_burst` |
-| Burst of 4 at a spacing of 6 after a `TAP` or `FINE_DELAY` write that waits through the idle gap | no loss, 28 cycles at most for each sample | none lost, every output the old or the new value with one switch point; worst 11, 22, 24 and 26 cycles (`TAP`) and 11, 11, 21 and 23 (`FINE_DELAY`) in modes A and B, 98 and 100 trials at 75 and 80 MHz; 28 at most with the reference starved late in the gap and at LMS group boundaries | bench `gap_setting_burst`, `late_pass_burst`, `commit_gap_burst`, `abandon_gap_burst` |
+| Burst of 4 at a spacing of 6 after a `TAP` or `FINE_DELAY` write that waits through the idle gap | no loss, 28 cycles at most for each sample | none lost, every output the old or the new value with one switch point; worst 11, 22, 24 and 26 cycles (`TAP`) and 11, 11, 21 and 23 (`FINE_DELAY`) in modes A and B, 98 and 100 trials at 75 and 80 MHz; 28 at most with the reference starved late in the gap and at LMS group boundaries; at a group boundary whose carrying pass has been subtracted (`TAP` shown 0 to 10 cycles after the stop, burst 17 to 30 cycles after it, groups 0 to 6) worst 22, 24, 26 and 28, 580 trials a grade, with the `FINE_DELAY` and `LMS_EN` neighbours | bench `gap_setting_burst`, `late_pass_burst`, `commit_gap_burst`, `abandon_gap_burst`, `group_gap_burst` |
 | Reset crossings | a register changes only at its own clock's edge; one response per access | none between edges; every access answered once | bench `axi_reset_crossing`, `core_reset_crossing`; `make reset-probe` |
-| Clock-switch drain window, routed netlist | 32 cycles at most, no core clock phase under half the `clk_a` period | pass at 12.5 ns and at 13.333 ns: 1,600 samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, shortest core clock phase 6.25 and 6.667 ns, in 576 and 567 s | rel-42, `make netlist-runs` |
-| `ID` | 0x5043_0400 with OKAY in every core state | bench `axi`, `resets` and `switch` pass at the head | bench at the head |
-| Footprint | release 1.2's outline, keep-out, signal and supply pins | 1,642 of 1,642 items equal | rel-42, `make check-footprint` |
-| Cells | about 98,000 planned, 196,000 ceiling | 100,392 at synthesis (+2.4%; sign-off counts 100,385), 97,021 logic cells routed | rel-42, `make cell-count` |
-| Spares | reach about 100 um under 1 ns of slack at 80 MHz, 200 um elsewhere; 2 to 4% of the area expected | 227 groups (3,632 cells, 38,911 um2, 4.6% of the other cells), every cell within 91 um or 180 um | rel-42, `make check-floorplan-routed` |
-| Die area | at most 6,018,200 um2 | 6,018,144 um2 (3103.16 x 1939.36 um), unchanged | rel-42 |
-| Utilization | 45% at the start | 49.8% routed with the spares, fill excluded | rel-42 |
-| Setup, slow corner | met | 80 MHz: **-0.16** (`func_a`, missed on 19 endpoints, -1.34 ns in all), +3.23 (`func_b`), +5.59 (`shift`) ns; 75 MHz: +0.68, +3.23, +5.59 ns | rel-42 |
-| Setup, typical and fast | met | 80 MHz: +3.29 / +5.37 / +7.74 and +4.17 / +6.19 / +8.55 ns; 75 MHz: +3.71 / +5.37 / +7.74 and +4.59 / +6.19 / +8.55 ns | rel-42 |
-| Hold, fast corner | met | +0.12 in `func_a` and `func_b` (removal included), +0.14 in `shift`, at both grades | rel-42 |
-| Hold, slow and typical | met | +0.40 / +0.40 / +0.52 and +0.20 / +0.20 / +0.23 ns, at both grades | rel-42 |
-| Clock insertion delay, slow, every flop | 3.5 +/- 0.4 ns in modes A and B (mean aim 3.3 to 3.7) | flops 3.397 to 3.825 ns in `func_a` and 3.406 to 3.835 ns in `func_b`, means 3.631 and 3.640 ns; SRAM clock pins 3.475 to 3.784 ns; `shift` 4.172 ns mean; typical 2.03, fast 1.35 ns | rel-42, `make clock-report` |
-| Clock skew, every mode, SRAM clock pins included | 0.6 ns (aim 0.55 ns) | 0.428 ns at slow, 0.227 typical, 0.139 fast; aim met | rel-42, `make clock-report` |
-| Static IR drop, fed at the edge | 3% per rail, of which the block's share is 0.5% | 80 MHz: VDD 0.465% (8.38 mV); 75 MHz: 0.438% (7.89 mV) | rel-42 |
-| Power, typical | none set | 80 MHz: 135.8 mW; 75 MHz: 128.6 mW (estimates) | rel-42 |
-| DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | rel-42 |
-| Antennas | clean | clean | rel-42 |
-| Clock-pin slew, typical | 150 ps | 134.73 ps | rel-42 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 | rel-42 |
-| Coverage | 90% of lines and branches | 99.1% and 98.9% | rel-42 |
-| Four-state and scan shift, routed netlist | no control output unknown, every chain shifts | pass at both periods; 8 chains (938 to 943 flops, and 340 on `aclk`) | rel-42, `make netlist-runs` |
-| Hand-off views | read back in a fresh session, each SDC with its grade's periods | pass for both grades, and `make views-fault` refused a missing model and a wrong period; the 80 MHz views are of a layout that misses setup at 80 MHz | rel-42, `make views` |
+| Clock-switch drain window, routed netlist | 32 cycles at most, no core clock phase under half the `clk_a` period | pass at 12.5 ns and at 13.333 ns: 1,600 samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, shortest core clock phase 6.25 and 6.667 ns, in 828 and 901 s | rel-50, `make netlist-runs` |
+| `ID` | 0x5043_0500 with OKAY in every core state | bench `axi`, `resets` and `switch` pass at the head | bench at the head |
+| Footprint | release 1.2's outline, keep-out, signal and supply pins | 1,642 of 1,642 items equal | rel-50, `make check-footprint` |
+| Cells | about 98,000 planned, 196,000 ceiling | 101,364 at synthesis (+3.4%; sign-off counts 101,357), 97,987 logic cells routed | rel-50, `make cell-count` |
+| Spares | reach about 100 um under 1 ns of slack at 80 MHz, 200 um elsewhere; 2 to 4% of the area expected | 229 groups (3,664 cells, 39,254 um2, 4.5% of the other cells), every cell within 91 um or 180 um | rel-50, `make check-floorplan-routed` |
+| Die area | at most 6,018,200 um2 | 6,018,144 um2 (3103.16 x 1939.36 um), unchanged | rel-50 |
+| Utilization | 45% at the start | 50.1% routed with the spares, fill excluded | rel-50 |
+| Setup, slow corner | met | 80 MHz: +0.19 (`func_a`), +3.35 (`func_b`), +6.34 (`shift`) ns; 75 MHz: +1.02, +3.35, +6.34 ns | rel-50 |
+| Setup, typical and fast | met | 80 MHz: +3.33 / +5.42 / +8.12 and +4.19 / +6.19 / +8.81 ns; 75 MHz: +3.75 / +5.42 / +8.12 and +4.60 / +6.19 / +8.81 ns | rel-50 |
+| Hold, fast corner | met | +0.12 in `func_a` and `func_b` (removal included), +0.14 in `shift`, at both grades | rel-50 |
+| Hold, slow and typical | met | +0.42 / +0.42 / +0.64 and +0.21 / +0.21 / +0.26 ns, at both grades | rel-50 |
+| Clock insertion delay, slow, every flop | 3.5 +/- 0.4 ns in modes A and B (mean aim 3.3 to 3.7) | **7 flops over the band**: flops 3.452 to 3.904 ns in `func_a` and 3.445 to 3.897 ns in `func_b`, means 3.630 and 3.623 ns; SRAM clock pins 3.383 to 3.757 ns; `shift` 3.962 ns mean; typical 2.03, fast 1.35 ns | rel-50, `make clock-report` |
+| Clock skew, every mode, SRAM clock pins included | 0.6 ns (aim 0.55 ns) | 0.521 ns at slow, 0.278 typical, 0.176 fast; aim met | rel-50, `make clock-report` |
+| Static IR drop, fed at the edge | 3% per rail, of which the block's share is 0.5% | 80 MHz: VDD 0.462% (8.32 mV); 75 MHz: 0.435% (7.83 mV) | rel-50 |
+| Power, typical | none set | 80 MHz: 137.1 mW; 75 MHz: 129.9 mW (estimates) | rel-50 |
+| DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | rel-50 |
+| Antennas | clean | clean | rel-50 |
+| Clock-pin slew, typical | 150 ps | 135.23 ps | rel-50 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 17 of 20 | rel-50 |
+| Coverage | 90% of lines and branches | 99.0% and 98.9% | rel-50 |
+| Four-state and scan shift, routed netlist | no control output unknown, every chain shifts | pass at both periods; 8 chains (942 to 948 flops, and 340 on `aclk`) | rel-50, `make netlist-runs` |
+| Hand-off views | read back in a fresh session, each SDC with its grade's periods | pass for both grades, and `make views-fault` refused a missing model and a wrong period | rel-50, `make views` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface with both grades, the reference
 model, the RTL (release 1.2's function with `ID`, release 3.0's mends of
 the settings path, the LMS commit order, close samples, the composite queue
-and the reset crossings, and release 4.0's idle-gap recompute that keeps its
-old echoes), the self-checking testbench with a test for each mend, one set of constraints per mode with the `clk_a` and `aclk` periods as
+and the reset crossings, release 4.0's idle-gap recompute that keeps its
+old echoes, and release 5.0's kept commit at that recompute), the self-checking testbench with a test for each mend, one set of constraints per mode with the `clk_a` and `aclk` periods as
 the grade's parameter, the flow from RTL to GDS with the project's floorplan,
 pins, macros, power grid, scan chains, spare groups, held revision ties, clock
 tree and ECO stage, the footprint check against release 1.2, the metal-only
 change stage, and the hand-off views of both grades with their read-back
-check and the spare list (`doc/integration.rst` explains them). Release 4.0's
-layout (rel-42) passes every check of both sign-off runs but the 80 MHz
-setup slack: it closes setup and hold in every mode and corner at 75 MHz, and passes DRC, LVS, antennas, IR drop, equivalence, the RTL comparison, the crossings, the bench and gatesim at both grades. Release 2.1 (commit 7615605, run rel-21b) stays as it
+check and the spare list (`doc/integration.rst` explains them). Release 5.0's
+layout (rel-50) passes every check of both sign-off runs (SIGNOFF PASS, 28 checks each), the netlist runs, the floorplan, footprint and spare checks and the views, and misses the clock report's band on 7 flops by at most 4 ps. Release 2.1 (commit 7615605, run rel-21b) stays as it
 was, signed off and released.
 
 Open, plainly:
 
-- Release 4.0 is not signed off at 80 MHz. Setup misses by 0.157 ns at the
-  slow corner in `func_a` on 19 LMS control registers (`x_index`,
-  `read_step`, `group_base`, `commit_boundary`, `e_address`), on paths from
-  the LMS state through the filter's old-echo logic and the composite input
-  back into the LMS, with 13 buffers on long wires: the composite input
-  stands at the west edge, the LMS north of the filter. The ECO stage's own
-  extraction gave +0.26 ns after its repair, 0.42 ns more than sign-off's
-  (0.14 ns on rel-40). Sizing on sign-off's parasitics reached -0.01 ns in a
-  scratch trial, so sizing alone does not close it; the capture registers'
-  clock comes 0.28 ns before the launching register's, and the registers of
-  four of the seven clock leaves involved have 0.68 ns or more of setup slack
-  on the paths they launch, so a later clock on those leaves could recover
-  10 of the 19 endpoints. Neither has been tried on the layout. The 75 MHz
-  grade is signed off (SIGNOFF PASS, 28 checks), but `make release` was not run.
+- Release 5.0's clock report fails: in `func_a` at the slow corner, 7 flops
+  (`resampler/bank0_coef_word[25]` to `[31]`) have 3.902 to 3.904 ns of
+  insertion delay, over the band's 3.9 ns; in `func_b` the same flops have
+  3.897 ns. Skew (0.521 ns) and the means are within their targets. The
+  leaf that drives them was not examined, and no ECO has been tried, so
+  release 5.0 is not signed off in full although both sign-off runs pass.
+- `make release` was not run for release 5.0, and f039e4f was not rebuilt
+  from an empty `build/` by one command: rel-50 ran its stages up to routing
+  at d9d3732, whose inputs to them are f039e4f's.
+- Release 4.0 (rel-42) was signed off at 75 MHz alone. It missed 80 MHz by
+  0.157 ns on LMS control paths, which release 5.0's RTL shortens, and its
+  RTL fails the bench's `group_gap_burst`.
 - The first version of the change was laid out as rel-40: every check passed
   at both grades except gatesim's `commits` run, whose random starts showed a
   skipped pass starting on a stale written check (mended); rel-40 is not a
@@ -152,17 +156,17 @@ Open, plainly:
   34 `aclk` cycles in mode A and 42 in mode B, and 74 and 96 when it also waits
   for an LMS commit and the centroid unit. These bounds are derived from the
   RTL; the worst measured were 37 and 69 core cycles.
-- Mutant survivors 2, 4, 95, 98 and 103 (rel-42's sign-off) change nothing
+- Mutant survivors 2, 4, 95, 98 and 103 (rel-50's sign-off) change nothing
   at the ports by reading of the RTL, not by proof.
-- The spares take 4.6% of the other cells' area, over the plan's 2 to 4%,
+- The spares take 4.5% of the other cells' area, over the plan's 2 to 4%,
   and 13 groups stand in the channels' soft blockages, which the plan
   excludes, since the SRAMs' read registers stand there.
 - `doc/integration.rst` keeps release 2.1's grid allowance of 0.58 ohm per
-  rail. Release 4.0 draws less (135.8 mW against 138.9 mW at 80 MHz), so the
-  allowance stands, but it was not recomputed.
+  rail. Release 5.0 draws less (137.1 mW against 138.9 mW at 80 MHz, estimates),
+  so the allowance stands, but it was not recomputed.
 - The block has no metal fill, and its LVS treats the SRAMs as black boxes.
   The views' 75 and 80 MHz Liberty are equal apart from names. `make
-  release` was not run for release 3.0 or 4.0.
+  release` was not run for releases 3.0, 4.0 and 5.0.
 
 ## Using it
 
@@ -177,7 +181,7 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 | `make ci` | the test command: model checks, the bench at both grades, mutants and coverage, the clock-switch fault runs and the reset-crossing probe, the flow through placement, the cell count, the floorplan and footprint checks with their faults, and `signoff --early` at both grades |
 | `make signoff` | from an empty `build/`: the flow to GDS, the 80 MHz sign-off run beside the cell count, the floorplan checks on the placed and routed design with the spare fault, the footprint check, the netlist runs at both grades, the spare list and the layout picture, then the 75 MHz sign-off run, then the clock report, the hand-off views of both grades and their fault; it fails when any of them fails. It took 2 h 51 min with 8 threads for release 2.0 (rel-20), and 3 h 11 min for release 2.1 (rel-21c, one command from an empty `build/`) |
 | `make release` | `signoff run --release` for both grades, each in its own folder, after `make signoff` has recorded their figures |
-| `make spare-list` | the spare cells and revision ties of the routed database, with cell and place (`doc/spares.csv` is rel-42's) |
+| `make spare-list` | the spare cells and revision ties of the routed database, with cell and place (`doc/spares.csv` is rel-50's) |
 | `make final` | the flow to the GDS in `build/flow`, each stage after the one whose inputs changed |
 | `signoff run signoff/pcc_80mhz.toml`, `signoff/pcc.toml` | the whole sign-off at 80 MHz and at 75 MHz, in every mode and corner, on the one layout |
 | `make netlist-runs` | Icarus runs of the routed netlist (clock switching, four-state, scan shift) at 12.5 and 13.333 ns; `netlist-runs-80mhz` and `netlist-runs-75mhz` run one grade, and `netlist-faults` shows each check failing on a bad input |
