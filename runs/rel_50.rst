@@ -1,5 +1,5 @@
 rel-50: release 5.0, the kept commit at the idle-gap recompute and the 80 MHz control paths
-==========================================================================================
+===========================================================================================
 
 Release 5.0 carries two RTL changes on release 4.0 and one new layout:
 
@@ -178,8 +178,14 @@ The clock report failed:
 Seven flops of the resampler's coefficient word, ``bank0_coef_word[25]`` to
 ``[31]``, lie 2 to 4 ps over the band's 3.9 ns in ``func_a`` (rel-42's
 latest flop was at 3.835 ns). Skew (0.521 ns, aim 0.55) and the means are
-within their targets. The leaf that drives these flops was not examined and
-no ECO was tried in this session, so the layout is not signed off in full.
+within their targets. All seven, and nothing else, hang on leaf
+``clock_leaf_10_south_92`` (``buf_16``), which stands at x = 2452.7 um on the
+south edge under ``resampler/bank0``, 260 um west of its sinks at
+x = 2712.6 um, and is fed by ``clock_rib_10_south_92`` about 900 um to the
+north (read from the final database in a scratch session). The long leaf
+wire is the likely cause; a leaf placed at its sinks' centre, by an ECO on
+the routed database, is the next step. No ECO was tried in this session, so
+the layout is not signed off in full.
 
 Not run or not checked: ``make release`` (the ``--release`` bars) and a
 rebuild from an empty ``build/`` by one command at f039e4f, since this run

@@ -132,9 +132,11 @@ Open, plainly:
 - Release 5.0's clock report fails: in `func_a` at the slow corner, 7 flops
   (`resampler/bank0_coef_word[25]` to `[31]`) have 3.902 to 3.904 ns of
   insertion delay, over the band's 3.9 ns; in `func_b` the same flops have
-  3.897 ns. Skew (0.521 ns) and the means are within their targets. The
-  leaf that drives them was not examined, and no ECO has been tried, so
-  release 5.0 is not signed off in full although both sign-off runs pass.
+  3.897 ns. Skew (0.521 ns) and the means are within their targets. They
+  are the only sinks of leaf `clock_leaf_10_south_92`, which stands 260 um
+  west of them under `resampler/bank0`. Moving that leaf to its sinks by an
+  ECO on the routed database has not been tried, so release 5.0 is not
+  signed off in full although both sign-off runs pass.
 - `make release` was not run for release 5.0, and f039e4f was not rebuilt
   from an empty `build/` by one command: rel-50 ran its stages up to routing
   at d9d3732, whose inputs to them are f039e4f's.
