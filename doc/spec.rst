@@ -723,10 +723,13 @@ which then only makes the small ``aclk`` tree. Its levels are:
      - two ``clkinv_16``
      - from the switch to the core centre, about 2.1 mm
    * - Spine
-     - one ``clkbuf_16`` for each of the twelve columns
+     - one ``clkbuf_16`` for each of the twelve columns, and one more for the
+       south ribs of each of the four outer columns; ``buf_16`` where the
+       routed layout's latest sink below it comes within 0.1 ns of the band's
+       top
      - along the centre line to its column
    * - Ribs
-     - ``clkbuf_16`` at the spine
+     - ``clkbuf_16`` at the spine, ``buf_16`` for a rib that reaches a far leaf
      - north or south along a column, to leaves of at most 0.22 pF of estimated
        load in all
    * - Leaves

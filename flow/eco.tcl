@@ -50,6 +50,39 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
+# Give a spine driver buf_16 in place of clkbuf_16 when the latest clock pin
+# below it comes within 0.1 ns of the top of the insertion-delay band, 3.5 ns
+# +/- 0.4 ns at the slow corner (Specification, Clock tree), in this
+# extraction. buf_16 drives a spine net faster than clkbuf_16 at the slow
+# corner, as the tree stage found for its far ribs. On rel-50 seven flops
+# between an SRAM and the south core edge, all below clock_spine_east_4_south,
+# came at 3.902 to 3.904 ns. A trial on that routed database with sign-off's
+# parasitics gave 3.861 ns at its latest pin with that spine driver swapped, and
+# 3.841 ns with clock_spine_east_3 (latest 3.853 ns) swapped too; the earliest
+# pin went from 3.383 to 3.398 ns and the mean from 3.630 to 3.639 ns.
+set latency_top 3.9
+set latency_margin 0.1
+foreach inst [$block getInsts] {
+  if {!$::env(PCC_ECO_REPAIR) || ![string match clock_spine_* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+  set latest 0
+  set count 0
+  foreach pin [get_fanout -from [get_pins [$inst getName]/X] -flat -endpoints_only -trace_arcs all] {
+    if {![get_property $pin is_clock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} continue
+    set latest [expr {max($latest, $arrival)}]
+    incr count
+  }
+  if {!$count} { error "eco: no timed clock pin below [$inst getName]" }
+  if {$latest <= $latency_top - $latency_margin} continue
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */sky130_fd_sc_hd__buf_16] 0]
+  $inst setDoNotTouch $kept
+  puts [format "eco: spine driver %s given buf_16, its latest of %d clock pins at %.3f ns" [$inst getName] $count $latest]
+}
+
 source $::env(PCC_ROOT)/flow/data_buffers.tcl
 
 # Keep the two weakest buffers out of this repair, since the nets of its new
