@@ -34,9 +34,8 @@ Release 5.0 keeps the same footprint, grades, port budgets and integration
 rules, and replaces release 4.0 without a change at the top. A tap write
 that waits through an idle gap at an LMS group boundary no longer delays the
 burst after it, and the block's LMS control paths are shorter. ``ID`` reads
-0x5043_0500. Both sign-off runs of its layout (run rel-50) pass, at 80 and at 75 MHz,
-but 7 flops of the resampler lie up to 4 ps over the insertion-delay band
-at the slow corner, so it is not signed off in full. The layout figures on this page
+0x5043_0500. Its layout (run rel-50) is signed off at 80 and at 75 MHz, with
+every flop inside the insertion-delay band. The layout figures on this page
 are not release 5.0's; the project's README gives rel-50's.
 
 Changes from release 2.0

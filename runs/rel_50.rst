@@ -182,13 +182,95 @@ within their targets. All seven, and nothing else, hang on leaf
 ``clock_leaf_10_south_92`` (``buf_16``), which stands at x = 2452.7 um on the
 south edge under ``resampler/bank0``, 260 um west of its sinks at
 x = 2712.6 um, and is fed by ``clock_rib_10_south_92`` about 900 um to the
-north (read from the final database in a scratch session). The long leaf
-wire is the likely cause; a leaf placed at its sinks' centre, by an ECO on
-the routed database, is the next step. No ECO was tried in this session, so
-the layout is not signed off in full.
+north (read from the final database in a scratch session). The third pass
+below mends it.
 
 Not run or not checked: ``make release`` (the ``--release`` bars) and a
 rebuild from an empty ``build/`` by one command at f039e4f, since this run
 took the ECO stage onward at f039e4f on a build folder whose earlier stages
 ran at d9d3732 (no input of those stages changed). The first pass's 80 MHz
 sign-off is not a result; it was stopped.
+
+Third pass: two spine drivers
+-----------------------------
+
+The seven late flops were read in a scratch session on the second pass's
+final database with sign-off's slow-corner parasitics and the 80 MHz
+``func_a`` constraints. Their clock path runs through
+``clock_spine_east_4_south`` (``clkbuf_16``, 11 ribs, 0.629 ns),
+``clock_rib_10_south_92`` (``buf_16``, 0.524 ns into 1,123 um of wire) and
+the leaf (``buf_16``, 0.402 ns with a 0.335 ns edge at its input). Trials
+that changed one cell at a time, with the same parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Latest flop below the leaf
+   * - none
+     - 3.904 ns
+   * - leaf ``buf_12``, ``buf_8`` or ``clkbuf_16``
+     - 3.910, 3.933, 3.982 ns
+   * - rib ``clkbuf_16`` or ``buf_12``
+     - 3.979, 3.980 ns
+   * - spine driver ``buf_16``
+     - 3.861 ns (latest of all, 3.841 ns with ``clock_spine_east_3`` swapped too)
+
+A leaf moved to its sinks, or towards its rib, was estimated by hand from
+these delays to gain nothing, since the rib and the leaf then share the same
+wire the other way round. It was not tried.
+
+The ECO stage now gives a spine driver ``buf_16`` when the latest clock pin
+below it comes within 0.1 ns of the band's 3.9 ns in its own extraction
+(8ee16fa). On rel-50's routed database it swapped
+``clock_spine_east_4_south`` (latest pin 3.911 ns there) and
+``clock_spine_east_3`` (3.853 ns), and reran its other repairs as in the
+second pass. Routing the changed nets took two antenna rounds, with 10 router
+violations left for a while in the last, ending at 0. The worktree at
+8ee16fa ran the ECO stage and the GDS from 15:01 (22 min), and
+``make signoff NUM_CORES=8`` from 15:29 to 16:54, with every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcc_80mhz: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pcc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   func_a  slow     clk_a     core      6626   3.654   3.415   3.851   0.436  PASS
+   func_b  slow     clk_b     core      6626   3.647   3.408   3.844   0.436  PASS
+   clock_tree_report: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - second pass
+     - third pass
+   * - setup, slow, ``func_a``, 80 MHz
+     - +0.186 ns
+     - +0.274 ns
+   * - setup, slow, ``func_a``, 75 MHz
+     - +1.019 ns
+     - +1.107 ns
+   * - hold, fast
+     - +0.124 ns
+     - +0.124 ns
+   * - core tree at slow, ``func_a``
+     - 3.383 to 3.904 ns, mean 3.630 ns
+     - 3.415 to 3.851 ns, mean 3.654 ns
+   * - skew at slow
+     - 0.521 ns
+     - 0.436 ns
+   * - IR drop, 80 and 75 MHz
+     - 0.462%, 0.435%
+     - 0.462%, 0.435%
+   * - power, 80 and 75 MHz (estimates)
+     - 137.1, 129.9 mW
+     - 137.1, 129.9 mW
+   * - clock-pin slew, typical
+     - 135.23 ps
+     - 135.23 ps
+
+The netlist runs gave the second pass's figures at both periods (1,600
+samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, 8 scan chains
+with 0 wrong bits). The lock check is not applicable in the worktree, which
+has no locked files beside it; ``signoff lock`` passes in the project.
+

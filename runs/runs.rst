@@ -434,4 +434,16 @@ Clock figures are from ``make clock-report`` at the slow corner in
      - 0
      - clean
      - SIGNOFF PASS at 80 MHz and at 75 MHz (28 passed each); clock
-       report FAIL on 7 flops; release 5.0's layout (``rel_50.rst``)
+       report FAIL on 7 flops (``rel_50.rst``)
+   * - rel-50, third pass
+     - rel-50's routed database; the ECO stage at 8ee16fa, which gives
+       ``buf_16`` to two spine drivers whose latest pin came within 0.1 ns of
+       the band's top, 8 threads
+     - 97,987 and the spares
+     - +0.274; +1.107 at 75 MHz
+     - +0.124
+     - 3.654 / 0.436, every flop 3.483 to 3.851
+     - 0
+     - clean
+     - SIGNOFF PASS at 80 MHz and at 75 MHz (28 passed each); every step of
+       ``make signoff`` passed; release 5.0's layout (``rel_50.rst``)

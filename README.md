@@ -14,7 +14,7 @@ chip integration needs. One layout serves two speed grades: `clk_a` at
 
 ![Routed layout of rel-50, release 5.0](runs/rel_50.png)
 
-The picture is the routed design of run rel-50, release 5.0's layout: the
+The picture is the routed design of run rel-50's third pass, release 5.0's layout: the
 seven SRAMs, the standard cells coloured by unit, the 229 spare groups and
 the revision ties in black, the keep-out at the north-east corner and the met4
 and met5 power straps. Release 4.0 is rel-42's (`runs/rel_42.png`), release
@@ -38,13 +38,14 @@ builds from the commit given.
 | 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage); rebuilt by one `make signoff` from an empty `build/` in 3 h 11 min at 8debf08 (rel-21c, the same DEF and GDS content; `--release` PASS at both) |
 | 3.0 | settings applied between passes, LMS groups kept once written, close samples held 5 cycles apart, a three-entry composite queue, both reset crossings synchronized, every flop inside the insertion-delay band; `ID` 0x5043_0300; new layout with release 2.0's footprint | 3385725 | rel-30 | not signed off: SIGNOFF OPEN at 80 MHz (`pcc_80mhz`, 24 checks passed) and at 75 MHz (`pcc`, 24 checks passed), open on the starved-burst miss alone (bench, gatesim, coverage, mutants); `make signoff` ended FAILED on its netlist runs alone, which reached their time limit beside the sign-off and passed when run again; `make release` not run, since it allows nothing open |
 | 4.0 | the recompute of an idle gap keeps the echoes computed ahead, the one in the adder tree included, for a burst that arrives while the setting write is in flight; a `FINE_DELAY` write keeps an LMS group whose carrying pass has been subtracted; `ID` 0x5043_0400; new layout with release 2.0's footprint | f1aa8b0 (RTL of 0a351e6) | rel-42 | not signed off at 80 MHz: SIGNOFF FAIL (`pcc_80mhz`, 27 checks passed) on setup alone, -0.157 ns at the slow corner in `func_a` on 19 LMS control registers; SIGNOFF PASS at 75 MHz (`pcc`, 28 checks passed), so the layout is signed off at 75 MHz alone; record `runs/rel_40.rst`. The layouts of the two earlier versions of the change were rel-40 (SIGNOFF FAIL at both grades on gatesim's `commits` run alone, which found a fault) and rel-41 (stopped in routing) |
-| 5.0 | an idle-gap recompute keeps an LMS commit whose carrying pass has been subtracted, and a tap write of its group applied there takes the commit's delta, so a burst after the gap takes 28 cycles at most; shorter LMS and filter control paths for 80 MHz, with the same behaviour at the ports; `ID` 0x5043_0500; new layout with release 2.0's footprint | f039e4f (RTL of d9d3732) | rel-50, second pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); every other step of `make signoff` passed except the clock report, which fails on 7 flops (`resampler/bank0_coef_word[25..31]`) at 3.902 to 3.904 ns in `func_a`, over the 3.9 ns edge of the insertion-delay band, so `make signoff` ended FAILED; `make release` not run; record `runs/rel_50.rst` |
+| 5.0 | an idle-gap recompute keeps an LMS commit whose carrying pass has been subtracted, and a tap write of its group applied there takes the commit's delta, so a burst after the gap takes 28 cycles at most; shorter LMS and filter control paths for 80 MHz, with the same behaviour at the ports; `ID` 0x5043_0500; new layout with release 2.0's footprint | 8ee16fa (RTL of d9d3732) | rel-50, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); every step of `make signoff` passed, the clock report included; `make release` not run; record `runs/rel_50.rst`. The second pass, at f039e4f, passed both sign-off runs and failed the clock report on 7 flops at 3.902 to 3.904 ns |
 
 Release 5.0's RTL and bench are those of ed3d047 (RTL unchanged since
-d9d3732), and its layout, run rel-50, is built from the flow inputs of
-f039e4f, whose ECO stage extracts with the kit's slow-corner rules and moves
-cells off the held ties; record `runs/rel_50.rst`. Its earlier stages ran at
-d9d3732, whose inputs to them are f039e4f's.
+d9d3732), and its layout, run rel-50's third pass, is built from the flow
+inputs of 8ee16fa, whose ECO stage extracts with the kit's slow-corner rules,
+moves cells off the held ties and gives a late spine driver `buf_16`; record
+`runs/rel_50.rst`. Its stages up to routing ran at d9d3732, whose inputs to
+them are 8ee16fa's.
 Release 4.0's RTL is at 0a351e6 and its layout, run rel-42, is built from
 the flow inputs of f1aa8b0, whose ECO stage gives the weak cells of nearly
 failing paths the next drive; the commits after 0a351e6 up to f1aa8b0
@@ -71,7 +72,7 @@ stage, `flow/eco.tcl`, stays.
 
 ## Targets and results
 
-Layout figures come from rel-50 (`runs/rel_50.rst`), release 5.0; rows that
+Layout figures come from rel-50's third pass (`runs/rel_50.rst`), release 5.0; rows that
 name the bench give the bench at the head in a Verilator build with
 sign-off's flags, whose RTL and bench are release 5.0's.
 Figures are sign-off's unless a make target is named. Where the grades differ, the 80 MHz
@@ -89,19 +90,19 @@ timing and power views and are estimates. Release 2.1's figures are in
 | Burst of 4 at a spacing of 6, reference starved | no loss; 28, 28, 30 and 32 cycles by place | no loss, every output exact, 26, 28, 30 and 32 cycles | bench `starved_burst` |
 | Burst of 4 at a spacing of 6 after a `TAP` or `FINE_DELAY` write that waits through the idle gap | no loss, 28 cycles at most for each sample | none lost, every output the old or the new value with one switch point; worst 11, 22, 24 and 26 cycles (`TAP`) and 11, 11, 21 and 23 (`FINE_DELAY`) in modes A and B, 98 and 100 trials at 75 and 80 MHz; 28 at most with the reference starved late in the gap and at LMS group boundaries; at a group boundary whose carrying pass has been subtracted (`TAP` shown 0 to 10 cycles after the stop, burst 17 to 30 cycles after it, groups 0 to 6) worst 22, 24, 26 and 28, 580 trials a grade, with the `FINE_DELAY` and `LMS_EN` neighbours | bench `gap_setting_burst`, `late_pass_burst`, `commit_gap_burst`, `abandon_gap_burst`, `group_gap_burst` |
 | Reset crossings | a register changes only at its own clock's edge; one response per access | none between edges; every access answered once | bench `axi_reset_crossing`, `core_reset_crossing`; `make reset-probe` |
-| Clock-switch drain window, routed netlist | 32 cycles at most, no core clock phase under half the `clk_a` period | pass at 12.5 ns and at 13.333 ns: 1,600 samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, shortest core clock phase 6.25 and 6.667 ns, in 828 and 901 s | rel-50, `make netlist-runs` |
+| Clock-switch drain window, routed netlist | 32 cycles at most, no core clock phase under half the `clk_a` period | pass at 12.5 ns and at 13.333 ns: 1,600 samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, shortest core clock phase 6.25 and 6.667 ns, in 585 and 578 s | rel-50, `make netlist-runs` |
 | `ID` | 0x5043_0500 with OKAY in every core state | bench `axi`, `resets` and `switch` pass at the head | bench at the head |
 | Footprint | release 1.2's outline, keep-out, signal and supply pins | 1,642 of 1,642 items equal | rel-50, `make check-footprint` |
 | Cells | about 98,000 planned, 196,000 ceiling | 101,364 at synthesis (+3.4%; sign-off counts 101,357), 97,987 logic cells routed | rel-50, `make cell-count` |
 | Spares | reach about 100 um under 1 ns of slack at 80 MHz, 200 um elsewhere; 2 to 4% of the area expected | 229 groups (3,664 cells, 39,254 um2, 4.5% of the other cells), every cell within 91 um or 180 um | rel-50, `make check-floorplan-routed` |
 | Die area | at most 6,018,200 um2 | 6,018,144 um2 (3103.16 x 1939.36 um), unchanged | rel-50 |
 | Utilization | 45% at the start | 50.1% routed with the spares, fill excluded | rel-50 |
-| Setup, slow corner | met | 80 MHz: +0.19 (`func_a`), +3.35 (`func_b`), +6.34 (`shift`) ns; 75 MHz: +1.02, +3.35, +6.34 ns | rel-50 |
+| Setup, slow corner | met | 80 MHz: +0.27 (`func_a`), +3.35 (`func_b`), +6.34 (`shift`) ns; 75 MHz: +1.11, +3.35, +6.34 ns | rel-50 |
 | Setup, typical and fast | met | 80 MHz: +3.33 / +5.42 / +8.12 and +4.19 / +6.19 / +8.81 ns; 75 MHz: +3.75 / +5.42 / +8.12 and +4.60 / +6.19 / +8.81 ns | rel-50 |
 | Hold, fast corner | met | +0.12 in `func_a` and `func_b` (removal included), +0.14 in `shift`, at both grades | rel-50 |
 | Hold, slow and typical | met | +0.42 / +0.42 / +0.64 and +0.21 / +0.21 / +0.26 ns, at both grades | rel-50 |
-| Clock insertion delay, slow, every flop | 3.5 +/- 0.4 ns in modes A and B (mean aim 3.3 to 3.7) | **7 flops over the band**: flops 3.452 to 3.904 ns in `func_a` and 3.445 to 3.897 ns in `func_b`, means 3.630 and 3.623 ns; SRAM clock pins 3.383 to 3.757 ns; `shift` 3.962 ns mean; typical 2.03, fast 1.35 ns | rel-50, `make clock-report` |
-| Clock skew, every mode, SRAM clock pins included | 0.6 ns (aim 0.55 ns) | 0.521 ns at slow, 0.278 typical, 0.176 fast; aim met | rel-50, `make clock-report` |
+| Clock insertion delay, slow, every flop | 3.5 +/- 0.4 ns in modes A and B (mean aim 3.3 to 3.7) | met: flops 3.483 to 3.851 ns in `func_a` and 3.476 to 3.844 ns in `func_b`, means 3.654 and 3.647 ns; SRAM clock pins 3.415 to 3.788 ns; `shift` 3.986 ns mean; typical 2.05, fast 1.36 ns | rel-50, `make clock-report` |
+| Clock skew, every mode, SRAM clock pins included | 0.6 ns (aim 0.55 ns) | 0.436 ns at slow, 0.228 typical, 0.165 fast; aim met | rel-50, `make clock-report` |
 | Static IR drop, fed at the edge | 3% per rail, of which the block's share is 0.5% | 80 MHz: VDD 0.462% (8.32 mV); 75 MHz: 0.435% (7.83 mV) | rel-50 |
 | Power, typical | none set | 80 MHz: 137.1 mW; 75 MHz: 129.9 mW (estimates) | rel-50 |
 | DRC (KLayout) and LVS | clean | clean, SRAMs as black boxes | rel-50 |
@@ -124,22 +125,15 @@ pins, macros, power grid, scan chains, spare groups, held revision ties, clock
 tree and ECO stage, the footprint check against release 1.2, the metal-only
 change stage, and the hand-off views of both grades with their read-back
 check and the spare list (`doc/integration.rst` explains them). Release 5.0's
-layout (rel-50) passes every check of both sign-off runs (SIGNOFF PASS, 28 checks each), the netlist runs, the floorplan, footprint and spare checks and the views, and misses the clock report's band on 7 flops by at most 4 ps. Release 2.1 (commit 7615605, run rel-21b) stays as it
+layout (rel-50's third pass) passes every step of `make signoff`: both sign-off runs (SIGNOFF PASS, 28 checks each), the netlist runs, the clock report, the floorplan, footprint and spare checks and the views. Release 2.1 (commit 7615605, run rel-21b) stays as it
 was, signed off and released.
 
 Open, plainly:
 
-- Release 5.0's clock report fails: in `func_a` at the slow corner, 7 flops
-  (`resampler/bank0_coef_word[25]` to `[31]`) have 3.902 to 3.904 ns of
-  insertion delay, over the band's 3.9 ns; in `func_b` the same flops have
-  3.897 ns. Skew (0.521 ns) and the means are within their targets. They
-  are the only sinks of leaf `clock_leaf_10_south_92`, which stands 260 um
-  west of them under `resampler/bank0`. Moving that leaf to its sinks by an
-  ECO on the routed database has not been tried, so release 5.0 is not
-  signed off in full although both sign-off runs pass.
-- `make release` was not run for release 5.0, and f039e4f was not rebuilt
+- `make release` was not run for release 5.0, and 8ee16fa was not rebuilt
   from an empty `build/` by one command: rel-50 ran its stages up to routing
-  at d9d3732, whose inputs to them are f039e4f's.
+  at d9d3732, whose inputs to them are 8ee16fa's, and its ECO stage three
+  times on the same routed database.
 - Release 4.0 (rel-42) was signed off at 75 MHz alone. It missed 80 MHz by
   0.157 ns on LMS control paths, which release 5.0's RTL shortens, and its
   RTL fails the bench's `group_gap_burst`.
