@@ -5420,6 +5420,8 @@ module pcc_tb;
   integer group_wrong = 0;
   integer group_flagged = 0;
   integer group_taps_wrong = 0;
+  integer group_recompute_checked = 0;
+  integer group_recompute_missed = 0;
   integer group_worst [0:4];
   string group_first_failure = "";
 
@@ -5528,6 +5530,8 @@ module pcc_tb;
       group_wrong = 0;
       group_flagged = 0;
       group_taps_wrong = 0;
+      group_recompute_checked = 0;
+      group_recompute_missed = 0;
       for (place = 0; place <= 4; place = place + 1)
         group_worst[place] = 0;
       group_first_failure = "";
@@ -5539,6 +5543,9 @@ module pcc_tb;
       $display("progress: %s: %0d trials, %0d failed (%0d late, %0d with a sample lost, %0d wrong, %0d flagged, %0d with wrong taps), worst latency %0d before the gap and %0d %0d %0d %0d by place in the burst",
                label, group_trials, group_failed, group_late, group_lost, group_wrong, group_flagged, group_taps_wrong,
                group_worst[0], group_worst[1], group_worst[2], group_worst[3], group_worst[4]);
+      if (group_recompute_checked > 0)
+        $display("progress: %s: recompute shown in %0d of %0d trials", label,
+                 group_recompute_checked - group_recompute_missed, group_recompute_checked);
       if (group_failed > 0)
         fail($sformatf("%s: %0d of %0d trials failed, worst latency %0d %0d %0d %0d in the burst; first: %s", label,
                        group_failed, group_trials, group_worst[1], group_worst[2], group_worst[3], group_worst[4],
@@ -5595,11 +5602,13 @@ module pcc_tb;
   // One trial at the boundary b of group in the block from
   // group_block_start. The input stops after sample b - distance, taken at
   // edge E, and a burst of 4 at a spacing of 6 starts at E + start. The
-  // first write is shown at the aclk edge nearest E + shown core cycles: a
-  // TAP write (kind 0), a FINE_DELAY change of 1 (kind 1), a CTRL write
-  // that clears LMS_EN with a TAP write right behind it (kind 2), or the
-  // TAP write with the clear behind it (kind 3). The TAP write goes to a
-  // tap of the group in even trials and to another group in odd ones.
+  // write is shown at the aclk edge nearest E + shown core cycles: a TAP
+  // write (kind 0), a FINE_DELAY change of 1 (kind 1), a TAP write with a
+  // CTRL write that clears LMS_EN right ahead of it (kind 2), or the TAP
+  // write with the clear behind it (kind 3). In kind 2 the clear is shown
+  // first, one CTRL access earlier, and the trial fails unless the TAP
+  // write is seen recomputed in the gap. The TAP write goes to a tap of
+  // the group in even trials and to another group in odd ones.
   // Setting 0 holds the taps in force before b, and on return those after
   // the trial.
   task automatic group_trial(input string label, input integer kind, input integer group, input integer distance,
@@ -5611,6 +5620,9 @@ module pcc_tb;
     integer target;
     integer shift;
     integer cycles;
+    integer first_cycle;
+    integer ahead;
+    integer index;
     integer place;
     integer n;
     integer set;
@@ -5635,6 +5647,8 @@ module pcc_tb;
     reg wrong;
     reg flagged;
     reg taps_wrong;
+    reg new_at_boundary;
+    reg recompute_missed;
     realtime earliest;
     realtime show_time;
     realtime edge_time;
@@ -5676,19 +5690,29 @@ module pcc_tb;
       setting_tap_i[96 + target] = $signed(written[15:0]);
       setting_tap_q[96 + target] = $signed(written[31:16]);
 
-      while (samples_sent < last)
+      // Show the LMS_EN clear one CTRL access, 15 aclk cycles, ahead of the
+      // TAP write, so that the TAP write follows it at once near cycle
+      // shown. The clear then comes before E, so the last 4 samples before
+      // E are sent from the fork to keep them 8 cycles apart.
+      first_cycle = shown;
+      ahead = 0;
+      if (kind == 2) begin
+        first_cycle = shown - $rtoi(15.0 * write_period / period + 0.5);
+        ahead = 4;
+      end
+      while (samples_sent < last - ahead)
         send_sample(composite_memory[samples_sent], 8);
 
       // choose the aclk edge that shows the write and the core edge E
-      earliest = sample_time[last - 1] + 7.75 * period;
+      earliest = sample_time[samples_sent - 1] + (8.0 * (ahead + 1) - 0.25) * period;
       @(negedge aclk);
       show_time = aclk_rise + 3.0 * write_period;
       edge_base = core_mode ? clk_b_rise : clk_a_rise;
       placed = 1'b0;
       while (!placed) begin
-        cycles = $rtoi((show_time - shown * period - edge_base) / period + 1000.5) - 1000;
+        cycles = $rtoi((show_time - first_cycle * period - edge_base) / period + 1000.5) - 1000;
         edge_time = edge_base + cycles * period;
-        if (edge_time > earliest && edge_time - 1.5 * period > $realtime + 0.5)
+        if (edge_time > earliest && edge_time - (8.0 * ahead + 1.5) * period > $realtime + 0.5)
           placed = 1'b1;
         else
           show_time = show_time + write_period;
@@ -5702,9 +5726,11 @@ module pcc_tb;
       response_time = 0.0;
       fork
         begin
-          while ($realtime < edge_time - 1.6 * period)
-            @(negedge neighbour_clock);
-          send_sample(composite_memory[samples_sent], 1);
+          for (index = samples_sent; index <= last; index = index + 1) begin
+            while ($realtime < edge_time - (8.0 * (last - index) + 1.6) * period)
+              @(negedge neighbour_clock);
+            send_sample(composite_memory[samples_sent], 1);
+          end
           send_sample(composite_memory[samples_sent], start);
           for (place = 2; place <= 4; place = place + 1)
             send_sample(composite_memory[samples_sent], 6);
@@ -5742,9 +5768,14 @@ module pcc_tb;
       tap_shown = (kind == 2) ? second_shown : first_shown;
       tap_address = (kind == 2) ? second_address : first_address;
       wait_quiet;
-      if (first_shown - sample_time[last] < (shown - 0.5) * period - 0.01
-          || first_shown - sample_time[last] > (shown + 0.5) * period + 0.01)
-        fail($sformatf("%s: write shown at cycle %0.1f, not at %0d", label, (first_shown - sample_time[last]) / period, shown));
+
+      // Allow 0.05 ns past half a cycle. The edges are placed from the
+      // nominal periods, while the clocks run at half periods rounded to
+      // 1 ps and drift by up to that much over the cycles placed.
+      if (first_shown - sample_time[last] < (first_cycle - 0.5) * period - 0.05
+          || first_shown - sample_time[last] > (first_cycle + 0.5) * period + 0.05)
+        fail($sformatf("%s: write shown at cycle %0.1f, not at %0d", label, (first_shown - sample_time[last]) / period,
+                       first_cycle));
 
       // A FINE_DELAY write keeps the group when the pass of b - 1 that
       // carried its commit was subtracted before the write applied, which a
@@ -5815,6 +5846,7 @@ module pcc_tb;
 
       // one order over the trial's samples, 28 cycles a sample
       seen_new = 1'b0;
+      new_at_boundary = 1'b0;
       old_only = 0;
       wrong = 1'b0;
       late = 1'b0;
@@ -5842,6 +5874,8 @@ module pcc_tb;
         end
         if (fits_new && !fits_old)
           seen_new = 1'b1;
+        if (fits_new && !fits_old && (n == boundary || n == boundary + 1))
+          new_at_boundary = 1'b1;
         if (fits_old && !fits_new && n > last)
           old_only = old_only + 1;
         latency = $rtoi((output_rise_memory[n] - sample_time[n]) / period + 0.5);
@@ -5851,6 +5885,19 @@ module pcc_tb;
           late = 1'b1;
       end
       wrong = problem != "";
+
+      // The passes of b and b + 1 ran ahead before the TAP write could
+      // apply, so only a recompute in the gap lets either take the new
+      // value, or lets the B response come before b is taken. A trial that
+      // shows neither fails, also when both settings give the same output.
+      recompute_missed = 1'b0;
+      if (kind == 2) begin
+        recompute_missed = !new_at_boundary && !(response_time < sample_time[boundary] - 0.5);
+        group_recompute_checked = group_recompute_checked + 1;
+        if (recompute_missed)
+          group_recompute_missed = group_recompute_missed + 1;
+      end
+
       for (place = 0; place <= 4; place = place + 1)
         if (latencies[place] > group_worst[place])
           group_worst[place] = latencies[place];
@@ -5874,6 +5921,10 @@ module pcc_tb;
         summary = {summary, ", taps read back wrong"};
       if (wrong)
         summary = {summary, ", ", problem};
+      if (kind == 2 && recompute_missed)
+        summary = {summary, ", no recompute shown in the gap"};
+      else if (kind == 2)
+        summary = {summary, ", recomputed in the gap"};
       group_trials = group_trials + 1;
       if (late)
         group_late = group_late + 1;
@@ -5885,13 +5936,13 @@ module pcc_tb;
         group_flagged = group_flagged + 1;
       if (taps_wrong)
         group_taps_wrong = group_taps_wrong + 1;
-      if (late || lost || wrong || flagged || taps_wrong) begin
+      if (late || lost || wrong || flagged || taps_wrong || recompute_missed) begin
         group_failed = group_failed + 1;
         if (group_first_failure == "")
           group_first_failure = summary;
       end
       $display("progress: %s: %s, %0d burst samples on the old setting only%s", label, summary, old_only,
-               (late || lost || wrong || flagged || taps_wrong) ? ", failed" : "");
+               (late || lost || wrong || flagged || taps_wrong || recompute_missed) ? ", failed" : "");
 
       // taps in force for the next trial
       group_copy_set(3, 0);
@@ -5911,17 +5962,33 @@ module pcc_tb;
     end
   endtask
 
+  // Write and burst timings of the kinds that take a fresh block for each
+  // trial
+  function automatic reg group_chosen(input integer kind, input integer shown, input integer start);
+    begin
+      if (kind == 2)
+        group_chosen = (shown == 1 && start <= 30) || (shown == 20 && start >= 36 && start % 4 == 0);
+      else
+        group_chosen = shown <= 10 && start <= 30
+                       && (shown == 3 || (start == 26 && (shown == 0 || shown == 6 || shown == 10)));
+    end
+  endfunction
+
   // An idle gap that ends with sample b - 1 of an LMS group boundary b,
   // whose commit rode with the pass of b - 1, while a TAP write waits in
   // the core for the recompute of the gap. The group must stay in force
-  // from b, and a burst of 4 at a spacing of 6 that starts 17 to 30 cycles
-  // after the stop must keep 28 cycles a sample, every sample and exact
-  // outputs, with no flag. The write is shown 0 to 10 cycles after the
-  // stop, at groups 0 to 6 of one block after another. A stop at b - 2
+  // from b, and a burst of 4 at a spacing of 6 that starts 17 or more
+  // cycles after the stop must keep 28 cycles a sample, every sample and
+  // exact outputs, with no flag. The write is shown 0 to 10 cycles after
+  // the stop, at groups 0 to 6 of one block after another. A stop at b - 2
   // follows with the write shown at even cycles. A FINE_DELAY write, and
   // LMS_EN cleared before or after the TAP write, each take a fresh block
-  // for a trial at group 0, with the write shown at cycle 3 and the burst
-  // from 17 to 30, and the burst from 26 with the write at 0, 6 and 10.
+  // for a trial at group 0. The FINE_DELAY write and the TAP write ahead
+  // of the clear are shown at cycle 3 with the burst from 17 to 30, and at
+  // 0, 6 and 10 with the burst from 26. The TAP write behind the clear is
+  // shown at cycle 1 with the burst from 17 to 30, the clear landing
+  // between the carrying pass and the stop, and at cycle 20 with the burst
+  // from 36, 40 and 44, the clear landing in the gap.
   task automatic test_group_gap_burst;
     integer mode;
     integer kind;
@@ -5957,17 +6024,16 @@ module pcc_tb;
           exact_end;
         end
 
-        // The other writes, each in a fresh block. A TAP write behind an
-        // LMS_EN clear reaches the core after the burst has started, so
-        // that kind runs with a stop at b - 1 alone.
+        // The other writes, each in a fresh block. The TAP write behind an
+        // LMS_EN clear runs with a stop at b - 1 alone.
         for (kind = 1; kind <= 3; kind = kind + 1)
           for (distance = 1; distance <= (kind == 2 ? 1 : 2); distance = distance + 1) begin
             kind_name = (kind == 1) ? "FINE_DELAY" : (kind == 2) ? "LMS_EN cleared, then TAP" : "TAP, then LMS_EN cleared";
             label = $sformatf("group_gap_burst, mode %s, %s, stop at b - %0d", mode_name, kind_name, distance);
             group_case_begin(label);
-            for (shown = 0; shown <= 10; shown = shown + 1)
-              for (start = 17; start <= 30; start = start + 1)
-                if (shown == 3 || (start == 26 && (shown == 0 || shown == 6 || shown == 10))) begin
+            for (shown = 0; shown <= 20; shown = shown + 1)
+              for (start = 17; start <= 44; start = start + 1)
+                if (group_chosen(kind, shown, start)) begin
                   group_start(mode, 592 + 40);
                   group_next(label, group);
                   group_trial(label, kind, group, distance, shown, start, trial);
