@@ -5607,7 +5607,8 @@ module pcc_tb;
   // CTRL write that clears LMS_EN right ahead of it (kind 2), or the TAP
   // write with the clear behind it (kind 3). In kind 2 the clear is shown
   // first, one CTRL access earlier, and the trial fails unless the TAP
-  // write is seen recomputed in the gap. The TAP write goes to a tap of
+  // write is seen recomputed in the gap exactly when no sample comes at the
+  // 17 edges after E. The TAP write goes to a tap of
   // the group in even trials and to another group in odd ones.
   // Setting 0 holds the taps in force before b, and on return those after
   // the trial.
@@ -5649,6 +5650,7 @@ module pcc_tb;
     reg taps_wrong;
     reg new_at_boundary;
     reg recompute_missed;
+    reg recompute_wrong;
     realtime earliest;
     realtime show_time;
     realtime edge_time;
@@ -5888,11 +5890,15 @@ module pcc_tb;
 
       // The passes of b and b + 1 ran ahead before the TAP write could
       // apply, so only a recompute in the gap lets either take the new
-      // value, or lets the B response come before b is taken. A trial that
-      // shows neither fails, also when both settings give the same output.
+      // value, or lets the B response come before b is taken. The recompute
+      // needs 17 edges without a sample after E, so a burst from E + 17
+      // must show none and a later one must show it, also when both
+      // settings give the same output.
       recompute_missed = 1'b0;
+      recompute_wrong = 1'b0;
       if (kind == 2) begin
         recompute_missed = !new_at_boundary && !(response_time < sample_time[boundary] - 0.5);
+        recompute_wrong = (start > 17) ? recompute_missed : !recompute_missed;
         group_recompute_checked = group_recompute_checked + 1;
         if (recompute_missed)
           group_recompute_missed = group_recompute_missed + 1;
@@ -5936,13 +5942,13 @@ module pcc_tb;
         group_flagged = group_flagged + 1;
       if (taps_wrong)
         group_taps_wrong = group_taps_wrong + 1;
-      if (late || lost || wrong || flagged || taps_wrong || recompute_missed) begin
+      if (late || lost || wrong || flagged || taps_wrong || recompute_wrong) begin
         group_failed = group_failed + 1;
         if (group_first_failure == "")
           group_first_failure = summary;
       end
       $display("progress: %s: %s, %0d burst samples on the old setting only%s", label, summary, old_only,
-               (late || lost || wrong || flagged || taps_wrong || recompute_missed) ? ", failed" : "");
+               (late || lost || wrong || flagged || taps_wrong || recompute_wrong) ? ", failed" : "");
 
       // taps in force for the next trial
       group_copy_set(3, 0);
