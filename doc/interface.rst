@@ -470,8 +470,8 @@ Where requests meet
    * - A tap written over AXI while the LMS commits the same tap
      - A write that takes effect before the pass that carries the commit
        starts is updated by the commit. So is a write that is still waiting
-       after 16 idle input cycles, because the commit is then made again
-       after the write. Otherwise the write waits until the group's boundary
+       once 17 core clock edges have passed without a composite sample,
+       because the commit is then made again after the write. Otherwise the write waits until the group's boundary
        sample has been taken in, and then replaces the committed value.
    * - A composite sample finds the composite queue full
      - It is dropped and ``STATUS.OVERRUN`` is set.

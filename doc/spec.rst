@@ -117,9 +117,10 @@ A ``FINE_DELAY`` write, a tap write and a ``RATIO`` or ``DRIFT_GAIN`` write appl
 to every composite sample that arrives after its B response. A tap or
 ``FINE_DELAY`` write takes effect between two passes. Passes started before that
 point keep the old value, and the B response is given once every sample whose
-pass was started before it has been taken in. If no composite sample is taken
-for 16 core cycles while such a write waits, the passes computed ahead are
-computed again with the new value. A sample taken in the next 5 core cycles, or
+pass was started before it has been taken in. Once 17 core clock edges have
+passed without a composite sample while such a write waits, the passes
+computed ahead are computed again with the new value. A sample at the 17th
+edge after the last one still comes first. A sample taken in the next 5 core cycles, or
 until 2 cycles after the write completes in the core if that is later, uses the
 echo computed before, so a burst that follows the gap takes at most 28 cycles a
 sample. The one exception is the echo of a boundary sample whose LMS group the
