@@ -271,6 +271,24 @@ violations left for a while in the last, ending at 0. The worktree at
 
 The netlist runs gave the second pass's figures at both periods (1,600
 samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, 8 scan chains
-with 0 wrong bits). The lock check is not applicable in the worktree, which
-has no locked files beside it; ``signoff lock`` passes in the project.
+with 0 wrong bits). The lock check was not applicable in that run, and
+``signoff lock`` passes in the project.
 
+
+Release bars
+------------
+
+``make release NUM_CORES=8`` ran in the same worktree on the third pass's
+database, first at 6afc28d and again at 1189719, whose bench shows the
+``LMS_EN`` clear ahead of the ``TAP`` write in ``group_gap_burst`` (no flow
+input changed). The lock check passed in both.
+
+.. code-block:: text
+
+   6afc28d   SIGNOFF PASS pcc_80mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   6afc28d   SIGNOFF PASS pcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   1189719   SIGNOFF PASS pcc_80mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   1189719   SIGNOFF PASS pcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each run took about 80 minutes with 8 threads. No project fault is listed
+for these configurations, so the faults check was not applicable.

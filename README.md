@@ -38,9 +38,9 @@ builds from the commit given.
 | 2.1 | `ID` register with a metal-programmable revision, 239 spare groups, and a metal-only change stage proved by a trial; new layout with release 2.0's footprint | 7615605 | rel-21b, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); `signoff run --release` PASS for both, 29 checks each; every step of `make signoff` passed, on its third pass (the first two stopped in the ECO stage); rebuilt by one `make signoff` from an empty `build/` in 3 h 11 min at 8debf08 (rel-21c, the same DEF and GDS content; `--release` PASS at both) |
 | 3.0 | settings applied between passes, LMS groups kept once written, close samples held 5 cycles apart, a three-entry composite queue, both reset crossings synchronized, every flop inside the insertion-delay band; `ID` 0x5043_0300; new layout with release 2.0's footprint | 3385725 | rel-30 | not signed off: SIGNOFF OPEN at 80 MHz (`pcc_80mhz`, 24 checks passed) and at 75 MHz (`pcc`, 24 checks passed), open on the starved-burst miss alone (bench, gatesim, coverage, mutants); `make signoff` ended FAILED on its netlist runs alone, which reached their time limit beside the sign-off and passed when run again; `make release` not run, since it allows nothing open |
 | 4.0 | the recompute of an idle gap keeps the echoes computed ahead, the one in the adder tree included, for a burst that arrives while the setting write is in flight; a `FINE_DELAY` write keeps an LMS group whose carrying pass has been subtracted; `ID` 0x5043_0400; new layout with release 2.0's footprint | f1aa8b0 (RTL of 0a351e6) | rel-42 | not signed off at 80 MHz: SIGNOFF FAIL (`pcc_80mhz`, 27 checks passed) on setup alone, -0.157 ns at the slow corner in `func_a` on 19 LMS control registers; SIGNOFF PASS at 75 MHz (`pcc`, 28 checks passed), so the layout is signed off at 75 MHz alone; record `runs/rel_40.rst`. The layouts of the two earlier versions of the change were rel-40 (SIGNOFF FAIL at both grades on gatesim's `commits` run alone, which found a fault) and rel-41 (stopped in routing) |
-| 5.0 | an idle-gap recompute keeps an LMS commit whose carrying pass has been subtracted, and a tap write of its group applied there takes the commit's delta, so a burst after the gap takes 28 cycles at most; shorter LMS and filter control paths for 80 MHz, with the same behaviour at the ports; `ID` 0x5043_0500; new layout with release 2.0's footprint | 8ee16fa (RTL of d9d3732) | rel-50, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); every step of `make signoff` passed, the clock report included; `make release` not run; record `runs/rel_50.rst`. The second pass, at f039e4f, passed both sign-off runs and failed the clock report on 7 flops at 3.902 to 3.904 ns |
+| 5.0 | an idle-gap recompute keeps an LMS commit whose carrying pass has been subtracted, and a tap write of its group applied there takes the commit's delta, so a burst after the gap takes 28 cycles at most; shorter LMS and filter control paths for 80 MHz, with the same behaviour at the ports; `ID` 0x5043_0500; new layout with release 2.0's footprint | 8ee16fa (RTL of d9d3732) | rel-50, third pass | SIGNOFF PASS at 80 MHz (`pcc_80mhz`, 28 checks) and at 75 MHz (`pcc`, 28 checks); every step of `make signoff` passed, the clock report included; `signoff run --release` PASS for both, 30 checks each, at 1189719 (bench of 41a222a); record `runs/rel_50.rst`. The second pass, at f039e4f, passed both sign-off runs and failed the clock report on 7 flops at 3.902 to 3.904 ns |
 
-Release 5.0's RTL and bench are those of ed3d047 (RTL unchanged since
+Release 5.0's RTL and bench are those of 41a222a (RTL unchanged since
 d9d3732), and its layout, run rel-50's third pass, is built from the flow
 inputs of 8ee16fa, whose ECO stage extracts with the kit's slow-corner rules,
 moves cells off the held ties and gives a late spine driver `buf_16`; record
@@ -88,7 +88,7 @@ timing and power views and are estimates. Release 2.1's figures are in
 | `LMS_EN` cleared before a group boundary | one tap order for every sample | 16 clears across the boundary, one order each | bench `revoke_order` |
 | Two samples 1 to 4 cycles apart | an exact output for each counted sample | 48 of 48 exact | bench `close_samples` |
 | Burst of 4 at a spacing of 6, reference starved | no loss; 28, 28, 30 and 32 cycles by place | no loss, every output exact, 26, 28, 30 and 32 cycles | bench `starved_burst` |
-| Burst of 4 at a spacing of 6 after a `TAP` or `FINE_DELAY` write that waits through the idle gap | no loss, 28 cycles at most for each sample | none lost, every output the old or the new value with one switch point; worst 11, 22, 24 and 26 cycles (`TAP`) and 11, 11, 21 and 23 (`FINE_DELAY`) in modes A and B, 98 and 100 trials at 75 and 80 MHz; 28 at most with the reference starved late in the gap and at LMS group boundaries; at a group boundary whose carrying pass has been subtracted (`TAP` shown 0 to 10 cycles after the stop, burst 17 to 30 cycles after it, groups 0 to 6) worst 22, 24, 26 and 28, 580 trials a grade, with the `FINE_DELAY` and `LMS_EN` neighbours | bench `gap_setting_burst`, `late_pass_burst`, `commit_gap_burst`, `abandon_gap_burst`, `group_gap_burst` |
+| Burst of 4 at a spacing of 6 after a `TAP` or `FINE_DELAY` write that waits through the idle gap | no loss, 28 cycles at most for each sample | none lost, every output the old or the new value with one switch point; worst 11, 22, 24 and 26 cycles (`TAP`) and 11, 11, 21 and 23 (`FINE_DELAY`) in modes A and B, 98 and 100 trials at 75 and 80 MHz; 28 at most with the reference starved late in the gap and at LMS group boundaries; at a group boundary whose carrying pass has been subtracted (`TAP` shown 0 to 10 cycles after the stop, burst 17 to 30 cycles after it, groups 0 to 6) worst 22, 24, 26 and 28, 580 trials a grade, with the `FINE_DELAY` and `LMS_EN` neighbours; with `LMS_EN` cleared ahead of the `TAP` write, the recompute is shown exactly when no sample comes at the 17 edges after the stop | bench `gap_setting_burst`, `late_pass_burst`, `commit_gap_burst`, `abandon_gap_burst`, `group_gap_burst` |
 | Reset crossings | a register changes only at its own clock's edge; one response per access | none between edges; every access answered once | bench `axi_reset_crossing`, `core_reset_crossing`; `make reset-probe` |
 | Clock-switch drain window, routed netlist | 32 cycles at most, no core clock phase under half the `clk_a` period | pass at 12.5 ns and at 13.333 ns: 1,600 samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, shortest core clock phase 6.25 and 6.667 ns, in 585 and 578 s | rel-50, `make netlist-runs` |
 | `ID` | 0x5043_0500 with OKAY in every core state | bench `axi`, `resets` and `switch` pass at the head | bench at the head |
@@ -130,10 +130,14 @@ was, signed off and released.
 
 Open, plainly:
 
-- `make release` was not run for release 5.0, and 8ee16fa was not rebuilt
-  from an empty `build/` by one command: rel-50 ran its stages up to routing
-  at d9d3732, whose inputs to them are 8ee16fa's, and its ECO stage three
-  times on the same routed database.
+- 8ee16fa was not rebuilt from an empty `build/` by one command: rel-50 ran
+  its stages up to routing at d9d3732, whose inputs to them are 8ee16fa's,
+  and its ECO stage three times on the same routed database.
+- The `TAP` and `FINE_DELAY` trials of `group_gap_burst` do not check whether
+  the recompute was made, only the latency, the outputs and the taps read
+  back, so a burst 17 cycles after the stop passes with the write applied
+  either way. Only the trials with `LMS_EN` cleared ahead of the write check
+  the recompute.
 - Release 4.0 (rel-42) was signed off at 75 MHz alone. It missed 80 MHz by
   0.157 ns on LMS control paths, which release 5.0's RTL shortens, and its
   RTL fails the bench's `group_gap_burst`.
@@ -162,7 +166,7 @@ Open, plainly:
   so the allowance stands, but it was not recomputed.
 - The block has no metal fill, and its LVS treats the SRAMs as black boxes.
   The views' 75 and 80 MHz Liberty are equal apart from names. `make
-  release` was not run for releases 3.0, 4.0 and 5.0.
+  release` was not run for releases 3.0 and 4.0.
 
 ## Using it
 
