@@ -163,7 +163,7 @@ spare-fault: place
 	@echo "spare-fault: the check refused the placement with a group taken out, on the reach, as it should"
 
 ci:
-	@scripts/ci_steps.sh model-check bench-check bench-check-80mhz switch-faults reset-probe place cell-count cell-count-fault \
+	@scripts/ci_steps.sh model-check bench-check bench-check-80mhz switch-faults reset-probe start-states place cell-count cell-count-fault \
 	  check-floorplan floorplan-fault spare-fault check-footprint footprint-fault early-check early-check-80mhz
 
 # Spare cells and revision ties of the routed database, for the hand-off
@@ -290,3 +290,42 @@ $(RESET_PROBE)/bench.vvp: tb/pcc_tb.v tb/pcc_reset_probe.v $(RTL) $(SWITCH_FAULT
 reset-probe: $(RESET_PROBE)/bench.vvp
 	$(NETLIST_RUN) BENCH $(RESET_PROBE)/resets_13.333ns.log $(RESET_PROBE_LIMIT) vvp -n $< $(RESET_PROBE_BENCH) +period_ns=13.333
 	$(NETLIST_RUN) BENCH $(RESET_PROBE)/resets_12.5ns.log $(RESET_PROBE_LIMIT) vvp -n $< $(RESET_PROBE_BENCH) +period_ns=12.5
+
+# Power-up states
+# Sign-off's bench starts every register and memory at zero, so a register
+# left out of a reset looks reset there. Here every bench run of both grades
+# runs on the RTL under Verilator from all ones and from two random starts,
+# and reset then acts as the bench applies it. The fault run removes the core
+# reset of the settings request (tb/faults/setting_valid_reset.sed) and must
+# fail the FINE_DELAY read-back of the axi run from all ones at both grades.
+START_STATES = build/start_states
+START_JOBS ?= $(NUM_CORES)
+START_FILES = tb/start/kit_cells.v tb/pcc_tb.v $(SWITCH_FAULTS)/sram.v
+START_DESIGNS = --design design.json --design design_80mhz.json
+SETTING_RESET_RTL = $(filter-out rtl/pcc_core_regs.v,$(RTL)) $(START_STATES)/setting_valid_reset/pcc_core_regs.v
+
+.PHONY: start-states start-benches
+
+$(START_STATES)/setting_valid_reset/pcc_core_regs.v: rtl/pcc_core_regs.v tb/faults/setting_valid_reset.sed
+	@mkdir -p $(@D)
+	sed -f tb/faults/setting_valid_reset.sed $< > $@.edit
+	! cmp -s $< $@.edit
+	mv $@.edit $@
+
+$(START_STATES)/bench/bench: tb/start/verilate.sh $(START_FILES) $(RTL)
+	JOBS=$(START_JOBS) tb/start/verilate.sh $(@D) $(START_FILES) $(RTL)
+
+$(START_STATES)/fault/bench: tb/start/verilate.sh $(START_FILES) $(SETTING_RESET_RTL)
+	JOBS=$(START_JOBS) tb/start/verilate.sh $(@D) $(START_FILES) $(SETTING_RESET_RTL)
+
+# The two builds take about 7 minutes each, most of it in one file, so they
+# run side by side
+start-benches:
+	$(MAKE) --no-print-directory -j2 $(START_STATES)/bench/bench $(START_STATES)/fault/bench
+
+start-states: start-benches
+	python3 tb/start/run_starts.py --bench $(START_STATES)/bench/bench $(START_DESIGNS) \
+	  --start ones --start seed1 --start seed2 --jobs $(START_JOBS) --out $(START_STATES)/runs
+	python3 tb/start/run_starts.py --bench $(START_STATES)/fault/bench $(START_DESIGNS) \
+	  --start ones --only "+test=axi,flags" --expect-fail "read of 008: got 00000000" --out $(START_STATES)/fault_runs
+	@echo "start-states: every bench run passed from each start, and the run without the settings request's reset failed on its read-back"

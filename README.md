@@ -90,6 +90,7 @@ timing and power views and are estimates. Release 2.1's figures are in
 | Burst of 4 at a spacing of 6, reference starved | no loss; 28, 28, 30 and 32 cycles by place | no loss, every output exact, 26, 28, 30 and 32 cycles | bench `starved_burst` |
 | Burst of 4 at a spacing of 6 after a `TAP` or `FINE_DELAY` write that waits through the idle gap | no loss, 28 cycles at most for each sample | none lost, every output the old or the new value with one switch point; worst 11, 22, 24 and 26 cycles (`TAP`) and 11, 11, 21 and 23 (`FINE_DELAY`) in modes A and B, 98 and 100 trials at 75 and 80 MHz; 28 at most with the reference starved late in the gap and at LMS group boundaries; at a group boundary whose carrying pass has been subtracted (`TAP` shown 0 to 10 cycles after the stop, burst 17 to 30 cycles after it, groups 0 to 6) worst 22, 24, 26 and 28, 580 trials a grade, with the `FINE_DELAY` and `LMS_EN` neighbours; with `LMS_EN` cleared ahead of the `TAP` write, the recompute is shown exactly when no sample comes at the 17 edges after the stop | bench `gap_setting_burst`, `late_pass_burst`, `commit_gap_burst`, `abandon_gap_burst`, `group_gap_burst` |
 | Reset crossings | a register changes only at its own clock's edge; one response per access | none between edges; every access answered once | bench `axi_reset_crossing`, `core_reset_crossing`; `make reset-probe` |
+| Reset from a random start state | the resets tested from a random start state, alone and together | every bench run of both grades passes on the RTL from all ones and from two random starts, 72 of 72; with the settings request left out of the core reset, the first `FINE_DELAY` write after reset is answered but not applied (read back 0 for 5) from all ones | `make start-states` at the head |
 | Clock-switch drain window, routed netlist | 32 cycles at most, no core clock phase under half the `clk_a` period | pass at 12.5 ns and at 13.333 ns: 1,600 samples, 753 outputs, 0 wrong, drain windows 11 to 16 cycles, shortest core clock phase 6.25 and 6.667 ns, in 585 and 578 s | rel-50, `make netlist-runs` |
 | `ID` | 0x5043_0500 with OKAY in every core state | bench `axi`, `resets` and `switch` pass at the head | bench at the head |
 | Footprint | release 1.2's outline, keep-out, signal and supply pins | 1,642 of 1,642 items equal | rel-50, `make check-footprint` |
@@ -156,6 +157,15 @@ Open, plainly:
   34 `aclk` cycles in mode A and 42 in mode B, and 74 and 96 when it also waits
   for an LMS commit and the centroid unit. These bounds are derived from the
   RTL; the worst measured were 37 and 69 core cycles.
+- `make start-states` runs the RTL with the project's own models of the four
+  kit cells that it instantiates (`tb/start/kit_cells.v`, functions from the
+  kit's Liberty), not with the kit's or sign-off's models. With the settings
+  request left out of the core reset, 9 and 10 of the 12 runs at 75 and
+  80 MHz failed from all ones, none from seed 1 and 7 and 8 from seed 2; which
+  value each random start gave that register was not read from the runs, so
+  the fault run relies on the start from all ones. Sign-off's bench, and its
+  mutants, start at zero, so a fault of that kind passes them; this check
+  runs in `make ci` only.
 - Mutant survivors 2, 4, 95, 98 and 103 (rel-50's sign-off) change nothing
   at the ports by reading of the RTL, not by proof.
 - The spares take 4.5% of the other cells' area, over the plan's 2 to 4%,
@@ -178,7 +188,7 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model checks, the bench at both grades, mutants and coverage, the clock-switch fault runs and the reset-crossing probe, the flow through placement, the cell count, the floorplan and footprint checks with their faults, and `signoff --early` at both grades |
+| `make ci` | the test command: model checks, the bench at both grades, mutants and coverage, the clock-switch fault runs, the reset-crossing probe and the bench from power-up states other than zero, the flow through placement, the cell count, the floorplan and footprint checks with their faults, and `signoff --early` at both grades |
 | `make signoff` | from an empty `build/`: the flow to GDS, the 80 MHz sign-off run beside the cell count, the floorplan checks on the placed and routed design with the spare fault, the footprint check, the netlist runs at both grades, the spare list and the layout picture, then the 75 MHz sign-off run, then the clock report, the hand-off views of both grades and their fault; it fails when any of them fails. It took 2 h 51 min with 8 threads for release 2.0 (rel-20), and 3 h 11 min for release 2.1 (rel-21c, one command from an empty `build/`) |
 | `make release` | `signoff run --release` for both grades, each in its own folder, after `make signoff` has recorded their figures |
 | `make spare-list` | the spare cells and revision ties of the routed database, with cell and place (`doc/spares.csv` is rel-50's) |
@@ -186,6 +196,7 @@ Make `build/` a link to a roomy folder, or let the Makefile create it.
 | `signoff run signoff/pcc_80mhz.toml`, `signoff/pcc.toml` | the whole sign-off at 80 MHz and at 75 MHz, in every mode and corner, on the one layout |
 | `make netlist-runs` | Icarus runs of the routed netlist (clock switching, four-state, scan shift) at 12.5 and 13.333 ns; `netlist-runs-80mhz` and `netlist-runs-75mhz` run one grade, and `netlist-faults` shows each check failing on a bad input |
 | `make switch-faults` | the clock-switch checks of the bench and the netlist testbench, each failing on a mutated RTL copy, at both periods |
+| `make start-states` | every bench run of both grades on the RTL under Verilator from all ones and from two random power-up states, then reset as the bench applies it (sign-off's bench starts at zero), and a fault run with the settings request left out of the core reset, which must fail the `FINE_DELAY` read-back from all ones; about 9 minutes with 8 threads, most of it in two builds |
 | `make reset-probe` | the bench's reset-crossing tests on the RTL under Icarus at both periods, beside a probe that fails when a register that one reset may reach only through its own clock changes between that clock's edges |
 | `make clock-report` | insertion delay and skew per mode and corner from the routed database and sign-off's parasitics, with the sinks that set the skew |
 | `make views`, `make views-fault` | the hand-off views in `build/flow/views` (layout views once, constraints and timing models in `75mhz` and `80mhz`), each read back in a fresh session, and the read-back refusing a missing model and a wrong period |
@@ -205,7 +216,7 @@ count. How to place the block in a chip is in `doc/integration.rst`.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the top-level testbench, and netlist simulations in `tb/netlist` |
+| `tb/` | the top-level testbench, netlist simulations in `tb/netlist`, the runs from power-up states in `tb/start`, and the RTL edits of the fault runs in `tb/faults` |
 | `model/` | the reference model, its checks and the vector generator |
 | `tests/cases/` | generated vectors, from `model/gen_cases.py` |
 | `constraints/` | SDC by mode, with the 80 MHz grade's mode files in `grade_80mhz` |
